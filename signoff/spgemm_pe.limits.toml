@@ -1,0 +1,26 @@
+# spgemm_pe: the PE partition, hardened once and placed four times
+kind = "block"
+kit = "asap7"
+cells = 44000                      # ceiling: twice the planned 22,000
+
+[limits]
+ir_drop_pct = 0.5                  # partition share of the 3% static drop
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0      # full activity, estimate
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.176                  # 850 MHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.035]

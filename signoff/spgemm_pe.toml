@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------------
+# spgemm_pe.toml  Sign-off configuration of the PE partition
+# ----------------------------------------------------------------------------
+include = "signoff/spgemm_pe.limits.toml"
+design  = "designs/spgemm_pe.json"
+
+[files]
+synth = "build/spgemm_pe/1_synth.v"
+def   = "build/spgemm_pe/final.def"
+gds   = "build/spgemm_pe/final.gds"
+
+# ---- Macros ----
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+# ---- Modes ----
+[[mode]]
+name = "func"
+sdc  = ["constraints/spgemm_pe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spgemm_pe_shift.sdc"]
+
+# ---- Scan ----
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan"
