@@ -1,0 +1,585 @@
+# ----------------------------------------------------------------------------
+# gen_cases.py  Generator of the testbench cases of the SpGEMM tile
+# ----------------------------------------------------------------------------
+
+import functools
+import os
+import random
+import sys
+from dataclasses import dataclass, field
+
+# keep the checkout free of bytecode caches
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import spgemm_model as model
+
+GENERATOR   = "python3 model/gen_cases.py"
+CASES_DIR   = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+PAGE_BEATS  = model.PAGE_BYTES // model.BEAT_BYTES
+CONFIG_SIZE = 32
+
+# Unwritten C table entries read as this pattern, so a row whose entry the
+# tile never writes cannot pass as an empty row.
+C_TABLE_FILL = 0xBAD0BAD0BAD0BAD0
+
+# ---- BF16 values ----
+
+ONE       = 0x3F80
+NEG_ONE   = 0xBF80
+TWO       = 0x4000
+HALF      = 0x3F00
+POS_ZERO  = 0x0000
+NEG_ZERO  = 0x8000
+INF       = 0x7F80
+NEG_INF   = 0xFF80
+QUIET_NAN = 0x7FC0
+TWO_12    = 0x4580
+TWO_24    = 0x4B80
+
+
+def random_bf16(rng, low_exponent, high_exponent):
+    sign = rng.getrandbits(1) << 15
+    exponent = rng.randint(low_exponent, high_exponent)
+    return sign | (exponent << 7) | rng.getrandbits(7)
+
+
+def moderate(rng):
+    return random_bf16(rng, 120, 134)
+
+
+def random_row(rng, count, columns, value=moderate):
+    return [(column, value(rng)) for column in sorted(rng.sample(range(columns), count))]
+
+
+# ---- Case description ----
+
+@dataclass
+class Case:
+    name:       str
+    title:      str
+    a_rows:     list = field(default_factory=list)
+    b_rows:     dict = field(default_factory=dict)
+    notes:      dict = field(default_factory=dict)
+    a_phases:   dict = field(default_factory=dict)
+    b_phases:   dict = field(default_factory=dict)
+    origin:     int  = 0x1000
+    remarks:    list = field(default_factory=list)
+    cursor:     int  = 0
+
+    def add_b_row(self, channel, elements):
+        """Place a B row on a channel above every B row placed so far."""
+        k = self.cursor + (channel - self.cursor) % model.CHANNELS
+        self.b_rows[k] = sorted(elements)
+        self.cursor = k + 1
+        return k
+
+    def add_a_row(self, runs, note=""):
+        columns = [k for k, _ in runs]
+        if columns != sorted(set(columns)):
+            raise ValueError(f"{self.name}: A row {len(self.a_rows)} not sorted")
+        if note:
+            self.notes[len(self.a_rows)] = note
+        self.a_rows.append(list(runs))
+
+    def b_matrix(self):
+        count = max(self.b_rows, default=-1) + 1
+        return [self.b_rows.get(k, []) for k in range(count)]
+
+
+def add_runs(case, runs, note=""):
+    """runs: [(channel, a value, B elements)] in run order; each run gets a new B row."""
+    case.add_a_row([(case.add_b_row(channel, elements), a_value) for channel, a_value, elements in runs], note)
+
+
+# ---- Order-sensitive sums ----
+
+def fold_sum(values):
+    return functools.reduce(model.fp32_add, values)
+
+
+def flat_sum(values):
+    level = list(values)
+    while len(level) > 1:
+        level = [model.fp32_add(*level[i:i + 2]) if i + 1 < len(level) else level[i]
+                 for i in range(0, len(level), 2)]
+    return level[0]
+
+
+def spec_sum(present):
+    """present: [(run, value)] in run order, summed as the tile does."""
+    groups = {}
+    for run, value in present:
+        groups.setdefault(run // model.TREE_LEAVES, []).append(value)
+    return model.tree_sum([model.tree_sum(values) for _, values in sorted(groups.items())])
+
+
+def other_orders(present):
+    values = [value for _, value in present]
+    yield fold_sum(values)
+    yield fold_sum(values[::-1])
+    if present[-1][0] >= model.TREE_LEAVES:
+        yield flat_sum(values)
+    runs = [run for run, _ in present]
+    if 0 in runs and 4 in runs:
+        swapped = dict(present)
+        swapped[0], swapped[4] = swapped[4], swapped[0]
+        yield spec_sum(sorted(swapped.items()))
+
+
+def sensitive_column(rng, a_values, runs):
+    """B values at one column, in the given runs, whose products sum differently in any other order."""
+    for _ in range(10000):
+        b_values = {run: random_bf16(rng, 112, 140) for run in runs}
+        present = [(run, model.bf16_product(a_values[run], b_values[run])) for run in runs]
+        result = spec_sum(present)
+        if result & 0x7FFFFFFF and all(other != result for other in other_orders(present)):
+            return b_values
+    raise RuntimeError("no order-sensitive values found")
+
+
+# ---- Cases ----
+
+def workload_case():
+    rng = random.Random(1)
+    case = Case("workload", "Sustained run: 512 x 512, 8 nonzeros in every A and B row")
+    for k in range(512):
+        case.b_rows[k] = random_row(rng, 8, 512)
+    for _ in range(512):
+        case.add_a_row(random_row(rng, 8, 512))
+    case.remarks.append("Values have random signs and magnitudes from 2^-7 to 2^8, so no product or sum overflows.")
+    case.remarks.append("Rows are packed back to back, so A and B rows cross 4 KB boundaries.")
+    return case
+
+
+def order_case():
+    rng = random.Random(2)
+    case = Case("order", "Order of additions fixed by run number")
+    column = 21
+
+    # 1, 1 and 2^24 at one column in runs 0, 1 and 4
+    layouts = [(1, 2, 3, 0, 2), (1, 1, 0, 2, 3, 0, 1, 2), (3, 0, 1, 2, 0, 1), (0, 3, 2, 1, 3, 2, 1, 0)]
+    for swapped in (False, True):
+        for row, channels in enumerate(layouts):
+            unit = (HALF, TWO) if row % 2 else (ONE, ONE)
+            large = (TWO_12, TWO_12) if row % 2 else (ONE, TWO_24)
+            order = [large, unit, unit] if swapped else [unit, unit, large]
+            runs = []
+            for run, channel in enumerate(channels):
+                elements = random_row(rng, 3, 20)
+                if run in (0, 1, 4):
+                    a_value, b_value = order[(0, 1, 4).index(run)]
+                    elements.append((column, b_value))
+                else:
+                    a_value = moderate(rng)
+                runs.append((channel, a_value, elements))
+            result = "16,777,216 (runs 0 and 4 swapped)" if swapped else "16,777,218"
+            add_runs(case, runs, f"{len(channels)} runs, column {column} sums to {result}, "
+                                 f"run 0 on channel {channels[0]}, run 4 on channel {channels[4]}")
+
+    # every run shares every column
+    for runs in (8, 8, 8, 8, 8, 8, 12, 20):
+        a_values = [moderate(rng) for _ in range(runs)]
+        shared = sorted(rng.sample(range(64), 6))
+        b_columns = {}
+        for c in shared:
+            present = list(range(runs))
+            if runs > model.TREE_LEAVES:
+                for run in rng.sample(range(model.TREE_LEAVES), rng.choice((1, 3))):
+                    present.remove(run)
+            b_columns[c] = sensitive_column(rng, a_values, present)
+        entries = []
+        for run in range(runs):
+            elements = [(c, b_columns[c][run]) for c in shared if run in b_columns[c]]
+            elements.append((rng.randrange(64, 96), moderate(rng)))
+            entries.append((rng.randrange(4), a_values[run], elements))
+        if runs > model.TREE_LEAVES:
+            note = f"{runs} runs, two passes, 6 columns each missing from 1 or 3 of runs 0 to 7"
+        else:
+            note = f"{runs} runs sharing 6 columns"
+        add_runs(case, entries, note)
+    case.remarks.append("Each shared column sums differently when added left to right, right to left "
+                        "or with runs 0 and 4 swapped. In the two-pass rows it also differs from one "
+                        "pairwise tree over all runs, which ignores the grouping of runs 0 to 7.")
+    return case
+
+
+def long_case():
+    rng = random.Random(3)
+    case = Case("long", "Long B rows, two-pass rows and the overflow limits")
+
+    def short(channel, length):
+        return case.add_b_row(channel, random_row(rng, length, 1024))
+
+    def row(ks, note):
+        case.add_a_row([(k, moderate(rng)) for k in sorted(ks)], note)
+
+    long_400 = case.add_b_row(1, random_row(rng, 400, 1024))
+    long_300 = case.add_b_row(2, random_row(rng, 300, 1024))
+    other_300 = case.add_b_row(3, random_row(rng, 300, 1024))
+    burst_48 = case.add_b_row(0, random_row(rng, 48, 1024))
+    case.b_phases = {long_400: 250, long_300: 200, burst_48: 32}
+
+    row([long_400, long_300], "B rows of 400 and 300 elements, S = 700")
+    row([burst_48], "one B row of 48 elements, one 16-beat burst")
+    row([short(c % 4, rng.randint(10, 30)) for c in range(12)], "12 runs, two passes")
+    row([short(c % 4, rng.randint(6, 18)) for c in range(32)], "32 runs, two passes")
+    row([short(c % 4, 2) for c in range(33)], "33 runs, overflow (more than 32 runs)")
+    row([long_400] + [short(c % 4, 14) for c in range(7)] + [short(3, 15)],
+        "9 runs, S = 513, overflow (2S = 1,026)")
+    row([long_400, long_300, other_300, short(2, 24)], "4 runs, S = 1,024, at the limit")
+    row([long_400, long_300, other_300, short(2, 24), short(3, 1)], "5 runs, S = 1,025, overflow")
+    row([long_400] + [short(c % 4, 14) for c in range(8)], "9 runs, S = 512, 2S = 1,024 at the limit")
+    row([long_400, other_300] + [short(c % 4, rng.randint(30, 50)) for c in range(6)], "8 runs, one pass")
+    row([short(c % 4, rng.randint(10, 25)) for c in range(17)], "17 runs, three intermediate runs")
+    row([short(c % 4, rng.randint(5, 15)) for c in range(25)], "25 runs, four intermediate runs")
+    row([long_400], "one B row of 400 elements")
+    row([burst_48, other_300, short(1, 20)], "3 runs, S = 368")
+    row([long_400, long_300] + [short(c % 4, 54) for c in range(6)], "8 runs, S = 1,024, at the limit")
+    row([short(c % 4, 16) for c in range(32)], "32 runs, S = 512, 2S = 1,024 at the limit")
+    return case
+
+
+def empty_case():
+    rng = random.Random(4)
+    case = Case("empty", "Empty rows, empty B rows and zero sums")
+
+    def runs_of(lengths, a_value=None):
+        return [(c % 4, a_value or moderate(rng), random_row(rng, length, 40))
+                for c, length in enumerate(lengths)]
+
+    def cancel(values):
+        return [(c % 4, ONE, [(50, value)]) for c, value in enumerate(values)]
+
+    case.add_a_row([], "empty A row")
+    add_runs(case, runs_of([0, 0, 0]), "3 runs, every B row empty")
+    add_runs(case, runs_of([5, 4, 0, 6, 3]), "5 runs, run 2 empty")
+    case.add_a_row([], "empty A row")
+    add_runs(case, runs_of([7]), "one nonzero")
+    runs = runs_of([4, 3, 5, 2], ONE)
+    runs[0][2].append((60, 0x4140))
+    runs[3][2].append((60, 0xC140))
+    add_runs(case, runs, "last column 60 sums to +0 (12 and -12 in runs 0 and 3)")
+    runs = runs_of([3, 3, 3], ONE)
+    for run, value in enumerate((ONE, TWO, 0xC040)):
+        runs[run][2].append((60, value))
+    add_runs(case, runs, "last column 60 sums to +0 ((1 + 2) + -3)")
+    add_runs(case, runs_of([0, 0]), "2 runs, every B row empty")
+    add_runs(case, runs_of([0] * 8 + [3, 4, 2, 5]), "12 runs, runs 0 to 7 empty, intermediate run 0 empty")
+    add_runs(case, runs_of([3, 4, 2, 5, 1, 2, 6, 3, 0, 0, 0, 0]), "12 runs, runs 8 to 11 empty")
+    add_runs(case, runs_of([0]), "one nonzero, its B row empty")
+    case.add_a_row([], "empty A row")
+    add_runs(case, runs_of([0, 3, 4, 2, 5, 1, 6, 0]), "8 runs, runs 0 and 7 empty")
+    add_runs(case, runs_of([1]), "one nonzero, one product")
+    add_runs(case, cancel((0xC2A0, 0x42A0)), "only column sums to +0 (-80 + 80)")
+    add_runs(case, runs_of([0] * 9), "9 runs, every B row empty")
+    case.remarks.append("PE 3 (rows 3, 7, 11 and 15) gets only rows with no output element, "
+                        "and the last row of the job is one of them.")
+    return case
+
+
+def special_case():
+    rng = random.Random(5)
+    case = Case("special", "Special values in products and sums")
+
+    def same(a_values, b_rows, note):
+        add_runs(case, [(run % 4, a_value, elements) for run, (a_value, elements)
+                        in enumerate(zip(a_values, b_rows))], note)
+
+    same([0x0001, ONE],
+         [[(0, ONE), (1, NEG_ONE), (2, INF), (5, TWO)], [(3, 0x8045), (4, 0x007F), (5, ONE)]],
+         "exponent-0 inputs read as zero; subnormal x inf is NaN")
+    same([NEG_ZERO, ONE, NEG_ONE],
+         [[(0, ONE), (1, NEG_ONE), (2, ONE)], [(0, NEG_ZERO), (1, NEG_ZERO), (3, POS_ZERO)],
+          [(0, POS_ZERO), (2, POS_ZERO), (3, POS_ZERO)]],
+         "signed zero products; -0 + -0 = -0, +0 + -0 = +0")
+    same([INF, ONE, NEG_INF],
+         [[(0, TWO), (1, NEG_ONE), (2, ONE), (3, 0x0001)], [(0, ONE), (2, ONE)],
+          [(1, NEG_ONE), (2, ONE), (4, TWO)]],
+         "infinite products, inf + finite, inf + -inf")
+    same([QUIET_NAN, ONE],
+         [[(0, ONE), (1, NEG_ZERO), (5, INF)], [(0, ONE), (2, 0x7F81), (3, 0xFFC1), (4, 0x7FD5), (5, INF)]],
+         "NaN inputs of any sign and payload give 0x7FC00000")
+    same([INF, NEG_ZERO],
+         [[(0, POS_ZERO), (1, NEG_ZERO), (2, 0x0050)], [(3, INF), (4, NEG_INF)]],
+         "inf x 0 in both orders and signs")
+    same([0x5F80, 0x5F7F],
+         [[(0, 0x5F80), (1, 0xDF80), (2, 0x5F00), (3, 0x7180)], [(4, 0x5F80), (5, 0x5FFF), (6, 0xDFFF)]],
+         "product overflow to infinity and the largest finite products")
+    same([0x2000, 0x1FC0],
+         [[(0, 0x2000), (1, 0x1F80), (2, 0x9FFF), (3, 0x0D80)], [(4, 0x2040), (5, 0xA040), (6, 0x1F80)]],
+         "product underflow to signed zero and the smallest normal products")
+    same([ONE] * 4,
+         [[(0, 0x7F00), (1, 0xFF7F), (2, 0x7F7F), (3, 0x7F00), (4, 0x7F00)],
+          [(0, 0x7F00), (1, 0xFF7F), (2, 0x7B00), (3, 0x7F00), (4, 0xFF00)],
+          [(3, 0xFF00), (4, 0x7F00)], [(4, 0x7F00)]],
+         "sum overflow to infinity; (2^127 + 2^127) + -2^127 = inf")
+    same([ONE] * 4,
+         [[(0, 0x3FC0), (1, 0xBFC0), (2, 0x4040), (3, NEG_ZERO), (4, 0x3FC0), (5, 0xBFC0)],
+          [(0, 0xBFC0), (1, 0x3FC0), (2, 0xC040), (3, NEG_ZERO), (4, 0x4020), (5, 0xC020)],
+          [(2, NEG_ZERO), (4, 0xC080), (5, 0x3FC0)], [(5, 0x4020)]],
+         "exact cancellation to +0, -0 + -0 = -0")
+    same([ONE, NEG_ONE],
+         [[(0, INF), (1, NEG_INF), (2, INF)], [(0, INF), (1, INF), (2, NEG_ONE)]],
+         "inf + -inf is NaN, -inf + -inf = -inf")
+    same([ONE] * 3,
+         [[(0, ONE), (1, ONE), (3, ONE), (4, NEG_ONE)], [(0, 0x3380), (1, 0x3400), (3, 0x33C0), (4, 0x3300)],
+          [(1, 0x3380)]],
+         "rounding ties to even in sums")
+    same([ONE, ONE],
+         [[(0, 0x00C0), (1, 0x80C0), (2, 0x0080), (3, 0x00A0)], [(0, 0x8080), (1, 0x0080), (2, 0x0080), (3, 0x8080)]],
+         "sums below the normal range flush to signed zero")
+    same([POS_ZERO, NEG_ZERO, ONE],
+         [[(0, ONE), (1, NEG_ONE), (2, TWO)], [(0, ONE), (2, NEG_ONE)], [(1, ONE)]],
+         "zero A values stored as elements")
+
+    two_pass = [[(1, NEG_ZERO)] for _ in range(10)]
+    two_pass[3].append((0, INF))
+    two_pass[9].append((0, NEG_INF))
+    two_pass[8].append((2, QUIET_NAN))
+    for run in (0, 1, 2, 4, 5, 6, 7):
+        two_pass[run].append((2, moderate(rng)))
+    two_pass[0] += [(3, 0x7F00), (4, 0x4100)]
+    two_pass[1] += [(3, 0x7F00), (4, 0xC100)]
+    two_pass[8] += [(3, 0xFF00), (4, NEG_ZERO)]
+    two_pass[9].append((5, NEG_ZERO))
+    same([ONE] * 10, [sorted(elements) for elements in two_pass],
+         "10 runs, two passes with inf, NaN, -0 and cancellation")
+
+    palette = [ONE, NEG_ONE, POS_ZERO, NEG_ZERO, INF, NEG_INF, QUIET_NAN, 0x0001, 0x5F80, 0xDF80,
+               0x2000, 0xA000, 0x7F7F, 0xFF7F, 0x00C0, 0x8080]
+
+    def mixed(source):
+        return source.choice(palette) if source.random() < 0.1 else random_bf16(source, 100, 154)
+
+    for runs in (8, 14):
+        same([moderate(rng) for _ in range(runs)], [random_row(rng, 6, 12, mixed) for _ in range(runs)],
+             f"{runs} random runs of special and wide-range B values")
+    return case
+
+
+def fill_case():
+    rng = random.Random(6)
+    case = Case("fill", "Rows 0 to 15 with 8 B rows of 100 elements each")
+    for k in range(32):
+        case.b_rows[k] = random_row(rng, 100, 512)
+    for k in range(32, 64):
+        case.b_rows[k] = random_row(rng, rng.randint(8, 24), 512)
+
+    near = [k for k in range(32) if k % 4 != 3]
+    for row in range(32):
+        if row == 0:
+            ks = list(range(3, 32, 4))
+            note = "8 B rows of 100 elements, all on channel 3"
+        elif row < 16:
+            ks = rng.sample(near, 8)
+            note = "8 B rows of 100 elements on channels 0 to 2"
+        else:
+            ks = rng.sample(range(32, 64), rng.randint(4, 8))
+            note = "short B rows"
+        case.add_a_row([(k, moderate(rng)) for k in sorted(ks)], note)
+    case.remarks.append("Row 0 reads all its B rows from channel 3, and no other row of 0 to 15 reads "
+                        "channel 3, so slowing channel 3 holds row 0 while rows 4, 8 and 12 fill PE 0.")
+    return case
+
+
+def small_case(name, seed, origin):
+    rng = random.Random(seed)
+    case = Case(name, f"32 x 64 random operands, seed {seed}", origin=origin)
+    case.remarks.append("The areas of small start at 0x01000 and those of small2 at 0x40000, "
+                        "so both images can be loaded at once.")
+    for k in range(64):
+        case.b_rows[k] = random_row(rng, rng.randint(1, 7), 64)
+    for _ in range(32):
+        case.add_a_row(random_row(rng, 4, 64))
+    return case
+
+
+# ---- Layout ----
+
+def page_round(size):
+    return max(model.PAGE_BYTES, -(-size // model.PAGE_BYTES) * model.PAGE_BYTES)
+
+
+def data_extent(rows, phases):
+    scratch = [model.ChannelMemory() for _ in range(model.CHANNELS)]
+    offsets = model.store_matrix(scratch, rows, 0, 0, phases)
+    ends = [0] * model.CHANNELS
+    for row, (offset, elements) in enumerate(zip(offsets, rows)):
+        ends[row % model.CHANNELS] = max(ends[row % model.CHANNELS], offset + model.ab_row_beats(len(elements)))
+    return max(ends) * model.BEAT_BYTES
+
+
+def table_extent(rows):
+    local_rows = -(-rows // model.CHANNELS)
+    return -(-local_rows // 2) * model.BEAT_BYTES
+
+
+def place(case, b_matrix, reserved):
+    sizes = [("a_table", table_extent(len(case.a_rows))),
+             ("a_data",  data_extent(case.a_rows, case.a_phases)),
+             ("b_table", table_extent(len(b_matrix))),
+             ("b_data",  data_extent(b_matrix, case.b_phases)),
+             ("c_table", table_extent(len(case.a_rows))),
+             ("c_data",  max(reserved) * model.BEAT_BYTES)]
+    bases = {}
+    address = case.origin
+    for name, size in sizes:
+        bases[name] = address
+        address += page_round(size)
+    if address > model.WINDOW_BYTES:
+        raise ValueError(f"{case.name}: layout ends at {address:#x}, beyond the window")
+    return model.JobConfig(len(case.a_rows), **bases)
+
+
+def build(case):
+    b_matrix = case.b_matrix()
+    direct = [model.multiply_row(a_row, case.b_rows) for a_row in case.a_rows]
+    reserved = [0] * model.CHANNELS
+    for row, result in enumerate(direct):
+        reserved[row % model.CHANNELS] += model.c_reserved_beats(result)
+    config = place(case, b_matrix, reserved)
+
+    memories = [model.ChannelMemory() for _ in range(model.CHANNELS)]
+    model.store_matrix(memories, case.a_rows, config.a_table, config.a_data, case.a_phases)
+    model.store_matrix(memories, b_matrix, config.b_table, config.b_data, case.b_phases)
+    for row in range(config.a_rows):
+        memories[row % model.CHANNELS].write_half(config.c_table + 8 * (row // model.CHANNELS), C_TABLE_FILL)
+
+    # check the images against the matrices
+    job = model.run_job(memories, config)
+    if job.rows != direct or job.reserved != reserved:
+        raise AssertionError(f"{case.name}: result from the images differs from the matrices")
+    return memories, config, job
+
+
+# ---- Output files ----
+
+def header(comment):
+    return f"{comment} Generated by {GENERATOR}; do not edit.\n"
+
+
+def write_memory(path, memory):
+    lines = [header("//")]
+    previous = None
+    for beat in sorted(memory.words):
+        if beat != previous:
+            lines.append(f"@{beat:04x}\n")
+        lines.append(f"{memory.words[beat]:032x}\n")
+        previous = beat + 1
+    with open(path, "w") as stream:
+        stream.writelines(lines)
+
+
+def expect_words(job):
+    words = []
+    for row, result in enumerate(job.rows):
+        words.append((len(result.elements) << 32) | row)
+        words += [model.c_element(column, value) for column, value in result.elements]
+    return words
+
+
+def config_words(config, job, expect_count):
+    elements = sum(len(result.elements) for result in job.rows)
+    words = [config.a_rows,
+             config.a_table, 0, config.a_data, 0,
+             config.b_table, 0, config.b_data, 0,
+             config.c_table, 0, config.c_data, 0,
+             job.products, job.overflows,
+             *job.reserved,
+             expect_count, elements]
+    return words + [0] * (CONFIG_SIZE - len(words))
+
+
+def crossings(b_matrix, config, memories):
+    """B rows whose data crosses a 4 KB boundary, with their beat spans."""
+    spans = []
+    for k, elements in enumerate(b_matrix):
+        if not elements:
+            continue
+        _, offset = model.read_table_entry(memories[k % model.CHANNELS], config.b_table, k // model.CHANNELS)
+        first = config.b_data // model.BEAT_BYTES + offset
+        last = first + model.ab_row_beats(len(elements)) - 1
+        if first // PAGE_BEATS != last // PAGE_BEATS:
+            spans.append((k, len(elements), first, last))
+    return spans
+
+
+def describe(case, config, job, memories):
+    elements = sum(len(result.elements) for result in job.rows)
+    b_matrix = case.b_matrix()
+    lines = [header("#"),
+             f"{case.name}: {case.title}\n",
+             f"A rows {config.a_rows}, B rows {len(b_matrix)}, products {job.products}, "
+             f"overflowing rows {job.overflows}, C elements {elements}\n",
+             f"C data beats reserved per channel {job.reserved[0]}, {job.reserved[1]}, "
+             f"{job.reserved[2]}, {job.reserved[3]}\n",
+             "Bases " + ", ".join(f"{name.upper()} {getattr(config, name):#07x}" for name in
+                                  ("a_table", "a_data", "b_table", "b_data", "c_table", "c_data")) + "\n",
+             f"C row table entries are preset to {C_TABLE_FILL:#018x}.\n"]
+    lines += [remark + "\n" for remark in case.remarks]
+
+    spans = crossings(b_matrix, config, memories)
+    if spans and len(spans) <= 8:
+        for k, length, first, last in spans:
+            lines.append(f"B row {k} ({length} elements) spans beats {first:#06x} to {last:#06x} "
+                         f"of channel {k % 4}, across a 4 KB boundary\n")
+    elif spans:
+        lines.append(f"{len(spans)} B rows cross a 4 KB boundary\n")
+
+    if case.notes and len(case.a_rows) <= 32:
+        lines.append("\n")
+        lines.append(f"{'row':>4}  {'runs':>4}  {'S':>5}  {'length':>6}  note\n")
+        for row, result in enumerate(job.rows):
+            length = "ovf" if result.overflow else str(len(result.elements))
+            lines.append(f"{row:>4}  {result.runs:>4}  {result.size:>5}  {length:>6}  "
+                         f"{case.notes.get(row, '')}\n")
+    return lines
+
+
+def write_case(case):
+    memories, config, job = build(case)
+    directory = os.path.join(CASES_DIR, case.name)
+    os.makedirs(directory, exist_ok=True)
+
+    for channel, memory in enumerate(memories):
+        write_memory(os.path.join(directory, f"mem{channel}.hex"), memory)
+
+    words = expect_words(job)
+    with open(os.path.join(directory, "expect.hex"), "w") as stream:
+        stream.write(header("//"))
+        stream.writelines(f"{word:016x}\n" for word in words)
+
+    with open(os.path.join(directory, "config.hex"), "w") as stream:
+        stream.write(header("//"))
+        stream.writelines(f"{word:08x}\n" for word in config_words(config, job, len(words)))
+
+    with open(os.path.join(directory, "case.txt"), "w") as stream:
+        stream.writelines(describe(case, config, job, memories))
+    return config, job
+
+
+# ---- Main ----
+
+def main():
+    cases = [workload_case(), order_case(), long_case(), empty_case(), special_case(), fill_case(),
+             small_case("small", 7, 0x01000), small_case("small2", 8, 0x40000)]
+    jobs = {}
+    configs = {}
+    for case in cases:
+        configs[case.name], jobs[case.name] = write_case(case)
+        job = jobs[case.name]
+        elements = sum(len(result.elements) for result in job.rows)
+        print(f"{case.name:9s} rows {len(job.rows):4d}  products {job.products:6d}  "
+              f"overflows {job.overflows:2d}  C elements {elements:6d}")
+
+    if jobs["workload"].products != 512 * 8 * 8:
+        raise AssertionError("workload does not give 32,768 products")
+    if [r.elements for r in jobs["small"].rows] == [r.elements for r in jobs["small2"].rows]:
+        raise AssertionError("small and small2 give the same result")
+    if configs["small"].c_data + 16 * max(jobs["small"].reserved) > configs["small2"].a_table:
+        raise AssertionError("small and small2 overlap")
+
+
+if __name__ == "__main__":
+    main()
