@@ -1,0 +1,207 @@
+# ----------------------------------------------------------------------------
+# scan_chains.tcl  Scan flop swap and chain stitching by odb
+# ----------------------------------------------------------------------------
+
+namespace eval scan {}
+
+proc scan::net_of_port {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan::new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set count 0
+  while {$net ne "NULL"} {
+    set net [$block findNet $name.[incr count]]
+  }
+  return [odb::dbNet_create $block [expr {$count ? "$name.$count" : $name}]]
+}
+
+proc scan::output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net [$inst getName]_$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# ---- Swap ----
+# twins: {plain_master {scan_master output_pin}}. A plain flop with a Q
+# output gets an inverter ahead of D, since every scan twin of the kit has
+# only QN: QN of the twin then equals Q of the flop it replaces.
+proc scan::swap_flops {twins exempt enable_port inverter} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set enable [net_of_port $enable_port]
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set plain [[$inst getMaster] getName]
+    if {![dict exists $twins $plain]} continue
+    set name [$inst getName]
+    set skip 0
+    foreach pattern $exempt {
+      set skip [expr {$skip || [string match $pattern $name]}]
+    }
+    if {$skip} {
+      lappend kept $name
+      continue
+    }
+    lassign [dict get $twins $plain] twin output
+    set data  [[$inst findITerm D] getNet]
+    set clock [[$inst findITerm CLK] getNet]
+    set out   [[$inst findITerm $output] getNet]
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    if {$output eq "Q"} {
+      set buffer [odb::dbInst_create $block [$db findMaster $inverter] ${name}_d_inverter]
+      set inverted [new_net ${name}_d_inverted]
+      [$buffer findITerm A] connect $data
+      [$buffer findITerm Y] connect $inverted
+      set data $inverted
+    }
+    [$flop findITerm D]   connect $data
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm SE]  connect $enable
+    if {$out ne "NULL"} {
+      [$flop findITerm QN] connect $out
+    }
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped for their scan twins, [llength $kept] exempt"
+  return $swapped
+}
+
+proc scan::plain_flops {twins} {
+  set left {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $twins [[$inst getMaster] getName]]} {
+      lappend left [$inst getName]
+    }
+  }
+  return $left
+}
+
+# ---- Clock gates ----
+# Every clock gate opens in shift, so its test enable is scan_en.
+proc scan::tie_gates {pattern enable_port} {
+  set enable [net_of_port $enable_port]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    if {[$iterm getNet] ne $enable} {
+      $iterm disconnect
+      $iterm connect $enable
+      incr moved
+    }
+  }
+  puts "scan: $moved clock gates moved onto $enable_port"
+}
+
+# ---- Stitching ----
+# Chains take equal shares of the flops from west to east. Within its strip
+# a chain runs north in bands through the west half and back south through
+# the east half, so that it starts and ends next to the south-edge pins.
+proc scan::order {flops chains band} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set placed {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    lappend placed [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  set placed [lsort -real -index 1 $placed]
+  set total [llength $placed]
+  set result {}
+  for {set k 0} {$k < $chains} {incr k} {
+    set strip [lrange $placed [expr {$k * $total / $chains}] [expr {($k + 1) * $total / $chains - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set north {}
+    foreach entry [lrange $strip 0 [expr {$half - 1}]] {
+      lassign $entry inst x y
+      set row [expr {int($y / $band)}]
+      lappend north [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+    }
+    set south {}
+    foreach entry [lrange $strip $half end] {
+      lassign $entry inst x y
+      set row [expr {int($y / $band)}]
+      lappend south [list $inst [expr {$row % 2 ? $x : -$x}] $row]
+    }
+    set north [lsort -integer -index 2 [lsort -real -index 1 $north]]
+    set south [lsort -integer -decreasing -index 2 [lsort -real -index 1 $south]]
+    lappend result [lmap entry [concat $north $south] { lindex $entry 0 }]
+  }
+  return $result
+}
+
+# The chain's ports get buffers of their own, placed at their pins.
+proc scan::port_buffer {port buffer_master net_in net_out} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${port}_scan_buffer]
+  [$buffer findITerm A] connect $net_in
+  [$buffer findITerm Y] connect $net_out
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc scan::stitch {flop_pattern chains band in_port out_port buffer_master report} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match $flop_pattern [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+      lappend flops $inst
+    }
+  }
+  set file [open $report w]
+  set k 0
+  foreach chain [order $flops $chains $band] {
+    set in_name  "$in_port\[$k\]"
+    set out_name "$out_port\[$k\]"
+
+    set first [new_net ${in_name}_buffered]
+    port_buffer $in_name $buffer_master [net_of_port $in_name] $first
+    set previous $first
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+    }
+
+    set bterm [$block findBTerm $out_name]
+    set old [$bterm getNet]
+    $bterm disconnect
+    set port_net [new_net ${out_name}_port]
+    $bterm connect $port_net
+    port_buffer $out_name $buffer_master $previous $port_net
+    if {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+      set driver [[lindex [$old getITerms] 0] getInst]
+      odb::dbNet_destroy $old
+      odb::dbInst_destroy $driver
+    }
+
+    # Every twin holds QN, so a chain with an odd number of flops inverts.
+    puts $file "chain $k $in_name -> $out_name flops [llength $chain] inverting [expr {[llength $chain] % 2}]"
+    foreach inst $chain {
+      puts $file "  [$inst getName]"
+    }
+    incr k
+  }
+  close $file
+  puts "scan: [llength $flops] flops stitched into $chains chains"
+}
