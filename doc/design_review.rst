@@ -81,8 +81,9 @@ R13   At a 40 um bump pitch the top's share   high      25.6 um checkerboard of 
                                                         0.5% and 2.5% split
 R14   The drop along the partition's M5       medium    Via stacks at most 15 um apart along every  own estimate with the top's
       straps is counted at neither level                M5 strap, span counted in the top's share   ``ir`` run
-R15   The outline does not repeat the bump    medium    358.4 x 256.0 um, 14 x 10 pitches           floorplan check in CI
-      pattern
+R15   The outline does not repeat the bump    medium    A whole even number of 25.6 um pitches in   floorplan check in CI
+      pattern                                           each direction (now 20 x 14, 512.0 x
+                                                        358.4 um)
 ====  ======================================  ========  ==========================================  ===============================
 
 2 Second review
@@ -131,4 +132,7 @@ macros in place of split runs         splitting, and reads spread evenly
 Run table of 32 slots per lane        Area                                        Rows of 8 runs allow three rows in
                                                                                   phase 1 while one merges
 C bursts of at most four beats        Each lane buffers whole bursts              none found
+Die of 512.0 x 358.4 um (20 x 14      The trial synthesis gave 65,155 cells per   Twice the planned die area; the
+pitches) in place of 358.4 x 256.0    PE against 22,000, which the 82 x 208 um    link crosses about 250 um each way
+                                      outline cannot hold at 54%                  to the middle channel
 ====================================  ==========================================  ==================================

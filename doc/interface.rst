@@ -107,8 +107,11 @@ Port               Dir    Width   Description
 ``irq``            out    1       ``STATUS.DONE`` and ``CTRL.IRQ_EN``
 =================  =====  ======  ============================================
 
-Every transfer completes with zero wait states, unless it gets an ERROR
-response, which takes the usual two cycles. A read in the transfer after a
+Every transfer completes with zero wait states, with two exceptions. An
+ERROR response takes the usual two cycles. A write to ``CTRL`` while
+``STATUS.BUSY`` is set or while the core is seen in reset takes one wait
+state, because its outcome depends on the write data (a ``START`` write gets
+ERROR, an ``IRQ_EN`` write alone gets OKAY). A read in the transfer after a
 write to the same register returns the written value. IDLE and BUSY
 transfers get an OKAY response with no effect.
 
@@ -183,7 +186,8 @@ that ``w_half`` selects (the lower half for an even local row).
 -------
 
 The registers are 32 bits wide and are listed below. Bits not named read as
-0 and ignore writes. Addresses not listed give an ERROR response.
+0 and ignore writes, and a write to a read-only register gets an OKAY
+response with no effect. Addresses not listed give an ERROR response.
 
 =======  =================  ======  =========  ===================================
 Offset   Name               Access  Reset      Description

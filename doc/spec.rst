@@ -41,7 +41,7 @@ Memory interfaces              4 AXI4 managers, 128-bit data, 40-bit address
 Configuration interface        AHB-Lite subordinate, 32-bit
 Pass-through link              288 bits each way, two register stages
 SRAM macros                    32 ``fakeram_256x64``, 8 ``fakeregfile_128x64``
-Cells (estimate)               22,000 per PE, 16,000 at the top
+Cells, first estimate          22,000 per PE, 16,000 at the top
 =============================  ==========================================
 
 2 Data formats
@@ -372,33 +372,45 @@ specification (section 3).
 7 Floorplan
 ===========
 
-The die is 358.4 um by 256.0 um, 14 by 10 bump pitches of 25.6 um. The
-four PEs stand in one row, PE0 to PE3 from west to east, each over the
-south-edge pins of its channel. The regions are listed below.
+The die is 512.0 um by 358.4 um (1.43:1), 20 by 14 bump pitches of
+25.6 um, so every tile of the chip sees the same bump pattern with VDD and
+VSS in the same places. The four PEs stand in one row, PE0 to PE3 from west
+to east, each over the south-edge pins of its channel. The regions are
+listed below.
 
 ====================  ==============  ======================================
 Region                Size (um)       Contents
 ====================  ==============  ======================================
-``spgemm_pe``         82 x 208        8 queue macros in two columns of four,
+``spgemm_pe``         120.4 x 272.0   8 queue macros in two columns of four,
                                       logic between and below them
-south band            358.4 x 40      ``chan_if``, ``b_fetch``, ``rob``
+south band            512.0 x 78.4    ``chan_if``, ``b_fetch``, ``rob``
                                       macros, crossbars, ``row_dispatch``,
                                       channel p under PE p
-middle channel        12 x 208        ``link_pipe`` registers, clock trunk
-other PE channels     4 x 208         routing only
-north strip           358.4 x 8       ``ahb_regs``, ``cfg_sync``, clock,
+middle channel        12 x 272.0      ``link_pipe`` registers, clock trunk
+other PE channels     4 x 272.0       routing only
+north strip           512.0 x 8       ``ahb_regs``, ``cfg_sync``, clock,
                                       reset and scan entry
-west and east strips  5.2 x 208       link port buffers
+west and east strips  5.2 x 272.0     link port buffers
 ====================  ==============  ======================================
+
+The widths add up as 2 x 5.2 + 4 x 120.4 + 2 x 4 + 12 = 512.0 um, and the
+heights as 78.4 + 272.0 + 8 = 358.4 um.
+
+The trial synthesis of the PE gave 65,155 cells and about 12,000 um2 of
+placed cells, against the 22,000 cells of the first estimate. At the
+planned utilization of 54% the PE then needs (12,000 + 5,618) / 0.54, or
+about 32,600 um2, for cells and its eight macros (8 x 16.72 x 42.0 =
+5,618 um2). The first outline of 82 x 208 um (17,056 um2) cannot hold it,
+so the die was grown to the next outline of about 1.4:1 that is a whole
+even number of bump pitches in each direction. The PE outline gives
+32,749 um2. The outline is derived again from the synthesized cell count at
+RTL freeze.
 
 In a PE the west macro column is mirrored so that both columns face the
 logic between them. Lane 0 uses the west column and lane 1 the east column.
 The PE pins are on the south edge on M5. The partition routes on M1 to M5,
 and the top routes on M6 and M7 over it. The link crosses PE0 and PE1, or PE2
 and PE3, on M6 to its registers in the middle channel.
-
-The outline figures are first estimates, to be derived again from the
-synthesized cell counts at RTL freeze.
 
 8 Power grid
 ============
