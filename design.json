@@ -45,7 +45,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/spgemm_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": ["fakeram_256x64", "fakeregfile_128x64", "spgemm_pe"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/spgemm_tile_func.sdc"]},
   "goal": {"figure": "bench_products_per_cycle", "claimed": null},

@@ -1,0 +1,206 @@
+// ----------------------------------------------------------------------------
+// rob.sv  Reorder buffer of one channel, one partition per PE
+// ----------------------------------------------------------------------------
+
+module rob (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         write_valid,
+  input  logic [1:0]   write_pe,
+  input  logic [127:0] write_beat,
+
+  output logic [3:0]   head_valid,
+  output logic [127:0] head_beat [4],
+  input  logic [3:0]   head_pop,
+
+  output logic [3:0]   release_beat,
+  output logic [3:0]   partition_empty,
+  output logic         idle
+);
+
+  // ---- Partition state ----
+  logic [5:0]   count         [4];
+  logic [4:0]   write_pointer [4];
+  logic [4:0]   read_pointer  [4];
+
+  logic         read_pending;
+  logic [1:0]   read_partition;
+  logic [4:0]   read_slot;
+  logic [1:0]   read_turn;
+
+  logic [127:0] read_beat;
+  logic [3:0]   bypass;
+  logic [3:0]   store;
+  logic [3:0]   load;
+
+  // ---- Buffer macros ----
+  logic         read_enable;
+  logic [6:0]   read_address;
+
+  sram_1r1w_128x64 u_sram_low (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_beat[63:0]),
+    .write_enable  (write_valid),
+    .write_address ({write_pe, write_pointer[write_pe]}),
+    .write_data    (write_beat[63:0])
+  );
+
+  sram_1r1w_128x64 u_sram_high (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_beat[127:64]),
+    .write_enable  (write_valid),
+    .write_address ({write_pe, write_pointer[write_pe]}),
+    .write_data    (write_beat[127:64])
+  );
+
+  // ---- Arrival and head load ----
+  // Every arriving beat is written at its partition's tail. It only counts as
+  // stored when it cannot go straight to an empty head, so the late pop only
+  // steers registers and never the macro's write enable.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      bypass[q] = write_valid && (write_pe == 2'(q)) && (count[q] == 6'd0) &&
+                  (!head_valid[q] || head_pop[q]);
+      store[q]  = write_valid && (write_pe == 2'(q)) && !bypass[q];
+      load[q]   = read_pending && (read_partition == 2'(q)) && (read_slot == read_pointer[q]) &&
+                  (!head_valid[q] || head_pop[q]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 4'd0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (load[q] || bypass[q]) begin
+          head_valid[q] <= 1'b1;
+        end else if (head_pop[q]) begin
+          head_valid[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_head
+    logic         head_clock;
+    logic [127:0] beat;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[q] || bypass[q]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      beat <= load[q] ? read_beat : write_beat;
+    end
+
+    assign head_beat[q] = beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        count[q]         <= 6'd0;
+        write_pointer[q] <= 5'd0;
+        read_pointer[q]  <= 5'd0;
+      end
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        count[q]         <= count[q] + {5'd0, store[q]} - {5'd0, load[q]};
+        write_pointer[q] <= write_pointer[q] + {4'd0, store[q]};
+        read_pointer[q]  <= read_pointer[q] + {4'd0, load[q]};
+      end
+    end
+  end
+
+  // ---- Head refill reads ----
+  // A read is issued every cycle for some partition with stored beats, before
+  // its head is known to pop. The data is taken only if the read pointer still
+  // matches and the head is free; otherwise it is dropped and read again. A
+  // read that follows a matching read of the same partition fetches the next
+  // slot, so a partition streams one beat per cycle out of the macros.
+  logic [3:0] ahead;
+  logic [3:0] candidate;
+  logic [3:0] refill;
+  logic [3:0] choice;
+  logic       chosen;
+  logic [1:0] chosen_partition;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      ahead[q]     = read_pending && (read_partition == 2'(q)) && (read_slot == read_pointer[q]);
+      candidate[q] = (count[q] > {5'd0, ahead[q]});
+      refill[q]    = candidate[q] && !head_valid[q];
+    end
+    choice = (refill != 4'd0) ? refill : candidate;
+
+    chosen           = 1'b0;
+    chosen_partition = read_turn;
+    for (int i = 0; i < 4; i++) begin
+      if (!chosen && choice[2'(read_turn + 2'(i))]) begin
+        chosen           = 1'b1;
+        chosen_partition = 2'(read_turn + 2'(i));
+      end
+    end
+  end
+
+  assign read_enable  = chosen;
+  assign read_address = {chosen_partition,
+                         read_pointer[chosen_partition] + {4'd0, ahead[chosen_partition]}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_turn    <= 2'd0;
+    end else begin
+      read_pending <= chosen;
+      if (chosen) begin
+        read_turn <= chosen_partition + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chosen) begin
+      read_partition <= chosen_partition;
+      read_slot      <= read_address[4:0];
+    end
+  end
+
+  // ---- Space release ----
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_beat <= 4'd0;
+    end else begin
+      release_beat <= head_pop & head_valid;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      partition_empty[q] = !head_valid[q] && (count[q] == 6'd0);
+    end
+  end
+
+  assign idle = &partition_empty;
+
+  // ---- Checks ----
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        assert (!(store[q] && count[q] == 6'd32));
+        assert (!(head_pop[q] && !head_valid[q]));
+        assert (!(load[q] && count[q] == 6'd0));
+      end
+    end
+  end
+
+endmodule
