@@ -63,8 +63,10 @@ Signal             Dir    Width   Use
 ``rready``         out    1       high after reset
 =================  =====  ======  ============================================
 
-During ``rst_n`` and in the first cycle after it, every valid and ready
-output is low. Write data follows the order of the AW requests, as AXI4
+Every valid and ready output is low from the first rising edge of ``clk``
+with ``rst_n`` low until the end of the first cycle after ``rst_n`` rises.
+The outputs are registered and the reset is synchronous, so in the cycle in
+which ``rst_n`` first falls they still hold their earlier values. Write data follows the order of the AW requests, as AXI4
 requires. Reads with different IDs may return in any order and interleaved
 beat by beat; the tile accepts any such order.
 

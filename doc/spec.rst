@@ -313,8 +313,8 @@ transactions with the tile. The effect of each reset alone is listed below.
 Reset            Effect
 ===============  ==========================================================
 ``rst_n`` alone  All core state is cleared and a running job is abandoned.
-                 AXI valids and readies are low during reset and in the
-                 first cycle after it. The AHB registers keep their values.
+                 AXI valids and readies are low from the first clock edge
+                 of the reset to the first cycle after it. The AHB registers keep their values.
                  ``STATUS.BUSY`` clears and ``STATUS.CORE_RESET`` reads 1
                  while the AHB side sees the core in reset. A ``CTRL.START``
                  write in that time gets an ERROR response.
