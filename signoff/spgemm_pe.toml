@@ -29,3 +29,21 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+# ---- Partition port budgets ----
+# Half the period on each side of the boundary, from the mean clock arrival.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.000]
+output_ns = [0.0, 5.000]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0

@@ -40,3 +40,43 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+# ---- Port budgets the specification leaves to the team ----
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.530]            # reset controller beside the tile, timed like a memory port
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 1.000]            # against ahb_clk, as the AHB-Lite ports
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 6.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.000]           # tester pins at 100 MHz
+output_ns = [0.0, 3.000]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 6.0
+
+# ---- Clock-domain crossings ----
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.ahb_reset_flag", "u_cfg_sync.start_req", "u_cfg_sync.done_ack", "u_cfg_sync.core_reset_ack",
+          "u_cfg_sync.core_reset_flag", "u_cfg_sync.start_ack", "u_cfg_sync.done_req", "u_cfg_sync.ahb_reset_ack"]
+reason = "four-phase request, acknowledge and reset indication bits, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.rows", "u_ahb_regs.base"]
+reason = "configuration held by ERROR responses from the start request until the core acknowledges its capture"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.done_cycles", "u_cfg_sync.done_products", "u_cfg_sync.done_overflows", "u_cfg_sync.done_bus_error"]
+reason = "counters held by the core while its done request is high"
