@@ -29,25 +29,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "spgemm_tile_tb",
-    "files": ["tb/axi_memory.sv", "tb/spgemm_tile_tb.sv"],
+    "files": [
+      "tb/axi_memory.sv",
+      "tb/spgemm_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=long",
+      "+test=empty",
+      "+test=special",
+      "+test=fill",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=regs",
+      "+test=latency",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/spgemm_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "spgemm_pe"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "spgemm_pe"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/spgemm_tile_func.sdc"]},
-  "goal": {"figure": "bench_products_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/spgemm_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_products_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
