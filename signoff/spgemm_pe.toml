@@ -14,6 +14,11 @@ gds   = "build/spgemm_pe/final.gds"
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
+# Only the tile testbench, in which the PE is tested, reads this one.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
 # ---- Modes ----
 [[mode]]
 name = "func"
