@@ -153,7 +153,7 @@ Port                         Dir    Width   Description
 ``req_index``                out    32      B table: local B row index;
                                             data: start offset in beats
 ``req_length``               out    11      data: length in elements
-``req_credit``               in     1       4 request slots at the top
+``req_credit``               in     1       8 request slots at the top
 ``ret_valid``                in     1       return beat
 ``ret_kind``                 in     2       0 A data, 1 B table entry, 2 B
                                             data
@@ -172,7 +172,7 @@ Port                         Dir    Width   Description
 ``w_data``                   out    128
 ``w_half``                   out    2       bit 0 lower, bit 1 upper 64 bits
 ``w_last``                   out    1
-``w_credit``                 in     1       8 W slots at the top
+``w_credit``                 in     1       4 W slots at the top
 ===========================  =====  ======  ===================================
 
 A data requests go to the PE's own channel. The top issues the A data read

@@ -450,6 +450,18 @@ registers. Of the 588 ps left inside the PE, a flop's clock-to-output
 over 400 ps of slack. The partition clock insertion delay target is 200 ps
 at SS, and the top balances its own flops to the partition's internal flops.
 
+The budgets of the top ports that the requirements leave open are listed
+below. Each counts from the mean clock arrival at the registers.
+
+==============  ======  ==========  ============================================
+Port            Mode    Budget      Reason
+==============  ======  ==========  ============================================
+``rst_n``       func    530 ps      reset controller beside the tile, timed as
+                                    a memory port
+``hresetn``     func    1,000 ps    against ``ahb_clk``, as the AHB-Lite ports
+``scan_*``      shift   3,000 ps    tester pins at 100 MHz
+==============  ======  ==========  ============================================
+
 10 ECO
 ======
 
