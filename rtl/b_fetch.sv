@@ -53,30 +53,66 @@ module b_fetch (
   localparam logic [1:0] KIND_B_TABLE = 2'd1;
   localparam logic [1:0] KIND_B_DATA  = 2'd2;
 
-  localparam logic [5:0] ID_TABLE   = 6'd2;
-  localparam int         FIRST_ID   = 3;
-  localparam logic [3:0] A_BUFFER   = 4'd8;
-  localparam logic [5:0] PARTITION  = 6'd32;
-  localparam int         PENDING    = 24;
+  localparam logic [5:0] ID_TABLE    = 6'd2;
+  localparam int         FIRST_ID    = 3;
+  localparam logic [5:0] DATA_IDS    = 6'd61;
+  localparam logic [3:0] A_BUFFER    = 4'd8;
+  localparam logic [5:0] PARTITION   = 6'd32;
+  localparam int         PENDING     = 32;
+  localparam int         TABLE_DEPTH = 2;
+  localparam int         DATA_DEPTH  = 2;
 
-  logic accept_a;
-  logic accept_table;
-  logic accept_data;
+  // ---- Request register ----
+  // Every offered request is taken into this register at the channel end:
+  // the readies below count it, so the crossbar never waits on the queues.
+  logic        in_valid;
+  logic [1:0]  in_kind;
+  logic [1:0]  in_pe;
+  logic [1:0]  in_lane;
+  logic [4:0]  in_run;
+  logic [31:0] in_index;
+  logic [10:0] in_length;
+  logic        in_clock;
+  logic        in_a;
+  logic        in_table;
+  logic        in_data;
+
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (in_clock)
+  );
+
+  always_ff @(posedge in_clock) begin
+    in_kind   <= request_kind;
+    in_pe     <= request_pe;
+    in_lane   <= request_lane;
+    in_run    <= request_run;
+    in_index  <= request_index;
+    in_length <= request_length;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= request_valid;
+    end
+  end
+
+  // A B data request of zero length is dropped here, so it takes no ID.
+  assign in_a     = in_valid && (in_kind == KIND_A_DATA);
+  assign in_table = in_valid && (in_kind == KIND_B_TABLE);
+  assign in_data  = in_valid && (in_kind == KIND_B_DATA) && (in_length != 11'd0);
 
   // ---- Partition space ----
   logic [5:0] space [4];
-
-  // ---- Address pages ----
-  // A request keeps its beat offset as a 4 KB page and a beat in the page.
-  // The page starts as the offset's upper bits and has the base added in the
-  // cycle after acceptance, so no base addition lies on the AR path; a piece
-  // that ends on a page boundary moves the page on by one.
 
   // ---- A data ----
   // Pieces of at most eight beats, the size of the PE's A buffer, issued
   // against its credits.
   logic        a_busy;
-  logic        a_based;
   logic [27:0] a_page;
   logic [7:0]  a_beat;
   logic [10:0] a_remaining;
@@ -94,8 +130,7 @@ module b_fetch (
   assign a_piece  = (a_needed < a_room) ? a_needed : a_room;
   assign a_final  = (a_remaining <= 11'(a_piece * 4'd3));
 
-  assign accept_a       = request_valid && (request_kind == KIND_A_DATA) && !a_busy;
-  assign a_read_valid   = a_busy && a_based && (a_credit >= a_piece);
+  assign a_read_valid   = a_busy && (a_credit >= a_piece);
   assign a_read_address = {a_page, a_beat};
   assign a_read_length  = a_piece - 4'd1;
 
@@ -104,8 +139,8 @@ module b_fetch (
       a_busy   <= 1'b0;
       a_credit <= A_BUFFER;
     end else begin
-      if (accept_a) begin
-        a_busy <= (request_length != 11'd0);
+      if (in_a) begin
+        a_busy <= (in_length != 11'd0);
       end else if (a_read_grant && a_final) begin
         a_busy <= 1'b0;
       end
@@ -113,23 +148,12 @@ module b_fetch (
     end
   end
 
+  // A piece that ends on a 4 KB boundary moves the page on by one.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      a_based <= 1'b0;
-    end else if (accept_a) begin
-      a_based <= 1'b0;
-    end else if (a_busy) begin
-      a_based <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept_a) begin
-      a_page      <= {4'd0, request_index[31:8]};
-      a_beat      <= request_index[7:0];
-      a_remaining <= request_length;
-    end else if (a_busy && !a_based) begin
-      a_page      <= a_page + a_data_base;
+    if (in_a) begin
+      a_page      <= a_data_base + {4'd0, in_index[31:8]};
+      a_beat      <= in_index[7:0];
+      a_remaining <= in_length;
     end else if (a_read_grant) begin
       a_page      <= a_page + {27'd0, 9'(9'(a_beat) + 9'(a_piece)) >= 9'd256};
       a_beat      <= a_beat + 8'(a_piece);
@@ -139,51 +163,56 @@ module b_fetch (
 
   // ---- B table entries ----
   // Two entries share a beat, so the read is of the aligned beat and the
-  // entry's half is kept for the return.
-  logic        table_busy;
-  logic        table_based;
-  logic [27:0] table_page;
-  logic [7:0]  table_beat;
-  logic        table_half;
+  // entry's half is kept for the return. Queue entry: PE, lane, run, half,
+  // beat address.
+  logic [45:0] table_entry [TABLE_DEPTH];
+  logic [45:0] table_head;
+  logic        table_write;
+  logic        table_read;
+  logic [2:0]  table_count;
   logic [1:0]  table_pe;
-  logic [1:0]  table_lane;
-  logic [4:0]  table_run;
+  logic [7:0]  table_tag;
 
   logic [9:0]  pending_entry [PENDING];
   logic [4:0]  pending_write;
   logic [4:0]  pending_read;
-  logic [4:0]  pending_count;
+  logic [5:0]  pending_count;
   logic        pending_pop;
 
-  assign accept_table       = request_valid && (request_kind == KIND_B_TABLE) && !table_busy;
-  assign table_read_valid   = table_busy && table_based && (space[table_pe] != 6'd0) &&
-                              (pending_count != 5'(PENDING));
-  assign table_read_address = {table_page, table_beat};
+  for (genvar e = 0; e < TABLE_DEPTH; e++) begin : g_table
+    logic        entry_clock;
+    logic [45:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_table && (table_write == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= {in_pe, in_lane, in_run, in_index[0], b_table_base + {5'd0, in_index[31:9]}, in_index[8:1]};
+    end
+
+    assign table_entry[e] = entry;
+  end
+
+  assign table_head         = table_entry[table_read];
+  assign table_pe           = table_head[45:44];
+  assign table_tag          = table_head[43:36];
+  assign table_read_address = table_head[35:0];
+  assign table_read_valid   = (table_count != 3'd0) && (space[table_pe] != 6'd0) &&
+                              (pending_count != 6'(PENDING));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_busy  <= 1'b0;
-      table_based <= 1'b0;
+      table_write <= 1'd0;
+      table_read  <= 1'd0;
+      table_count <= 3'd0;
     end else begin
-      if (accept_table) begin
-        table_busy <= 1'b1;
-      end else if (table_read_grant) begin
-        table_busy <= 1'b0;
-      end
-      table_based <= table_busy && !accept_table && !table_read_grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept_table) begin
-      table_pe   <= request_pe;
-      table_lane <= request_lane;
-      table_run  <= request_run;
-      table_page <= {5'd0, request_index[31:9]};
-      table_beat <= request_index[8:1];
-      table_half <= request_index[0];
-    end else if (table_busy && !table_based) begin
-      table_page <= table_page + b_table_base;
+      table_write <= table_write + in_table;
+      table_read  <= table_read + table_read_grant;
+      table_count <= table_count + {2'd0, in_table} - {2'd0, table_read_grant};
     end
   end
 
@@ -200,7 +229,7 @@ module b_fetch (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= {table_pe, table_lane, table_run, table_half};
+      entry <= {table_pe, table_tag};
     end
 
     assign pending_entry[e] = entry;
@@ -212,123 +241,186 @@ module b_fetch (
     if (!rst_n) begin
       pending_write <= 5'd0;
       pending_read  <= 5'd0;
-      pending_count <= 5'd0;
+      pending_count <= 6'd0;
     end else begin
-      if (table_read_grant) begin
-        pending_write <= (pending_write == 5'(PENDING - 1)) ? 5'd0 : pending_write + 5'd1;
-      end
-      if (pending_pop) begin
-        pending_read <= (pending_read == 5'(PENDING - 1)) ? 5'd0 : pending_read + 5'd1;
-      end
-      pending_count <= pending_count + {4'd0, table_read_grant} - {4'd0, pending_pop};
+      pending_write <= pending_write + {4'd0, table_read_grant};
+      pending_read  <= pending_read + {4'd0, pending_pop};
+      pending_count <= pending_count + {5'd0, table_read_grant} - {5'd0, pending_pop};
     end
   end
 
-  // ---- B data ----
-  // A row takes its ID when it is accepted and issues pieces of at most 16
-  // beats, split at 4 KB. One piece of a row is in flight at a time, so the
-  // ID table needs no piece counts.
+  // ---- B data piece sizes ----
+  // A piece is at most 16 beats and stops at the next 4 KB boundary. The
+  // first piece of a row is sized in the request register and later ones in
+  // the cycle after the previous piece, so no division lies on the AR path.
+  logic [5:0] first_chunk;
+  logic [4:0] first_needed;
+  logic [4:0] first_room;
+  logic [4:0] first_piece;
+  logic       first_final;
+
+  assign first_chunk  = (in_length > 11'd48) ? 6'd48 : in_length[5:0];
+  assign first_needed = 5'(((12'(first_chunk) + 12'd2) * 12'd43) >> 7);
+  assign first_room   = (in_index[7:4] == 4'hf) ? (5'd16 - {1'b0, in_index[3:0]}) : 5'd16;
+  assign first_piece  = (first_needed < first_room) ? first_needed : first_room;
+  assign first_final  = (in_length <= 11'd48) && (first_needed <= first_room);
+
+  // ---- B data queue ----
+  // A row takes its ID in the request register and waits here for the issue
+  // stage. Queue entry: ID, PE, page, beat, length, first piece, final flag.
+  localparam int DATA_WORD = 61;
+
+  logic [DATA_WORD-1:0] data_entry [DATA_DEPTH];
+  logic [DATA_WORD-1:0] data_head;
+  logic                 data_write;
+  logic                 data_read;
+  logic [2:0]           data_count;
+  logic                 data_load;
+  logic [5:0]           free_id;
+
+  for (genvar e = 0; e < DATA_DEPTH; e++) begin : g_data
+    logic                 entry_clock;
+    logic [DATA_WORD-1:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_data && (data_write == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= {free_id, in_pe, b_data_base + {4'd0, in_index[31:8]}, in_index[7:0], in_length,
+                first_piece, first_final};
+    end
+
+    assign data_entry[e] = entry;
+  end
+
+  assign data_head = data_entry[data_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_write <= 1'd0;
+      data_read  <= 1'd0;
+      data_count <= 3'd0;
+    end else begin
+      data_write <= data_write + in_data;
+      data_read  <= data_read + data_load;
+      data_count <= data_count + {2'd0, in_data} - {2'd0, data_load};
+    end
+  end
+
+  // ---- B data issue ----
+  // The stage loads the next row in the cycle its last piece is granted.
+  // One piece of a row is in flight at a time, so the ID table needs no
+  // piece counts.
   logic        data_busy;
-  logic        data_based;
   logic        data_open;
   logic [5:0]  data_id;
   logic [1:0]  data_pe;
   logic [27:0] data_page;
   logic [7:0]  data_beat;
   logic [10:0] data_remaining;
-  logic [5:0]  data_chunk;
-  logic [4:0]  data_needed;
-  logic [4:0]  data_room;
   logic [4:0]  data_piece;
   logic        data_final;
+  logic [5:0]  next_chunk;
+  logic [4:0]  next_needed;
+  logic [4:0]  next_room;
+  logic        retire;
+  logic        retire_current;
 
-  logic [63:FIRST_ID] id_busy;
-  logic [8:0]         id_entry [FIRST_ID:63];
-  logic               id_free;
-  logic [5:0]         free_id;
-  logic               take_id;
+  assign next_chunk  = (data_remaining > 11'd48) ? 6'd48 : data_remaining[5:0];
+  assign next_needed = 5'(((12'(next_chunk) + 12'd2) * 12'd43) >> 7);
+  assign next_room   = (data_beat[7:4] == 4'hf) ? (5'd16 - {1'b0, data_beat[3:0]}) : 5'd16;
 
-  // Lowest free ID
-  always_comb begin
-    id_free = 1'b0;
-    free_id = 6'd0;
-    for (int i = 63; i >= FIRST_ID; i--) begin
-      if (!id_busy[i]) begin
-        id_free = 1'b1;
-        free_id = 6'(i);
-      end
-    end
-  end
-
-  assign data_chunk  = (data_remaining > 11'd48) ? 6'd48 : data_remaining[5:0];
-  assign data_needed = 5'(((12'(data_chunk) + 12'd2) * 12'd43) >> 7);
-  assign data_room   = (data_beat[7:4] == 4'hf) ? (5'd16 - {1'b0, data_beat[3:0]}) : 5'd16;
-  assign data_piece  = (data_needed < data_room) ? data_needed : data_room;
-  assign data_final  = (data_remaining <= 11'(data_piece * 5'd3));
-
-  assign accept_data       = request_valid && (request_kind == KIND_B_DATA) && !data_busy && id_free;
-  assign take_id           = accept_data && (request_length != 11'd0);
-  assign data_read_valid   = data_busy && data_based && !data_open && (space[data_pe] >= {1'b0, data_piece});
+  assign data_load         = (data_count != 3'd0) && (!data_busy || (data_read_grant && data_final));
+  assign data_read_valid   = data_busy && !data_open && (space[data_pe] >= {1'b0, data_piece});
   assign data_read_id      = data_id;
   assign data_read_address = {data_page, data_beat};
   assign data_read_length  = 4'(data_piece - 5'd1);
 
-  always_ff @(posedge clk) begin
-    if (accept_data) begin
-      data_id        <= free_id;
-      data_pe        <= request_pe;
-      data_page      <= {4'd0, request_index[31:8]};
-      data_beat      <= request_index[7:0];
-      data_remaining <= request_length;
-    end else if (data_busy && !data_based) begin
-      data_page      <= data_page + b_data_base;
-    end else if (data_read_grant) begin
-      data_page      <= data_page + {27'd0, 9'(9'(data_beat) + 9'(data_piece)) >= 9'd256};
-      data_beat      <= data_beat + 8'(data_piece);
-      data_remaining <= data_remaining - 11'(data_piece * 5'd3);
-    end
-  end
-
-  // ---- ID table ----
   // An ID is free again after the last beat of its row: the last beat of a
   // piece when no piece of the row is left to issue.
-  logic retire;
-  logic retire_current;
-
   assign retire         = response_valid && response_last && (response_id >= 6'(FIRST_ID));
   assign retire_current = retire && data_busy && (response_id == data_id);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_busy  <= 1'b0;
-      data_based <= 1'b0;
-      data_open  <= 1'b0;
-      id_busy    <= '0;
+      data_busy <= 1'b0;
+      data_open <= 1'b0;
     end else begin
-      if (accept_data) begin
-        data_based <= 1'b0;
-      end else if (data_busy) begin
-        data_based <= 1'b1;
-      end
-      if (accept_data) begin
-        data_busy <= take_id;
+      if (data_load) begin
+        data_busy <= 1'b1;
       end else if (data_read_grant && data_final) begin
         data_busy <= 1'b0;
       end
-      if (accept_data) begin
+      if (data_load) begin
         data_open <= 1'b0;
       end else if (data_read_grant) begin
         data_open <= 1'b1;
       end else if (retire_current) begin
         data_open <= 1'b0;
       end
-      for (int i = FIRST_ID; i < 64; i++) begin
-        if (take_id && (free_id == 6'(i))) begin
-          id_busy[i] <= 1'b1;
-        end else if (retire && !retire_current && (response_id == 6'(i))) begin
-          id_busy[i] <= 1'b0;
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_load) begin
+      {data_id, data_pe, data_page, data_beat, data_remaining, data_piece, data_final} <= data_head;
+    end else if (data_read_grant) begin
+      data_page      <= data_page + {27'd0, 9'(9'(data_beat) + 9'(data_piece)) >= 9'd256};
+      data_beat      <= data_beat + 8'(data_piece);
+      data_remaining <= data_remaining - 11'(data_piece * 5'd3);
+    end else begin
+      data_piece     <= (next_needed < next_room) ? next_needed : next_room;
+      data_final     <= (data_remaining <= 11'd48) && (next_needed <= next_room);
+    end
+  end
+
+  // ---- ID table ----
+  // The next free ID is found a cycle ahead from the registered busy flags,
+  // with the ID taken in this cycle masked, so the allocation is a register
+  // read. An ID retired in this cycle is seen free a cycle later.
+  logic [63:FIRST_ID] id_busy;
+  logic [63:FIRST_ID] id_taken;
+  logic [63:FIRST_ID] id_available;
+  logic [63:FIRST_ID] id_retired;
+  logic [63:FIRST_ID] free_next;
+  logic [63:FIRST_ID] free_onehot;
+  logic [5:0]         free_count;
+  logic [8:0]         id_entry [FIRST_ID:63];
+
+  always_comb begin
+    logic below;
+    id_taken     = in_data ? free_onehot : '0;
+    id_available = ~id_busy & ~id_taken;
+    below        = 1'b0;
+    for (int i = FIRST_ID; i < 64; i++) begin
+      free_next[i] = id_available[i] && !below;
+      below        = below || id_available[i];
+    end
+    for (int i = FIRST_ID; i < 64; i++) begin
+      id_retired[i] = retire && !retire_current && (response_id == 6'(i));
+    end
+  end
+
+  always_comb begin
+    free_id = 6'd0;
+    for (int i = FIRST_ID; i < 64; i++) begin
+      free_id = free_id | (free_onehot[i] ? 6'(i) : 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      id_busy     <= '0;
+      free_onehot <= {{(63 - FIRST_ID){1'b0}}, 1'b1};
+      free_count  <= DATA_IDS;
+    end else begin
+      id_busy     <= (id_busy | id_taken) & ~id_retired;
+      free_onehot <= free_next;
+      free_count  <= free_count - {5'd0, in_data} + {5'd0, id_retired != '0};
     end
   end
 
@@ -338,13 +430,13 @@ module b_fetch (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (take_id && (free_id == 6'(i))),
+      .enable      (id_taken[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= {request_pe, request_lane, request_run};
+      entry <= {in_pe, in_lane, in_run};
     end
 
     assign id_entry[i] = entry;
@@ -367,8 +459,18 @@ module b_fetch (
   end
 
   // ---- Request acceptance ----
-  // Kind 3 is not defined and is taken and dropped.
-  assign request_ready = {1'b1, !data_busy && id_free, !table_busy, !a_busy};
+  // A request offered now lands in the queues two cycles on, so the readies
+  // leave room for the one in the request register. A B data request also
+  // needs an ID for itself and one for that request. Kind 3 is not defined
+  // and is taken and dropped.
+  logic ready_a;
+  logic ready_table;
+  logic ready_data;
+
+  assign ready_a       = !a_busy && !in_a;
+  assign ready_table   = (table_count + {2'd0, in_table}) < 3'(TABLE_DEPTH);
+  assign ready_data    = ((data_count + {2'd0, in_data}) < 3'(DATA_DEPTH)) && (free_count >= 6'd2);
+  assign request_ready = {1'b1, ready_data, ready_table, ready_a};
 
   // ---- Response tags ----
   always_comb begin
@@ -387,13 +489,17 @@ module b_fetch (
     end
   end
 
-  assign idle = !a_busy && !table_busy && !data_busy && (id_busy == '0) && (pending_count == 5'd0);
+  assign idle = !in_valid && !a_busy && (table_count == 3'd0) && (data_count == 3'd0) && !data_busy &&
+                (id_busy == '0) && (pending_count == 6'd0);
 
   // ---- Checks ----
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(pending_pop && pending_count == 5'd0));
+      assert (!(pending_pop && pending_count == 6'd0));
       assert (!(retire && !retire_current && !id_busy[response_id]));
+      assert (!(in_a && a_busy));
+      assert (!(in_table && table_count == 3'(TABLE_DEPTH)));
+      assert (!(in_data && (data_count == 3'(DATA_DEPTH) || free_onehot == '0)));
       assert (!(a_read_grant && !a_read_valid));
       assert (!(table_read_grant && !table_read_valid));
       assert (!(data_read_grant && !data_read_valid));

@@ -58,7 +58,7 @@ module spgemm_pe #(
   localparam int         SOURCE_BITS = $clog2(SOURCES);
   localparam int         SOURCE_A    = 0;
   localparam int         SOURCE_T    = 1;
-  localparam logic [2:0] REQ_SLOTS   = 3'd4;
+  localparam logic [3:0] REQ_SLOTS   = 4'd8;
 
   localparam logic [1:0] KIND_A_DATA  = 2'd0;
   localparam logic [1:0] KIND_B_TABLE = 2'd1;
@@ -338,7 +338,7 @@ module spgemm_pe #(
   logic [SOURCE_BITS-1:0] last_source;
   logic [SOURCE_BITS-1:0] grant_source;
   logic                   grant;
-  logic [2:0]             req_slots;
+  logic [3:0]             req_slots;
 
   always_comb begin
     source_valid[SOURCE_A]   = areq_valid;
@@ -381,7 +381,7 @@ module spgemm_pe #(
         grant_source = candidate;
       end
     end
-    grant = found && (req_slots != 3'd0);
+    grant = found && (req_slots != 4'd0);
     for (int s = 0; s < SOURCES; s++) begin
       source_grant[s] = grant && (grant_source == SOURCE_BITS'(s));
     end
@@ -399,7 +399,7 @@ module spgemm_pe #(
       if (grant) begin
         last_source <= grant_source;
       end
-      req_slots <= req_slots + {2'd0, req_credit_q} - {2'd0, grant};
+      req_slots <= req_slots + {3'd0, req_credit_q} - {3'd0, grant};
     end
   end
 

@@ -29,32 +29,46 @@ module xbar_req (
   localparam logic [1:0] KIND_A_DATA = 2'd0;
 
   // Request word: kind, lane, run, index, length.
-  localparam int WORD = 52;
+  localparam int WORD  = 52;
+  localparam int SLOTS = 8;
 
-  // ---- PE side: request queues ----
-  // The queue entries are written straight from the PE pins, so they are the
-  // top's registers of the req_ pins. The oldest entry of each queue is
-  // offered to the channel it targets.
-  logic [WORD-1:0] queue_word   [4][4];
-  logic [1:0]      queue_target [4][4];
-  logic [1:0]      queue_write  [4];
-  logic [1:0]      queue_read   [4];
-  logic [2:0]      queue_count  [4];
-  logic [3:0]      head_valid;
-  logic [1:0]      head_target  [4];
-  logic [WORD-1:0] head_word    [4];
-  logic [3:0]      granted      [4];
-  logic [3:0]      pop;
+  // ---- PE side: request slots ----
+  // Each PE has eight slots, one for each of its request credits. The slots
+  // are written straight from the PE pins, so they are the top's registers of
+  // the req_ pins. A slot is written at the lowest free index and records
+  // which valid slots are older than itself, so that each channel can take
+  // the oldest request for it without waiting behind requests for other
+  // channels.
+  logic [WORD-1:0]  slot_word   [4][SLOTS];
+  logic [1:0]       slot_target [4][SLOTS];
+  logic [SLOTS-1:0] slot_valid  [4];
+  logic [SLOTS-1:0] slot_older  [4][SLOTS];
+  logic [SLOTS-1:0] slot_free   [4];
+  logic [SLOTS-1:0] slot_write  [4];
+  logic [SLOTS-1:0] slot_taken  [4];
+  logic [2:0]       taken_count [4];
+  logic [3:0]       credit_owed [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_queue
-    for (genvar e = 0; e < 4; e++) begin : g_entry
+    // Lowest free slot
+    always_comb begin
+      slot_free[p] = ~slot_valid[p];
+      for (int e = 0; e < SLOTS; e++) begin
+        slot_write[p][e] = pe_valid[p] && slot_free[p][e];
+        for (int f = 0; f < e; f++) begin
+          slot_write[p][e] = slot_write[p][e] && !slot_free[p][f];
+        end
+      end
+    end
+
+    for (genvar e = 0; e < SLOTS; e++) begin : g_entry
       logic            entry_clock;
       logic [WORD-1:0] word;
       logic [1:0]      target;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (pe_valid[p] && (queue_write[p] == 2'(e))),
+        .enable      (slot_write[p][e]),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );
@@ -64,58 +78,75 @@ module xbar_req (
         target <= (pe_kind[p] == KIND_A_DATA) ? 2'(p) : pe_channel[p];
       end
 
-      assign queue_word[p][e]   = word;
-      assign queue_target[p][e] = target;
+      assign slot_word[p][e]   = word;
+      assign slot_target[p][e] = target;
     end
 
-    assign head_valid[p]  = (queue_count[p] != 3'd0);
-    assign head_target[p] = queue_target[p][queue_read[p]];
-    assign head_word[p]   = queue_word[p][queue_read[p]];
+    // A written slot is younger than every slot already held, and a slot
+    // written later is never older than it.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid[p] <= '0;
+      end else begin
+        slot_valid[p] <= (slot_valid[p] & ~slot_taken[p]) | slot_write[p];
+      end
+    end
 
-    // The grant comes back registered from the channel end; the entry leaves
-    // the queue one cycle after the channel took its copy.
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < SLOTS; e++) begin
+        if (slot_write[p][e]) begin
+          slot_older[p][e] <= slot_valid[p] & ~slot_taken[p];
+        end else begin
+          slot_older[p][e] <= slot_older[p][e] & ~slot_write[p];
+        end
+      end
+    end
+
+    // Several channels may free slots of one PE in a cycle; the credits go
+    // back one per cycle.
     always_comb begin
-      pop[p] = 1'b0;
-      for (int c = 0; c < 4; c++) begin
-        pop[p] = pop[p] || granted[c][p];
+      taken_count[p] = 3'd0;
+      for (int e = 0; e < SLOTS; e++) begin
+        taken_count[p] = taken_count[p] + {2'd0, slot_taken[p][e]};
       end
     end
-  end
 
-  assign pe_credit = pop;
+    assign pe_credit[p] = (credit_owed[p] != 4'd0) || (taken_count[p] != 3'd0);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
-        queue_write[p] <= 2'd0;
-        queue_read[p]  <= 2'd0;
-        queue_count[p] <= 3'd0;
-      end
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        queue_write[p] <= queue_write[p] + {1'b0, pe_valid[p]};
-        queue_read[p]  <= queue_read[p] + {1'b0, pop[p]};
-        queue_count[p] <= queue_count[p] + {2'd0, pe_valid[p]} - {2'd0, pop[p]};
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_owed[p] <= 4'd0;
+      end else begin
+        credit_owed[p] <= credit_owed[p] + {1'b0, taken_count[p]} - {3'd0, pe_credit[p]};
       end
     end
   end
 
   // ---- Channel side: arbitration ----
-  // Each channel takes one request per cycle, round robin over the PEs whose
-  // oldest request targets it and whose kind its fetch unit can hold now.
-  // The request word is captured by the fetch unit at the channel end; a PE
-  // granted in the last cycle is passed over until its queue has moved.
-  logic [3:0] eligible [4];
-  logic [1:0] turn     [4];
-  logic [3:0] take;
-  logic [1:0] take_pe  [4];
+  // Each channel takes one request per cycle, round robin over the PEs that
+  // hold a request for it whose kind its fetch unit can hold now. Within a
+  // PE the oldest such request goes first, so A data reads stay in order.
+  logic [SLOTS-1:0] offered [4][4];
+  logic [SLOTS-1:0] oldest  [4][4];
+  logic [3:0]       eligible [4];
+  logic [1:0]       turn     [4];
+  logic [3:0]       take;
+  logic [1:0]       take_pe  [4];
+  logic [WORD-1:0]  take_word [4];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int p = 0; p < 4; p++) begin
-        eligible[c][p] = head_valid[p] && (head_target[p] == 2'(c)) && !granted[c][p] &&
-                         channel_ready[c][head_word[p][WORD-1 -: 2]];
+        for (int e = 0; e < SLOTS; e++) begin
+          offered[c][p][e] = slot_valid[p][e] && (slot_target[p][e] == 2'(c)) &&
+                             channel_ready[c][slot_word[p][e][WORD-1 -: 2]];
+        end
+        for (int e = 0; e < SLOTS; e++) begin
+          oldest[c][p][e] = offered[c][p][e] && ((slot_older[p][e] & offered[c][p]) == '0);
+        end
+        eligible[c][p] = (offered[c][p] != '0);
       end
+
       take[c]    = 1'b0;
       take_pe[c] = turn[c];
       for (int i = 0; i < 4; i++) begin
@@ -124,24 +155,38 @@ module xbar_req (
           take_pe[c] = 2'(turn[c] + 2'(i));
         end
       end
+
+      take_word[c] = '0;
+      for (int p = 0; p < 4; p++) begin
+        for (int e = 0; e < SLOTS; e++) begin
+          if ((take_pe[c] == 2'(p)) && oldest[c][p][e]) begin
+            take_word[c] = take_word[c] | slot_word[p][e];
+          end
+        end
+      end
+
       channel_valid[c] = take[c];
       channel_pe[c]    = take_pe[c];
-      {channel_kind[c], channel_lane[c], channel_run[c], channel_index[c], channel_length[c]} =
-        head_word[take_pe[c]];
+      {channel_kind[c], channel_lane[c], channel_run[c], channel_index[c], channel_length[c]} = take_word[c];
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      slot_taken[p] = '0;
+      for (int c = 0; c < 4; c++) begin
+        if (take[c] && (take_pe[c] == 2'(p))) begin
+          slot_taken[p] = slot_taken[p] | oldest[c][p];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) begin
-        granted[c] <= 4'd0;
-        turn[c]    <= 2'd0;
+        turn[c] <= 2'd0;
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
-        for (int p = 0; p < 4; p++) begin
-          granted[c][p] <= take[c] && (take_pe[c] == 2'(p));
-        end
         if (take[c]) begin
           turn[c] <= take_pe[c] + 2'd1;
         end
@@ -153,8 +198,9 @@ module xbar_req (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int p = 0; p < 4; p++) begin
-        assert (!(pe_valid[p] && !pop[p] && queue_count[p] == 3'd4));
-        assert (!(pop[p] && queue_count[p] == 3'd0));
+        assert (!(pe_valid[p] && slot_valid[p] == '1));
+        assert ((slot_taken[p] & ~slot_valid[p]) == '0);
+        assert (!(credit_owed[p] == 4'd8 && taken_count[p] != 3'd0));
       end
     end
   end

@@ -667,7 +667,7 @@ module pe_tb;
     rst_n           = 1'b0;
     job_start       = 1'b0;
     row_slots       = 4;
-    request_slots   = 4;
+    request_slots   = 8;
     credit_a_count  = 8;
     aw_slots        = 4;
     w_slots         = 8;
