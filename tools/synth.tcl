@@ -25,9 +25,14 @@ foreach lef $::env(SYNTH_CELL_LEFS) {
   read_lef -library $lef
 }
 
-# Fractional cells crowd the M1 pins, scan and gate cells come from the
-# layout, and the Q-output flops have no scan twin in the kit.
+# Fractional cells crowd the M1 pins, scan cells come from the layout, and
+# the Q-output flops have no scan twin in the kit. Of the clock gates only
+# the one that synthesis infers may be used.
+set clock_gate $::env(SYNTH_CLOCK_GATE)
 set_dont_use $::env(SYNTH_DONT_USE)
+if {$clock_gate ne ""} {
+  unset_dont_use $clock_gate
+}
 set_tie_cells -high $::env(SYNTH_TIE_HIGH) -low $::env(SYNTH_TIE_LOW)
 
 # ---- Registers and hierarchy ----
@@ -38,6 +43,14 @@ set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 set_reset_inputs $::env(SYNTH_RESETS)
+
+# ---- Clock gates ----
+# Register groups with a common enable get a clock gate in place of their
+# hold multiplexers. The gate's test enable is tied low here; the scan stage
+# of the layout moves it onto scan_en.
+if {$clock_gate ne ""} {
+  set_clock_gating -cells $clock_gate
+}
 
 # ---- Design ----
 set parameters {}
@@ -54,7 +67,9 @@ foreach sdc $::env(SYNTH_SDC) {
 set_layout_estimate -figures {derate 0.05}
 
 # ---- Build ----
+# The stages and the hints on gated registers guide the equivalence check.
 synthesize -stages $stages
+write_hints $stages
 
 # ---- Results ----
 write_netlist -flat -paths $out

@@ -6,25 +6,27 @@ THREADS        ?= 4
 SYNTH_TOOL     := gatesyn
 LAYOUT_TOOL    := laypnr
 EQUIV_TOOL     := eqcheck
+SIGNOFF_TOOL   := signoff
 EQUIV_WALL_S   ?= 3600
 
 # ---- Synthesis ----
 # $(call synthesize,LEVEL,NETLIST,REPORTS,STAGES,PARAMETERS)
 synthesis_words = $(shell $(SYNTH_TOOL) --version) tools/synth.tcl threads=$(THREADS) \
   libs=$(SLOW_LIBS) $(call macro_libs,$(1)) lefs=$(TECH_LEF) $(CELL_LEFS) dont_use=$(DONT_USE) \
-  ties=$(TIE_HIGH) $(TIE_LOW) resets=$($(1)_RESETS) top=$($(1)_TOP)
+  clock_gate=$($(1)_CLOCK_GATE) ties=$(TIE_HIGH) $(TIE_LOW) resets=$($(1)_RESETS) top=$($(1)_TOP)
 
 synthesize = echo 'synthesis: $(2) $(5)' && mkdir -p $(dir $(2))logs $(3) && \
   SYNTH_TOP='$($(1)_TOP)' SYNTH_OUT='$(2)' SYNTH_REPORTS='$(3)' SYNTH_STAGES='$(4)' \
   SYNTH_THREADS='$(THREADS)' SYNTH_LIBERTY='$(SLOW_LIBS)' SYNTH_MACRO_LIBERTY='$(call macro_libs,$(1))' \
   SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_CELL_LEFS='$(CELL_LEFS) $(call macro_lefs,$(1))' \
-  SYNTH_DONT_USE='$(DONT_USE)' SYNTH_TIE_HIGH='$(TIE_HIGH)' SYNTH_TIE_LOW='$(TIE_LOW)' \
+  SYNTH_DONT_USE='$(DONT_USE)' SYNTH_CLOCK_GATE='$($(1)_CLOCK_GATE)' SYNTH_TIE_HIGH='$(TIE_HIGH)' SYNTH_TIE_LOW='$(TIE_LOW)' \
   SYNTH_RESETS='$($(1)_RESETS)' SYNTH_PARAMETERS='$(5)' SYNTH_RTL='$($(1)_RTL)' \
   SYNTH_SDC='$($(1)_SDC)' SYNTH_SDC_DIR='$(SIGNOFF_HOME)' \
   $(SYNTH_TOOL) --run-record $(dir $(2))logs/$(notdir $(2)).run.json tools/synth.tcl \
     > $(dir $(2))logs/$(notdir $(2)).log 2>&1 \
   && { grep -h 'FLOW-040' $(dir $(2))logs/$(notdir $(2)).log || true; } \
-  || { tail -30 $(dir $(2))logs/$(notdir $(2)).log; exit 1; }
+  || { grep -hE '^Error|SDC-00[0-9]' $(dir $(2))logs/$(notdir $(2)).log || true; \
+       tail -5 $(dir $(2))logs/$(notdir $(2)).log; exit 1; }
 
 # ---- Layout ----
 # $(call layout,LEVEL,STAGE,SCRIPT,INPUT[,MORE ENVIRONMENT])
@@ -40,9 +42,14 @@ layout = echo 'layout: $(1) $(2)' && mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/r
 
 # ---- Equivalence ----
 # The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real build folder with its inputs one level below.
+# runs in the real build folder with its inputs one level below. Keys that
+# the hints ask for, such as clock gates taken as enables, join the job.
+# The reference is written from the RTL as it stands, so the run stops if
+# an input has changed since synthesis.
 # $(call equivalence,LEVEL,NETLIST,STAGES)
 define equivalence
+	@grep -E '^[0-9a-f]{64}  ' $(BUILD)/$(1)/1_synth.hash | sha256sum --check --quiet \
+	  || { echo "equivalence: inputs of $(2) changed since its synthesis"; exit 1; }
 	@rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
 	$(SYNTH_TOOL) ref --top $($(1)_TOP) $(addprefix --lib ,$(SLOW_LIBS) $(call macro_libs,$(1))) \
 	  $(addprefix -G ,$($(1)_PARAMETERS)) --remove-port scan_out --unit-per-file \
@@ -63,6 +70,7 @@ define equivalence
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
+	  sed -n 's/^# the job needs //p' $(3)/hints.lec; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: report.json"; \
@@ -99,3 +107,13 @@ define netlist_equivalence
 	  || { tail -20 run.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/eqcheck_place/run.log
 endef
+
+# ---- Sign-off ----
+# Checks of a level's sign-off configuration, each run into a folder of its
+# own under build/signoff/.
+# $(call signoff_checks,LEVEL,CHECKS,OUT)
+signoff_checks = $(SIGNOFF_TOOL) run signoff/$(1).toml --only $(2) --out $(BUILD)/signoff/$(3) -j $(THREADS)
+
+# Constraints and taps of an unrouted DEF or a synthesized netlist.
+# $(call signoff_early,LEVEL,DESIGN,OUT)
+signoff_early = $(SIGNOFF_TOOL) run signoff/$(1).toml --early $(2) --out $(BUILD)/signoff/$(3) -j $(THREADS)
