@@ -57,6 +57,7 @@ spgemm_pe_TOP        := spgemm_pe
 spgemm_pe_RTL        := $(call design_files,designs/spgemm_pe.json)
 spgemm_pe_PARAMETERS :=
 spgemm_pe_RESETS     := rst_n
+spgemm_pe_CLOCK_GATE := ICGx4_ASAP7_75t_R
 spgemm_pe_MACROS     := fakeram_256x64
 spgemm_pe_SDC        := constraints/spgemm_pe_func.sdc
 spgemm_pe_MODE_SDC   := constraints/spgemm_pe_shift.sdc
@@ -169,3 +170,6 @@ clean-$($(1)_SHORT):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ---- Continuous integration ----
+include ci.mk

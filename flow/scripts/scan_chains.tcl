@@ -96,20 +96,107 @@ proc scan::plain_flops {twins} {
 }
 
 # ---- Clock gates ----
-# Every clock gate opens in shift, so its test enable is scan_en.
+# Every clock gate opens in shift, so its test enable is scan_en. Synthesis
+# ties the test enable of the gates that it infers low; a tie cell left
+# with no load goes with its net.
 proc scan::tie_gates {pattern enable_port} {
   set enable [net_of_port $enable_port]
   set moved 0
+  set left {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match $pattern [[$inst getMaster] getName]]} continue
     set iterm [$inst findITerm SE]
-    if {[$iterm getNet] ne $enable} {
+    set old [$iterm getNet]
+    if {$old ne $enable} {
       $iterm disconnect
       $iterm connect $enable
+      if {$old ne "NULL"} {
+        dict set left $old 1
+      }
       incr moved
     }
   }
-  puts "scan: $moved clock gates moved onto $enable_port"
+  set removed 0
+  foreach net [dict keys $left] {
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $driver
+        incr removed
+      }
+    }
+  }
+  puts "scan: $moved clock gates moved onto $enable_port, $removed tie cells left without load removed"
+}
+
+# ---- Scan enable ----
+# Every scan flop and clock gate but the exempt ones takes scan_en through
+# buffers and inverter pairs alone, and no net of that tree drives more
+# than max_fanout pins. Logic that reads scan_en is counted, not judged.
+proc scan::check_enable {enable_port patterns exempt max_fanout report} {
+  set block [ord::get_db_block]
+  set reached {}
+  set nets 0
+  set largest 0
+  set deepest 0
+  set logic 0
+  set queue [list [list [[$block findBTerm $enable_port] getNet] 0 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth inverted
+    set queue [lrange $queue 1 end]
+    incr nets
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        if {$inverted} {
+          flow::fault "scan enable of [$inst getName] is inverted"
+        }
+        dict set reached [$inst getName] 1
+        continue
+      }
+      set inputs  [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+      set outputs [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }]
+      if {[llength $inputs] != 1 || [llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+        incr logic
+        continue
+      }
+      set flip [string match INV* [[$inst getMaster] getName]]
+      lappend queue [list [[lindex $outputs 0] getNet] [expr {$depth + 1}] [expr {$inverted ^ $flip}]]
+    }
+    set largest [expr {max($largest, $loads)}]
+    set deepest [expr {max($deepest, $depth)}]
+    if {$loads > $max_fanout} {
+      flow::fault "scan enable net [$net getName] drives $loads pins, more than $max_fanout"
+    }
+  }
+  set missed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    set cell 0
+    foreach pattern $patterns {
+      set cell [expr {$cell || [string match $pattern $master]}]
+    }
+    foreach pattern $exempt {
+      set cell [expr {$cell && ![string match $pattern $name]}]
+    }
+    if {$cell && ![dict exists $reached $name]} {
+      incr missed
+      flow::fault "scan enable of $name is not on the scan_en tree"
+    }
+  }
+  set file [open $report w]
+  puts $file [format "%-22s %s" enable_pins    [dict size $reached]]
+  puts $file [format "%-22s %s" missed_pins    $missed]
+  puts $file [format "%-22s %s" tree_nets      $nets]
+  puts $file [format "%-22s %s" tree_levels    $deepest]
+  puts $file [format "%-22s %s" largest_fanout $largest]
+  puts $file [format "%-22s %s" logic_loads    $logic]
+  close $file
 }
 
 # ---- Stitching ----

@@ -2,8 +2,8 @@
 # place.tcl  PE placement: ports, global, scan chains, spares, legal
 # ----------------------------------------------------------------------------
 
-# Fractional-drive cells crowd the pin tracks and clock gates stay as the
-# RTL placed them.
+# Fractional-drive cells crowd the pin tracks, and clock gates stay as the
+# RTL and synthesis placed them.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFH* DFFL*}
 set_routing_layers -signal $route_bottom-$route_top
 set buffer_cell BUFx2_ASAP7_75t_R
@@ -27,3 +27,7 @@ global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# ---- Scan enable tree ----
+scan::check_enable $scan_enable_port [list $scan_flop_pattern $scan_gate_pattern] $scan_enable_exempt \
+  $scan_enable_fanout $::flow::build/reports/$::flow::stage.scan_enable.txt

@@ -23,6 +23,12 @@ set scan_flop_pattern SDF*
 set scan_gate_pattern ICG*
 set scan_inverter     INVx2_ASAP7_75t_R
 
+# ---- Enable tree ----
+# Spare flops hang on their cluster's tie cell. Nets of the scan_en tree
+# drive at most this many pins.
+set scan_enable_exempt {spare_*}
+set scan_enable_fanout 64
+
 # ---- Chains ----
 # Four chains, one for each PE chain of the top; bands of 20 rows.
 set scan_chains       4

@@ -5,8 +5,8 @@
 # Lengths in um. The outline and margins are derived in the flow's README.
 
 # ---- Outline ----
-set die_width     82.0
-set die_height    208.0
+set die_width     120.4
+set die_height    272.0
 set core_margin   1.08
 set site          asap7sc7p5t
 set tracks_script $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
