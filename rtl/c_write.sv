@@ -39,7 +39,7 @@ module c_write #(
   localparam int         RING_DEPTH  = 4;
   localparam int         QUEUE_DEPTH = 2;
   localparam logic [2:0] AW_SLOTS    = 3'd4;
-  localparam logic [3:0] W_SLOTS     = 4'd8;
+  localparam logic [2:0] W_SLOTS     = 3'd4;
 
   localparam logic [1:0] TOKEN_START   = 2'd0;
   localparam logic [1:0] TOKEN_ELEMENT = 2'd1;
@@ -74,8 +74,10 @@ module c_write #(
   logic [31:0] queue_offset [LANES][QUEUE_DEPTH];
   logic [1:0]  queue_len    [LANES][QUEUE_DEPTH];
   logic        queue_write  [LANES];
+  logic        queue_issue  [LANES];
   logic        queue_read   [LANES];
   logic [1:0]  queue_count  [LANES];
+  logic [1:0]  queue_unsent [LANES];
 
   // ---- Packer control ----
   logic        beat_push     [LANES];
@@ -194,60 +196,89 @@ module c_write #(
   end
 
   // ---- Write sequencer ----
-  // A burst is started only when all its beats are in the ring and the top
-  // has W slots for all of them, so its W beats follow back to back. The AW
-  // of the next burst goes out with the last W beat of the current one.
+  // The AW of a queued burst goes out as soon as there is an AW slot, ahead
+  // of its data, so that the memory holds the address when the beats arrive.
+  // The W beats follow in AW order. A burst's beats are started only when
+  // the top has W slots for all of them, so they follow back to back, and
+  // the next burst starts in the cycle after the last beat. The top has only
+  // four W slots, so the credit loop is kept short: a W credit counts in the
+  // cycle it arrives, and a slot is reserved in the cycle its beat is sent.
+  localparam int ORDER_DEPTH = LANES * QUEUE_DEPTH;
+  localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
+
   logic                 sequencer_busy;
   logic [LANE_BITS-1:0] sequencer_lane;
   logic [2:0]           sequencer_left;
   logic [LANE_BITS-1:0] last_lane;
   logic [2:0]           aw_slots;
-  logic [3:0]           w_slots;
+  logic [2:0]           w_slots;
+  logic [2:0]           w_free;
+  logic                 aw_send;
+  logic [LANE_BITS-1:0] aw_lane;
   logic                 start_burst;
   logic [LANE_BITS-1:0] start_lane;
   logic [1:0]           start_len;
-  logic                 start_table;
-  logic [31:0]          start_offset;
   logic                 beat_pop [LANES];
+  logic [LANE_BITS-1:0] beat_lane;
+  logic [2:0]           beat_left;
 
+  // ---- AW order ----
+  logic [LANE_BITS-1:0]  order_lane [ORDER_DEPTH];
+  logic [ORDER_BITS-1:0] order_write;
+  logic [ORDER_BITS-1:0] order_read;
+  logic [ORDER_BITS:0]   order_count;
+
+  assign w_free = w_slots + {2'd0, w_credit};
+
+  // AW: the lanes take turns among those with a burst whose AW is not out.
   always_comb begin
     logic                 found;
     logic [LANE_BITS-1:0] candidate;
-    logic [1:0]           head_len;
-    found        = 1'b0;
-    start_lane   = last_lane;
+    found   = 1'b0;
+    aw_lane = last_lane;
     for (int i = 1; i <= LANES; i++) begin
       candidate = (32'(last_lane) + i >= LANES) ? LANE_BITS'(32'(last_lane) + i - LANES)
                                                 : LANE_BITS'(32'(last_lane) + i);
-      head_len  = queue_len[candidate][queue_read[candidate]];
-      if (!found && queue_count[candidate] != 2'd0 && {1'b0, w_slots} >= {3'd0, head_len} + 5'd1) begin
-        found      = 1'b1;
-        start_lane = candidate;
+      if (!found && queue_unsent[candidate] != 2'd0) begin
+        found   = 1'b1;
+        aw_lane = candidate;
       end
     end
-    start_burst  = found && (aw_slots != 3'd0) && (!sequencer_busy || sequencer_left == 3'd1);
-    start_len    = queue_len[start_lane][queue_read[start_lane]];
-    start_table  = queue_table[start_lane][queue_read[start_lane]];
-    start_offset = queue_offset[start_lane][queue_read[start_lane]];
+    aw_send = found && (aw_slots != 3'd0);
+  end
+
+  assign aw_valid  = aw_send;
+  assign aw_kind   = queue_table[aw_lane][queue_issue[aw_lane]];
+  assign aw_offset = queue_offset[aw_lane][queue_issue[aw_lane]];
+  assign aw_len    = queue_len[aw_lane][queue_issue[aw_lane]];
+
+  // W: the oldest burst whose AW is out.
+  always_comb begin
+    start_lane  = order_lane[order_read];
+    start_len   = queue_len[start_lane][queue_read[start_lane]];
+    start_burst = (order_count != '0) && !sequencer_busy && (w_free >= {1'b0, start_len} + 3'd1);
   end
 
   always_comb begin
     logic [1:0] head;
-    head    = ring_read[sequencer_lane];
-    w_valid = sequencer_busy;
-    w_data  = {8'd0, ring_high[sequencer_lane][head], 8'd0, ring_low[sequencer_lane][head]};
-    w_half  = ring_half[sequencer_lane][head];
-    w_last  = (sequencer_left == 3'd1);
+    beat_lane = sequencer_busy ? sequencer_lane : start_lane;
+    beat_left = sequencer_busy ? sequencer_left : {1'b0, start_len} + 3'd1;
+    head      = ring_read[beat_lane];
+    w_valid   = sequencer_busy || start_burst;
+    w_data    = {8'd0, ring_high[beat_lane][head], 8'd0, ring_low[beat_lane][head]};
+    w_half    = ring_half[beat_lane][head];
+    w_last    = (beat_left == 3'd1);
     for (int l = 0; l < LANES; l++) begin
-      beat_pop[l] = sequencer_busy && (sequencer_lane == LANE_BITS'(l));
+      beat_pop[l] = w_valid && (beat_lane == LANE_BITS'(l));
     end
-    row_written = sequencer_busy && ring_table[sequencer_lane][head];
+    row_written = w_valid && ring_table[beat_lane][head];
   end
 
-  assign aw_valid  = start_burst;
-  assign aw_kind   = start_table;
-  assign aw_offset = start_offset;
-  assign aw_len    = start_len;
+  always_ff @(posedge clk) begin
+    if (aw_send) begin
+      order_lane[order_write] <= aw_lane;
+    end
+  end
 
   // ---- Idle ----
   always_comb begin
@@ -339,6 +370,9 @@ module c_write #(
       sequencer_lane <= '0;
       sequencer_left <= '0;
       last_lane      <= '0;
+      order_write    <= '0;
+      order_read     <= '0;
+      order_count    <= '0;
       aw_slots       <= AW_SLOTS;
       w_slots        <= W_SLOTS;
       for (int l = 0; l < LANES; l++) begin
@@ -348,9 +382,11 @@ module c_write #(
         ring_write[l]  <= '0;
         ring_read[l]   <= '0;
         ring_count[l]  <= '0;
-        queue_write[l] <= 1'b0;
-        queue_read[l]  <= 1'b0;
-        queue_count[l] <= '0;
+        queue_write[l]  <= 1'b0;
+        queue_issue[l]  <= 1'b0;
+        queue_read[l]   <= 1'b0;
+        queue_count[l]  <= '0;
+        queue_unsent[l] <= '0;
       end
     end else begin
       allocator <= job_start ? 32'd0 : allocator_next;
@@ -383,25 +419,36 @@ module c_write #(
         if (burst_push[l]) begin
           queue_write[l] <= !queue_write[l];
         end
+        if (aw_send && aw_lane == LANE_BITS'(l)) begin
+          queue_issue[l] <= !queue_issue[l];
+        end
         if (start_burst && start_lane == LANE_BITS'(l)) begin
           queue_read[l] <= !queue_read[l];
         end
-        queue_count[l] <= queue_count[l] + {1'b0, burst_push[l]}
-                          - {1'b0, start_burst && start_lane == LANE_BITS'(l)};
+        queue_count[l]  <= queue_count[l] + {1'b0, burst_push[l]}
+                           - {1'b0, start_burst && start_lane == LANE_BITS'(l)};
+        queue_unsent[l] <= queue_unsent[l] + {1'b0, burst_push[l]}
+                           - {1'b0, aw_send && aw_lane == LANE_BITS'(l)};
       end
 
+      if (w_valid) begin
+        sequencer_busy <= (beat_left != 3'd1);
+        sequencer_lane <= beat_lane;
+        sequencer_left <= beat_left - 3'd1;
+      end
+      if (aw_send) begin
+        last_lane <= aw_lane;
+      end
+      if (aw_send) begin
+        order_write <= order_write + 1'b1;
+      end
       if (start_burst) begin
-        sequencer_busy <= 1'b1;
-        sequencer_lane <= start_lane;
-        sequencer_left <= {1'b0, start_len} + 3'd1;
-        last_lane      <= start_lane;
-      end else if (sequencer_busy) begin
-        sequencer_busy <= (sequencer_left != 3'd1);
-        sequencer_left <= sequencer_left - 3'd1;
+        order_read <= order_read + 1'b1;
       end
+      order_count <= order_count + {{ORDER_BITS{1'b0}}, aw_send} - {{ORDER_BITS{1'b0}}, start_burst};
 
-      aw_slots <= aw_slots + {2'd0, aw_credit} - {2'd0, start_burst};
-      w_slots  <= w_slots + {3'd0, w_credit} - (start_burst ? {2'd0, start_len} + 4'd1 : 4'd0);
+      aw_slots <= aw_slots + {2'd0, aw_credit} - {2'd0, aw_send};
+      w_slots  <= w_slots + {2'd0, w_credit} - (start_burst ? {1'b0, start_len} + 3'd1 : 3'd0);
     end
   end
 
@@ -410,5 +457,6 @@ module c_write #(
   assert property (@(posedge clk) disable iff (!rst_n) w_slots <= W_SLOTS);
   assert property (@(posedge clk) disable iff (!rst_n) !(aw_credit && aw_slots == AW_SLOTS));
   assert property (@(posedge clk) disable iff (!rst_n) !(w_credit && w_slots == W_SLOTS));
+  assert property (@(posedge clk) disable iff (!rst_n) !(aw_send && order_count == (ORDER_BITS+1)'(ORDER_DEPTH)));
 
 endmodule

@@ -256,7 +256,7 @@ module chan_if (
   // register, which takes the base addition off the pin path. A table entry
   // goes to the aligned beat that holds its half.
   localparam int AW_QUEUE = 3;
-  localparam int W_SLOTS  = 8;
+  localparam int W_SLOTS  = 4;
 
   logic [34:0] aw_queue [AW_QUEUE];
   logic [1:0]  aw_write;
@@ -333,12 +333,12 @@ module chan_if (
   assign awlen[7:2]  = 6'd0;
 
   // ---- Write data stage ----
-  // Eight W slots, written straight from the PE pins. The port is driven
+  // Four W slots, written straight from the PE pins. The port is driven
   // from the oldest slot.
   logic [130:0] w_slot [W_SLOTS];
-  logic [2:0]   w_write;
-  logic [2:0]   w_read;
-  logic [3:0]   w_count;
+  logic [1:0]   w_write;
+  logic [1:0]   w_read;
+  logic [2:0]   w_count;
   logic         w_pop;
   logic [1:0]   w_half;
 
@@ -348,7 +348,7 @@ module chan_if (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (pe_w_valid && (w_write == 3'(e))),
+      .enable      (pe_w_valid && (w_write == 2'(e))),
       .test_enable (scan_en),
       .gated_clk   (slot_clock)
     );
@@ -361,19 +361,19 @@ module chan_if (
   end
 
   assign w_pop   = w_valid && wready;
-  assign w_valid = (w_count != 4'd0);
+  assign w_valid = (w_count != 3'd0);
   assign {w_half, wlast, wdata} = w_slot[w_read];
   assign wstrb   = {{8{w_half[1]}}, {8{w_half[0]}}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_write <= 3'd0;
-      w_read  <= 3'd0;
-      w_count <= 4'd0;
+      w_write <= 2'd0;
+      w_read  <= 2'd0;
+      w_count <= 3'd0;
     end else begin
-      w_write <= w_write + {2'd0, pe_w_valid};
-      w_read  <= w_read + {2'd0, w_pop};
-      w_count <= w_count + {3'd0, pe_w_valid} - {3'd0, w_pop};
+      w_write <= w_write + {1'b0, pe_w_valid};
+      w_read  <= w_read + {1'b0, w_pop};
+      w_count <= w_count + {2'd0, pe_w_valid} - {2'd0, w_pop};
     end
   end
 
@@ -428,7 +428,7 @@ module chan_if (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(pe_aw_valid && !aw_load && aw_count == 2'(AW_QUEUE)));
-      assert (!(pe_w_valid && !w_pop && w_count == 4'(W_SLOTS)));
+      assert (!(pe_w_valid && !w_pop && w_count == 3'(W_SLOTS)));
       assert (!(b_valid && writes_open == 10'd0));
       assert (!(read_done && reads_open == 8'd0 && !ar_pop));
     end

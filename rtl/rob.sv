@@ -62,14 +62,22 @@ module rob (
   // ---- Arrival and head load ----
   // Every arriving beat is written at its partition's tail. It only counts as
   // stored when it cannot go straight to an empty head, so the late pop only
-  // steers registers and never the macro's write enable.
+  // steers registers and never the macro's write enable. All heads load from
+  // one shared bus. A beat arriving at an empty partition takes the bus, and
+  // the macro read of that cycle is dropped and read again; the bus select
+  // leaves out the head state so that the late pop stays off it.
+  logic         arrival_empty;
+  logic [127:0] fill_beat;
+
+  assign arrival_empty = write_valid && (count[write_pe] == 6'd0);
+  assign fill_beat     = arrival_empty ? write_beat : read_beat;
+
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      bypass[q] = write_valid && (write_pe == 2'(q)) && (count[q] == 6'd0) &&
-                  (!head_valid[q] || head_pop[q]);
+      bypass[q] = arrival_empty && (write_pe == 2'(q)) && (!head_valid[q] || head_pop[q]);
       store[q]  = write_valid && (write_pe == 2'(q)) && !bypass[q];
       load[q]   = read_pending && (read_partition == 2'(q)) && (read_slot == read_pointer[q]) &&
-                  (!head_valid[q] || head_pop[q]);
+                  (!head_valid[q] || head_pop[q]) && !arrival_empty;
     end
   end
 
@@ -87,9 +95,11 @@ module rob (
     end
   end
 
+  // The heads are held inverted: the library's flops have an inverted output
+  // only, and the inverting fill mux then saves an inverter on every head bit.
   for (genvar q = 0; q < 4; q++) begin : g_head
     logic         head_clock;
-    logic [127:0] beat;
+    logic [127:0] beat_inverted;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -99,10 +109,10 @@ module rob (
     );
 
     always_ff @(posedge head_clock) begin
-      beat <= load[q] ? read_beat : write_beat;
+      beat_inverted <= ~fill_beat;
     end
 
-    assign head_beat[q] = beat;
+    assign head_beat[q] = ~beat_inverted;
   end
 
   always_ff @(posedge clk) begin

@@ -46,11 +46,14 @@ module row_dispatch (
     // ---- Table reads ----
     // The buffer holds two beats of four entries. A beat's place is reserved
     // when its AR is granted, so the table response never waits. The read
-    // address is kept as a 4 KB page beside the beat count.
+    // address adds the beat count to the base, which the configuration holds
+    // from the job start until the job is done.
     logic [21:0] next_beat;
     logic [27:0] page;
     logic [1:0]  occupied;
     logic        two_beats;
+
+    assign page = a_table_base + {14'd0, next_beat[21:8]};
 
     assign two_beats       = (occupied == 2'd0) && (next_beat + 22'd1 != beats_total) &&
                              (next_beat[7:0] != 8'hff);
@@ -141,14 +144,6 @@ module row_dispatch (
         end
 
         credits <= credits - {2'd0, send} + {2'd0, row_credit[c]};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (job_start) begin
-        page <= a_table_base;
-      end else if (read_grant[c] && (next_beat[7:0] + (two_beats ? 8'd2 : 8'd1) == 8'd0)) begin
-        page <= page + 28'd1;
       end
     end
 

@@ -140,9 +140,9 @@ module spgemm_pe #(
       ret_credit_lane  <= '0;
       product_count    <= '0;
       overflow_count   <= '0;
-      req_credits      = 4;
+      req_credits      = 8;
       aw_credits       = 4;
-      w_credits        = 8;
+      w_credits        = 4;
       row_credits_owed = 0;
       a_owed           = 0;
       a_held           = 0;
@@ -161,6 +161,9 @@ module spgemm_pe #(
       req_credits += int'(req_credit);
       aw_credits  += int'(aw_credit);
       w_credits   += int'(w_credit);
+      if (req_credits > 8) fail($sformatf("PE %0d: request credits above 8", pe));
+      if (aw_credits > 4) fail($sformatf("PE %0d: AW credits above 4", pe));
+      if (w_credits > 4) fail($sformatf("PE %0d: W credits above 4", pe));
 
       // ---- Job start ----
       if (job_start) begin

@@ -670,7 +670,7 @@ module pe_tb;
     request_slots   = 8;
     credit_a_count  = 8;
     aw_slots        = 4;
-    w_slots         = 8;
+    w_slots         = 4;
     burst_sent      = 0;
     a_requests_open = 0;
     response_serial = 0;
