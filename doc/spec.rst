@@ -191,9 +191,12 @@ returned, the core reports done, and ``STATUS.DONE`` is set, with
 4.2 Row flow in a PE
 --------------------
 
-A row descriptor (local row index, length, offset) enters ``a_fetch``, which
-assigns the row to the next lane with a free row slot, reads the row's A
-elements and requests the row table entry of each B row. The returned entry
+A row descriptor (local row index, length, offset) enters ``a_fetch``,
+which reads the row's A elements as soon as its 8-beat A buffer has room
+for them, assigns the row to the next lane with free row and run slots, and
+requests the row table entry of each B row with the lane and run slot that
+its data will carry. A data is read in pieces of at most 8 beats, the size
+of the A buffer. The returned entry
 (the B row's length and offset) goes to the lane, which records it in its
 run table. When the entries of all runs of a row are in, the lane checks
 the row against the overflow rule (section 4.3), reserves queue space for it
@@ -275,7 +278,9 @@ The reorder buffer (``rob``) of a channel holds 128 beats in two
 ``fakeregfile_128x64`` macros, in four partitions of 32 beats, one for each
 destination PE. A beat is written into the partition of its PE and released
 in arrival order, so a beat never waits for a beat to another PE. A beat
-that arrives at an empty partition bypasses the macros. The return crossbar
+that arrives at an empty partition bypasses the macros into the
+partition's head register. One piece of a B row is in flight at a time,
+and its ID is freed with the last beat of its last piece. The return crossbar
 (``xbar_ret``) grants each PE's return port one beat per cycle, giving A
 data first and otherwise taking the channels in turn among those whose
 head beat's lane has a credit. An uncontended B beat reaches the PE's input
