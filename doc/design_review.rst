@@ -16,75 +16,76 @@ plusargs) or flow and sign-off runs of the project.
 
 The findings on ordinary operation are listed below.
 
-====  ======================================  ========  ==========================================  ===============================
-No.   Failing case                            Severity  Fix                                         Covered by
-====  ======================================  ========  ==========================================  ===============================
-R1    Two rows per lane with B requests       high      Fetch decoupled from the lanes, four rows   ``test=workload``, figure
-      tied to the inserting row leave at                per lane in phase 1, latency term in the    ``products_per_cycle`` against
-      most 8 B rows in flight, 2.0 to 3.5               budget                                      5.6
+====  ====================================  ========  ======================================  ==============================
+No.   Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ==============================
+R1    Two rows per lane with B requests     high      Fetch decoupled from the lanes,         ``test=workload``, figure
+      tied to the inserting row leave at              several rows per lane in phase 1,       ``products_per_cycle`` against
+      most 8 B rows in flight, 2.0 to 3.5             latency term in the budget              5.6
       products per cycle
-R2    In-order release holds a PE2 burst      high      One release queue per destination PE in     ``test=fill`` (younger burst
-      about 70 cycles behind an older                   each reorder buffer, bypass, credits from   first), the six-cycle return
-      PE0 burst                                         the PE                                      assertion, ``test=latency``
-R3    Runs 0 and 4 in one queue interleave    high      Run table with one write pointer per run,   ``test=order``
-      (columns 3, 40, 77, 5) and                        run length known before the data
+R2    In-order release holds a PE2 burst    high      One release queue per destination PE    ``test=fill`` (younger burst
+      about 70 cycles behind an older PE0             in each reorder buffer, bypass,         first), the return latency
+      burst                                           credits from the PE                     assertion, ``test=latency``
+R3    Runs 0 and 4 in one queue interleave  high      Run table with one write pointer per    ``test=order``
+      (columns 3, 40, 77, 5) and                      run, run length known before the data
       duplicates escape
-R4    Arrival order sets the FP32 order:      medium    Run j always on leaf j, ties pop in run      ``test=order``, both return
-      1 + 1 + 2^24 gives 16,777,218 or                  order, pairing rule fixed in the            orders
-      16,777,216                                        specification
-R5    Packed rows put bursts across 4 KB      medium    Every burst split at 4 KB and at 16 beats   memory model assertion in every
-                                                                                                    run, ``test=long``
-R6    A response without reserved space       medium    An AR issues only with space reserved for   ``rready`` assertion in every
-      drops ``rready`` and deadlocks the R              its whole response                          run, ``test=fill``
+R4    Arrival order sets the FP32 order: 1  medium    Run j always on leaf j, ties pop in     ``test=order``, both return
+      + 1 + 2^24 gives 16,777,218 or                  run order, pairing rule fixed in the    orders
+      16,777,216                                      specification
+R5    Packed rows put bursts across 4 KB    medium    Every burst split at 4 KB and at 16     memory model assertion in
+                                                      beats                                   every run, ``test=long``
+R6    A response without reserved space     medium    An AR issues only with space reserved   ``rready`` assertion in every
+      drops ``rready`` and deadlocks the R            for its whole response                  run, ``test=fill``
       channel
-R7    ``LANES`` = 1 peaks at 4 products per   medium    Any value other than 2 needs its own        trial synthesis of each value,
-      cycle, ``LANES`` = 3 fits no macro                queue map and floorplan                     ``test=workload``
-      column
-====  ======================================  ========  ==========================================  ===============================
+R7    ``LANES`` = 1 peaks at 4 products     medium    Any value other than 2 needs its own    trial synthesis of each value,
+      per cycle, ``LANES`` = 3 fits no                queue map and floorplan                 ``test=workload``
+      macro column
+====  ====================================  ========  ======================================  ==============================
 
 1.2 Limits, errors and mode changes
 -----------------------------------
 
 The findings on limits, errors and mode changes are listed below.
 
-====  ======================================  ========  ==========================================  ===============================
-No.   Failing case                            Severity  Fix                                         Covered by
-====  ======================================  ========  ==========================================  ===============================
-R8    Start and done toggles misfire across   high      Four-phase handshakes idle at 0, acting     ``test=core_reset``,
-      a reset of one domain, and a write                only after the request was seen low,        ``test=ahb_reset``,
-      after start is captured half old                  configuration held with ERROR responses     ``test=regs``
-                                                        until capture
-R9    A core reset leaves AXI transactions    high      ``rst_n`` is ARESETn of the four ports,     ``test=core_reset``
-      open and the next job's W beats fill              the memory model drops open transactions
-      an old burst
-R10   The first AHB transfer after            medium    ``hresetn`` used directly as the            ``test=ahb_reset``
-      ``hresetn`` is lost behind a                      synchronous reset
+====  ====================================  ========  ======================================  ==============================
+No.   Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ==============================
+R8    Start and done toggles misfire        high      Four-phase handshakes idle at 0,        ``test=core_reset``,
+      across a reset of one domain, and a             acting only after the request was seen  ``test=ahb_reset``,
+      write after start is captured half              low, configuration held with ERROR      ``test=regs``
+      old                                             responses until capture
+R9    A core reset leaves AXI transactions  high      ``rst_n`` is ARESETn of the four        ``test=core_reset``
+      open and the next job's W beats fill            ports, the memory model drops open
+      an old burst                                    transactions
+R10   The first AHB transfer after          medium    ``hresetn`` used directly as the        ``test=ahb_reset``
+      ``hresetn`` is lost behind a                    synchronous reset
       synchronizer
-R11   Long B rows and long products break     high      16-beat bursts, queue ring interleaved      ``test=long``
-      the reorder buffer and the queues                 over the four macros, one overflow limit
-                                                        for every lane
-R12   The row end rides on a data entry,      high      Row-end marker with no value, no burst      ``test=empty``
-      so empty rows never complete                      for a row of length 0, length 0 in the
-                                                        row table
-====  ======================================  ========  ==========================================  ===============================
+R11   Long B rows and long products break   high      16-beat bursts, queue ring interleaved  ``test=long``
+      the reorder buffer and the queues               over the four macros, one overflow
+                                                      limit for every lane
+R12   The row end rides on a data entry,    high      Row-end marker with no value, no burst  ``test=empty``
+      so empty rows never complete                    for a row of length 0, length 0 in the
+                                                      row table
+====  ====================================  ========  ======================================  ==============================
 
 1.3 Budgets
 -----------
 
 The findings on budgets are listed below.
 
-====  ======================================  ========  ==========================================  ===============================
-No.   Failing case                            Severity  Fix                                         Covered by
-====  ======================================  ========  ==========================================  ===============================
-R13   At a 40 um bump pitch the top's share   high      25.6 um checkerboard of 10 um pads,         sign-off ``ir`` of the top
-      of IR drop reaches 2.4%                           denser M8 and M9 over the macro columns,
-                                                        0.5% and 2.5% split
-R14   The drop along the partition's M5       medium    Via stacks at most 15 um apart along every  own estimate with the top's
-      straps is counted at neither level                M5 strap, span counted in the top's share   ``ir`` run
-R15   The outline does not repeat the bump    medium    A whole even number of 25.6 um pitches in   floorplan check in CI
-      pattern                                           each direction (now 20 x 14, 512.0 x
-                                                        358.4 um)
-====  ======================================  ========  ==========================================  ===============================
+====  ====================================  ========  ======================================  ==============================
+No.   Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ==============================
+R13   At a 40 um bump pitch the top's       high      25.6 um checkerboard of 10 um pads,     sign-off ``ir`` of the top
+      share of IR drop reaches 2.4%                   denser M8 and M9 over the macro
+                                                      columns, 0.5% and 2.5% split
+R14   The drop along the partition's M5     medium    Via stacks at most 15 um apart along    own estimate with the top's
+      straps is counted at neither level              every M5 strap, span counted in the     ``ir`` run
+                                                      top's share
+R15   The outline does not repeat the bump  medium    A whole even number of 25.6 um pitches  floorplan check in CI
+      pattern                                         in each direction (now 20 x 14, 512.0
+                                                      x 358.4 um)
+====  ====================================  ========  ======================================  ==============================
 
 2 Second review
 ===============
@@ -92,24 +93,26 @@ R15   The outline does not repeat the bump    medium    A whole even number of 2
 A second reading of the plan found the cases below. Each was settled in the
 specification before the RTL was written.
 
-====  ======================================  ========  ==========================================  ===============================
-No.   Failing case                            Severity  Fix                                         Covered by
-====  ======================================  ========  ==========================================  ===============================
-S1    Partly received rows of four A rows     high      B row lengths return to the lane first,     ``test=fill``
-      fill a lane's queues (ten runs of 100             and a row reserves its whole space in row
-      entries in 1,024) and no row can                  order before its data is read
-      merge
-S2    A 16-beat B burst granted whole cannot  high      Return crossbar granted and credited per    ``test=long``
-      fit the nine-beat lane buffer                     beat, every beat tagged with lane and run
-                                                        slot
-S3    A job that finishes during an AHB       high      Reset indications held until the other      ``test=ahb_reset``,
-      reset, or a one-cycle ``rst_n``, leaves           side has seen them, requests withdrawn      ``test=core_reset``
-      a handshake stuck                                 while the other side is seen in reset
-S4    One C write pointer per PE serializes   high      One packer and write pointer per lane,      ``test=workload``
-      the lanes, 4.0 products per cycle                 C space reserved at merge start
-S5    Gap-free burst release adds the whole   medium    Beats released as they arrive, per-beat     six-cycle return assertion,
-      burst time to the six-cycle return                arbitration                                 ``test=latency``
-====  ======================================  ========  ==========================================  ===============================
+====  ====================================  ========  ======================================  ==============================
+No.   Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ==============================
+S1    Partly received rows of four A rows   high      B row lengths return to the lane        ``test=fill``
+      fill a lane's queues (ten runs of               first, and a row reserves its whole
+      100 entries in 1,024) and no row can            space in row order before its data is
+      merge                                           read
+S2    A 16-beat B burst granted whole       high      Return crossbar granted and credited    ``test=long``
+      cannot fit the nine-beat lane buffer            per beat, every beat tagged with lane
+                                                      and run slot
+S3    A job that finishes during an AHB     high      Reset indications held until the other  ``test=ahb_reset``,
+      reset, or a one-cycle ``rst_n``,                side has seen them, requests withdrawn  ``test=core_reset``
+      leaves a handshake stuck                        while the other side is seen in reset
+S4    One C write pointer per PE            high      One packer and write pointer per lane,  ``test=workload``
+      serializes the lanes, 4.0 products              C space reserved at merge start
+      per cycle
+S5    Gap-free burst release adds the       medium    Beats released as they arrive,          return latency assertion,
+      whole burst time to the six-cycle               per-beat arbitration                    ``test=latency``
+      return
+====  ====================================  ========  ======================================  ==============================
 
 3 Changes made with the specification
 =====================================
@@ -118,21 +121,22 @@ The specification departs from the plan in the points below. Each was
 worked through the cases above on paper, and the risk column says what
 that left open.
 
-====================================  ==========================================  ==================================
-Change                                Reason                                      Risk
-====================================  ==========================================  ==================================
-Reorder buffer in four fixed          Per-PE release without linked lists         A PE's partition may fill under
-partitions of 32 beats                                                            a long latency tail, which costs
-                                                                                  throughput but cannot deadlock
-A data held in the PE's 8-beat        The 8 free bits of a beat carry the B       none found
-buffer under credits, not in the      tag, so A data needs no tag
+==================================  ========================================  ====================================
+Change                              Reason                                    Risk
+==================================  ========================================  ====================================
+Reorder buffer in four fixed        Per-PE release without linked lists       A PE's partition may fill under a
+partitions of 32 beats                                                        long latency tail, which costs
+                                                                              throughput but cannot deadlock
+A data held in the PE's 8-beat      The 8 free bits of a beat carry the B     none found
+buffer under credits, not in the    tag, so A data needs no tag
 reorder buffer
-Queue ring interleaved over the four  A run of any length fits without            none found
-macros in place of split runs         splitting, and reads spread evenly
-Run table of 32 slots per lane        Area                                        Rows of 8 runs allow three rows in
-                                                                                  phase 1 while one merges
-C bursts of at most four beats        Each lane buffers whole bursts              none found
-Die of 512.0 x 358.4 um (20 x 14      The trial synthesis gave 65,155 cells per   Twice the planned die area; the
-pitches) in place of 358.4 x 256.0    PE against 22,000, which the 82 x 208 um    link crosses about 250 um each way
-                                      outline cannot hold at 54%                  to the middle channel
-====================================  ==========================================  ==================================
+Queue ring interleaved over the     A run of any length fits without          none found
+four macros in place of split runs  splitting, and reads spread evenly
+Run table of 32 slots per lane      Area                                      Rows of 8 runs allow four rows in a
+                                                                              lane at once, which now limits the
+                                                                              sustained rate
+C bursts of at most four beats      Each lane buffers whole bursts            none found
+Die of 512.0 x 358.4 um (20 x 14    The trial synthesis gave 65,155 cells     Twice the planned die area; the link
+pitches) in place of 358.4 x 256.0  per PE against 22,000, which the 82 x     crosses about 250 um each way to the
+                                    208 um outline cannot hold at 54%         middle channel
+==================================  ========================================  ====================================

@@ -191,20 +191,20 @@ The registers are 32 bits wide and are listed below. Bits not named read as
 0 and ignore writes, and a write to a read-only register gets an OKAY
 response with no effect. Addresses not listed give an ERROR response.
 
-=======  =================  ======  =========  ===================================
-Offset   Name               Access  Reset      Description
-=======  =================  ======  =========  ===================================
-0x00     ``CTRL``           RW      0x0        bit 0 ``START`` (write 1 to start a
-                                               job, reads 0), bit 1 ``IRQ_EN``
-0x04     ``STATUS``         mixed   0x0        bit 0 ``BUSY`` (RO), bit 1 ``DONE``
-                                               (W1C), bit 2 ``OVERFLOW`` (W1C),
-                                               bit 3 ``BUS_ERROR`` (W1C), bit 4
-                                               ``CORE_RESET`` (RO)
-0x08     ``A_ROWS``         RW      0x0        bits 23 to 0, rows of A and C
-0x10     ``A_TABLE_LO``     RW      0x0        bits 31 to 12 of the base
-0x14     ``A_TABLE_HI``     RW      0x0        bits 7 to 0: address bits 39 to 32
-0x18     ``A_DATA_LO``      RW      0x0        as ``A_TABLE_LO``
-0x1C     ``A_DATA_HI``      RW      0x0        as ``A_TABLE_HI``
+=======  =================  ======  ==========  ===================================
+Offset   Name               Access  Reset       Description
+=======  =================  ======  ==========  ===================================
+0x00     ``CTRL``           RW      0x0         bit 0 ``START`` (write 1 to start a
+                                                job, reads 0), bit 1 ``IRQ_EN``
+0x04     ``STATUS``         mixed   0x0         bit 0 ``BUSY`` (RO), bit 1 ``DONE``
+                                                (W1C), bit 2 ``OVERFLOW`` (W1C),
+                                                bit 3 ``BUS_ERROR`` (W1C), bit 4
+                                                ``CORE_RESET`` (RO)
+0x08     ``A_ROWS``         RW      0x0         bits 23 to 0, rows of A and C
+0x10     ``A_TABLE_LO``     RW      0x0         bits 31 to 12 of the base
+0x14     ``A_TABLE_HI``     RW      0x0         bits 7 to 0: address bits 39 to 32
+0x18     ``A_DATA_LO``      RW      0x0         as ``A_TABLE_LO``
+0x1C     ``A_DATA_HI``      RW      0x0         as ``A_TABLE_HI``
 0x20     ``B_TABLE_LO``     RW      0x0
 0x24     ``B_TABLE_HI``     RW      0x0
 0x28     ``B_DATA_LO``      RW      0x0
@@ -213,11 +213,11 @@ Offset   Name               Access  Reset      Description
 0x34     ``C_TABLE_HI``     RW      0x0
 0x38     ``C_DATA_LO``      RW      0x0
 0x3C     ``C_DATA_HI``      RW      0x0
-0x40     ``JOB_CYCLES``     RO      0x0        core cycles of the last job
-0x44     ``JOB_PRODUCTS``   RO      0x0        products of the last job
-0x48     ``JOB_OVERFLOWS``  RO      0x0        bits 23 to 0, overflowing rows
-0x4C     ``VERSION``        RO      0x53470100 design version
-=======  =================  ======  =========  ===================================
+0x40     ``JOB_CYCLES``     RO      0x0         core cycles of the last job
+0x44     ``JOB_PRODUCTS``   RO      0x0         products of the last job
+0x48     ``JOB_OVERFLOWS``  RO      0x0         bits 23 to 0, overflowing rows
+0x4C     ``VERSION``        RO      0x53470100  design version
+=======  =================  ======  ==========  ===================================
 
 ``JOB_CYCLES`` counts core cycles from the capture of the configuration to
 the last write response. ``BUSY`` is set when a start is accepted and clears

@@ -1,6 +1,6 @@
-=====================================
+==========================
 Run 01: PE trial synthesis
-=====================================
+==========================
 
 1 Result
 ========

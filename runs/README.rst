@@ -1,0 +1,22 @@
+=====================================
+SpGEMM Tile Runs
+=====================================
+
+1 Table of runs
+===============
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack figures are at the SS corner with 5% OCV and the
+specification's uncertainty, in ns. Area is the area of placed standard
+cells, or of synthesized cells and macros at synthesis. Overflow is the
+placer's final overflow. A dash marks a figure that the stage does not
+produce.
+
+===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
+Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC  Area (um2)  Record
+===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
+01   spgemm_pe    synthesis  --      --      --      --        --   17,114      01_pe_trial_synthesis.rst
+02   spgemm_pe    placement  +0.066  0       +0.020  0.099     --   10,243      02_pe_place.rst
+03   spgemm_tile  placement  -0.860  -946.6  +0.019  0.099     --   11,995      03_tile_place_first_die.rst
+04   spgemm_tile  bench      --      --      --      --        --   --          04_workload_throughput.rst
+===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
