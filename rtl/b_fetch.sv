@@ -65,10 +65,11 @@ module b_fetch (
   // ---- Request register ----
   // Every offered request is taken into this register at the channel end:
   // the readies below count it, so the crossbar never waits on the queues.
+  // A PE has two lanes, so only the low lane bit is kept.
   logic        in_valid;
   logic [1:0]  in_kind;
   logic [1:0]  in_pe;
-  logic [1:0]  in_lane;
+  logic        in_lane;
   logic [4:0]  in_run;
   logic [31:0] in_index;
   logic [10:0] in_length;
@@ -87,7 +88,7 @@ module b_fetch (
   always_ff @(posedge in_clock) begin
     in_kind   <= request_kind;
     in_pe     <= request_pe;
-    in_lane   <= request_lane;
+    in_lane   <= request_lane[0];
     in_run    <= request_run;
     in_index  <= request_index;
     in_length <= request_length;
@@ -165,15 +166,15 @@ module b_fetch (
   // Two entries share a beat, so the read is of the aligned beat and the
   // entry's half is kept for the return. Queue entry: PE, lane, run, half,
   // beat address.
-  logic [45:0] table_entry [TABLE_DEPTH];
-  logic [45:0] table_head;
+  logic [44:0] table_entry [TABLE_DEPTH];
+  logic [44:0] table_head;
   logic        table_write;
   logic        table_read;
   logic [2:0]  table_count;
   logic [1:0]  table_pe;
-  logic [7:0]  table_tag;
+  logic [6:0]  table_tag;
 
-  logic [9:0]  pending_entry [PENDING];
+  logic [8:0]  pending_entry [PENDING];
   logic [4:0]  pending_write;
   logic [4:0]  pending_read;
   logic [5:0]  pending_count;
@@ -181,7 +182,7 @@ module b_fetch (
 
   for (genvar e = 0; e < TABLE_DEPTH; e++) begin : g_table
     logic        entry_clock;
-    logic [45:0] entry;
+    logic [44:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -198,8 +199,8 @@ module b_fetch (
   end
 
   assign table_head         = table_entry[table_read];
-  assign table_pe           = table_head[45:44];
-  assign table_tag          = table_head[43:36];
+  assign table_pe           = table_head[44:43];
+  assign table_tag          = table_head[42:36];
   assign table_read_address = table_head[35:0];
   assign table_read_valid   = (table_count != 3'd0) && (space[table_pe] != 6'd0) &&
                               (pending_count != 6'(PENDING));
@@ -219,7 +220,7 @@ module b_fetch (
   // Entries return in order on their one ID.
   for (genvar e = 0; e < PENDING; e++) begin : g_pending
     logic       entry_clock;
-    logic [9:0] entry;
+    logic [8:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -389,7 +390,7 @@ module b_fetch (
   logic [63:FIRST_ID] free_next;
   logic [63:FIRST_ID] free_onehot;
   logic [5:0]         free_count;
-  logic [8:0]         id_entry [FIRST_ID:63];
+  logic [7:0]         id_entry [FIRST_ID:63];
 
   always_comb begin
     logic below;
@@ -426,7 +427,7 @@ module b_fetch (
 
   for (genvar i = FIRST_ID; i < 64; i++) begin : g_id
     logic       entry_clock;
-    logic [8:0] entry;
+    logic [7:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -479,11 +480,11 @@ module b_fetch (
     tag_slot = 5'd0;
     tag_half = 1'b0;
     if (response_id == ID_TABLE) begin
-      {tag_pe, tag_lane, tag_slot, tag_half} = pending_entry[pending_read];
+      {tag_pe, tag_lane[0], tag_slot, tag_half} = pending_entry[pending_read];
     end else begin
       for (int i = FIRST_ID; i < 64; i++) begin
         if (response_id == 6'(i)) begin
-          {tag_pe, tag_lane, tag_slot} = id_entry[i];
+          {tag_pe, tag_lane[0], tag_slot} = id_entry[i];
         end
       end
     end
@@ -496,6 +497,7 @@ module b_fetch (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(pending_pop && pending_count == 6'd0));
+      assert (!(request_valid && request_lane[1]));
       assert (!(retire && !retire_current && !id_busy[response_id]));
       assert (!(in_a && a_busy));
       assert (!(in_table && table_count == 3'(TABLE_DEPTH)));

@@ -36,9 +36,7 @@ module xbar_req (
   // Each PE has eight slots, one for each of its request credits. The slots
   // are written straight from the PE pins, so they are the top's registers of
   // the req_ pins. A slot is written at the lowest free index and records
-  // which valid slots are older than itself, so that each channel can take
-  // the oldest request for it without waiting behind requests for other
-  // channels.
+  // which valid slots are older than itself.
   logic [WORD-1:0]  slot_word   [4][SLOTS];
   logic [1:0]       slot_target [4][SLOTS];
   logic [SLOTS-1:0] slot_valid  [4];
@@ -46,8 +44,6 @@ module xbar_req (
   logic [SLOTS-1:0] slot_free   [4];
   logic [SLOTS-1:0] slot_write  [4];
   logic [SLOTS-1:0] slot_taken  [4];
-  logic [2:0]       taken_count [4];
-  logic [3:0]       credit_owed [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_queue
     // Lowest free slot
@@ -101,50 +97,54 @@ module xbar_req (
         end
       end
     end
+  end
 
-    // Several channels may free slots of one PE in a cycle; the credits go
-    // back one per cycle.
-    always_comb begin
-      taken_count[p] = 3'd0;
+  // ---- PE side: oldest request ----
+  // Each PE offers one request per cycle, its oldest one whose channel's
+  // fetch unit can hold its kind now, so that a request never waits behind
+  // one for a busy channel. A data reads go to one channel with one kind,
+  // so they stay in order.
+  logic [SLOTS-1:0] offered   [4];
+  logic [SLOTS-1:0] oldest    [4];
+  logic [3:0]       offer;
+  logic [1:0]       offer_target [4];
+  logic [WORD-1:0]  offer_word   [4];
+  logic [3:0]       granted;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
       for (int e = 0; e < SLOTS; e++) begin
-        taken_count[p] = taken_count[p] + {2'd0, slot_taken[p][e]};
+        offered[p][e] = slot_valid[p][e] && channel_ready[slot_target[p][e]][slot_word[p][e][WORD-1 -: 2]];
       end
-    end
-
-    assign pe_credit[p] = (credit_owed[p] != 4'd0) || (taken_count[p] != 3'd0);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        credit_owed[p] <= 4'd0;
-      end else begin
-        credit_owed[p] <= credit_owed[p] + {1'b0, taken_count[p]} - {3'd0, pe_credit[p]};
+      for (int e = 0; e < SLOTS; e++) begin
+        oldest[p][e] = offered[p][e] && ((slot_older[p][e] & offered[p]) == '0);
+      end
+      offer[p]        = (offered[p] != '0);
+      offer_target[p] = 2'd0;
+      offer_word[p]   = '0;
+      for (int e = 0; e < SLOTS; e++) begin
+        if (oldest[p][e]) begin
+          offer_target[p] = offer_target[p] | slot_target[p][e];
+          offer_word[p]   = offer_word[p] | slot_word[p][e];
+        end
       end
     end
   end
 
   // ---- Channel side: arbitration ----
   // Each channel takes one request per cycle, round robin over the PEs that
-  // hold a request for it whose kind its fetch unit can hold now. Within a
-  // PE the oldest such request goes first, so A data reads stay in order.
-  logic [SLOTS-1:0] offered [4][4];
-  logic [SLOTS-1:0] oldest  [4][4];
-  logic [3:0]       eligible [4];
-  logic [1:0]       turn     [4];
-  logic [3:0]       take;
-  logic [1:0]       take_pe  [4];
-  logic [WORD-1:0]  take_word [4];
+  // offer one to it. A PE offers to one channel at a time, so it frees at
+  // most one slot per cycle and its credit goes straight back.
+  logic [3:0]      eligible  [4];
+  logic [1:0]      turn      [4];
+  logic [3:0]      take;
+  logic [1:0]      take_pe   [4];
+  logic [WORD-1:0] take_word [4];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int p = 0; p < 4; p++) begin
-        for (int e = 0; e < SLOTS; e++) begin
-          offered[c][p][e] = slot_valid[p][e] && (slot_target[p][e] == 2'(c)) &&
-                             channel_ready[c][slot_word[p][e][WORD-1 -: 2]];
-        end
-        for (int e = 0; e < SLOTS; e++) begin
-          oldest[c][p][e] = offered[c][p][e] && ((slot_older[p][e] & offered[c][p]) == '0);
-        end
-        eligible[c][p] = (offered[c][p] != '0);
+        eligible[c][p] = offer[p] && (offer_target[p] == 2'(c));
       end
 
       take[c]    = 1'b0;
@@ -158,10 +158,8 @@ module xbar_req (
 
       take_word[c] = '0;
       for (int p = 0; p < 4; p++) begin
-        for (int e = 0; e < SLOTS; e++) begin
-          if ((take_pe[c] == 2'(p)) && oldest[c][p][e]) begin
-            take_word[c] = take_word[c] | slot_word[p][e];
-          end
+        if (take_pe[c] == 2'(p)) begin
+          take_word[c] = offer_word[p];
         end
       end
 
@@ -171,14 +169,15 @@ module xbar_req (
     end
 
     for (int p = 0; p < 4; p++) begin
-      slot_taken[p] = '0;
+      granted[p] = 1'b0;
       for (int c = 0; c < 4; c++) begin
-        if (take[c] && (take_pe[c] == 2'(p))) begin
-          slot_taken[p] = slot_taken[p] | oldest[c][p];
-        end
+        granted[p] = granted[p] || (take[c] && (take_pe[c] == 2'(p)));
       end
+      slot_taken[p] = granted[p] ? oldest[p] : '0;
     end
   end
+
+  assign pe_credit = granted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,7 +199,7 @@ module xbar_req (
       for (int p = 0; p < 4; p++) begin
         assert (!(pe_valid[p] && slot_valid[p] == '1));
         assert ((slot_taken[p] & ~slot_valid[p]) == '0);
-        assert (!(credit_owed[p] == 4'd8 && taken_count[p] != 3'd0));
+        assert ((oldest[p] & (oldest[p] - 8'd1)) == '0);
       end
     end
   end
