@@ -64,6 +64,38 @@ output_ns = [0.0, 3.000]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 6.0
 
+[[timing.port]]
+name      = "scan_*[16]"
+modes     = ["func"]
+input_ns  = [0.0, 1.000]           # the ahb_clk chain, as the AHB-Lite ports
+output_ns = [0.0, 1.000]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 6.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.588]           # core chains, half the period as at the PE boundary
+output_ns = [0.0, 0.588]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 6.0
+
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "hclk"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.000]           # half the shift period for every other port
+output_ns = [0.0, 5.000]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 # ---- Clock-domain crossings ----
 [[crossing]]
 scheme = "synchroniser"
