@@ -5,6 +5,7 @@
 module chan_if (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   // ---- AXI4 manager ----
@@ -87,17 +88,18 @@ module chan_if (
   localparam logic [5:0] ID_B_TABLE   = 6'd2;
 
   // ---- Handshake outputs ----
-  // Every valid and ready is driven from registers that rst_n clears at its
-  // first edge. Readies rise in the second cycle after reset and then stay
-  // high: every read has its space reserved before the AR, and writes are
-  // only counted.
+  // Every valid and ready is driven from registers that are also cleared by
+  // port_rst_n, which follows the reset pin, so that they drop at its first
+  // edge while rst_n, a registered copy, arrives later. Readies
+  // rise in the second cycle after reset and then stay high: every read has
+  // its space reserved before the AR, and writes are only counted.
   logic awake;
   logic ar_valid;
   logic aw_valid;
   logic w_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       awake <= 1'b0;
     end else begin
       awake <= 1'b1;
@@ -142,16 +144,24 @@ module chan_if (
   assign ar_pop = ar_valid && arready;
 
   always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      ar_valid <= 1'b0;
+    end else begin
+      if (!ar_valid || ar_pop) begin
+        ar_valid <= ar_skid_valid || read_pick;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_turn     <= 2'd0;
-      ar_valid      <= 1'b0;
       ar_skid_valid <= 1'b0;
     end else begin
       if (read_pick) begin
         read_turn <= read_source + 2'd1;
       end
       if (!ar_valid || ar_pop) begin
-        ar_valid      <= ar_skid_valid || read_pick;
         ar_skid_valid <= 1'b0;
       end else if (read_pick) begin
         ar_skid_valid <= 1'b1;
@@ -292,15 +302,21 @@ module chan_if (
   assign aw_load = (!aw_valid || aw_pop) && (aw_count != 2'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       aw_valid <= 1'b0;
-      aw_write <= 2'd0;
-      aw_read  <= 2'd0;
-      aw_count <= 2'd0;
     end else begin
       if (!aw_valid || aw_pop) begin
         aw_valid <= (aw_count != 2'd0);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_write <= 2'd0;
+      aw_read  <= 2'd0;
+      aw_count <= 2'd0;
+    end else begin
       if (aw_load) begin
         aw_read <= (aw_read == 2'(AW_QUEUE - 1)) ? 2'd0 : aw_read + 2'd1;
       end
@@ -366,14 +382,20 @@ module chan_if (
   assign wstrb   = {{8{w_half[1]}}, {8{w_half[0]}}};
 
   always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      w_count <= 3'd0;
+    end else begin
+      w_count <= w_count + {2'd0, pe_w_valid} - {2'd0, w_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_write <= 2'd0;
       w_read  <= 2'd0;
-      w_count <= 3'd0;
     end else begin
       w_write <= w_write + {1'b0, pe_w_valid};
       w_read  <= w_read + {1'b0, w_pop};
-      w_count <= w_count + {2'd0, pe_w_valid} - {2'd0, w_pop};
     end
   end
 

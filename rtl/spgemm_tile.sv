@@ -274,6 +274,30 @@ module spgemm_tile (
   assign axi_rlast[3]     = mem3_rlast;
   assign axi_rvalid[3]    = mem3_rvalid;
   assign mem3_rready      = axi_rready[3];
+
+  // ---- Core reset distribution ----
+  // rst_n is taken into a register beside its pin and copied into one
+  // register per channel region and one for the shared logic, which then
+  // drive the reset trees; core state therefore enters and leaves reset two
+  // cycles after the pin. The AXI valid and ready registers in chan_if also
+  // take the pin and the first register, so that they clear at the first
+  // edge and stay clear until the core state has been reset: a one-cycle
+  // pulse would otherwise let them rise again before the core state clears.
+  localparam int SHARED = 4;
+
+  logic       reset_pin_q;
+  logic [4:0] core_rst_n;
+  logic       port_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_pin_q <= rst_n;
+    for (int r = 0; r < 5; r++) begin
+      core_rst_n[r] <= reset_pin_q;
+    end
+  end
+
+  assign port_rst_n = rst_n && reset_pin_q;
+
   // ---- Configuration and job control ----
   logic          start_request;
   logic          start_pending;
@@ -354,7 +378,7 @@ module spgemm_tile (
     .ahb_c_table    (ahb_c_table),
     .ahb_c_data     (ahb_c_data),
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n[SHARED]),
     .job_start      (job_start),
     .cfg_a_rows     (cfg_a_rows),
     .cfg_a_table    (cfg_a_table),
@@ -381,7 +405,7 @@ module spgemm_tile (
   logic job_start_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n[SHARED]) begin
       job_start_q <= 1'b0;
     end else begin
       job_start_q <= job_start;
@@ -432,7 +456,7 @@ module spgemm_tile (
   // ---- PE partitions ----
   spgemm_pe u_pe0 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n[0]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .scan_in         (scan_in[3:0]),
@@ -476,7 +500,7 @@ module spgemm_tile (
 
   spgemm_pe u_pe1 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n[1]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .scan_in         (scan_in[7:4]),
@@ -520,7 +544,7 @@ module spgemm_tile (
 
   spgemm_pe u_pe2 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n[2]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .scan_in         (scan_in[11:8]),
@@ -564,7 +588,7 @@ module spgemm_tile (
 
   spgemm_pe u_pe3 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n[3]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .scan_in         (scan_in[15:12]),
@@ -616,7 +640,7 @@ module spgemm_tile (
   logic [1:0]    ret_credit_lane_q   [4];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n[SHARED]) begin
       done_q         <= 4'd0;
       row_credit_q   <= 4'd0;
       ret_credit_a_q <= 4'd0;
@@ -651,7 +675,7 @@ module spgemm_tile (
   logic [3:0]    w_credit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n[SHARED]) begin
       for (int p = 0; p < 4; p++) begin
         pe_job_start[p]  <= 1'b0;
         pe_row_valid[p]  <= 1'b0;
@@ -709,7 +733,7 @@ module spgemm_tile (
 
   row_dispatch u_row_dispatch (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n[SHARED]),
     .scan_en      (scan_en),
     .job_start    (job_start_q),
     .a_rows       (cfg_a_rows),
@@ -750,7 +774,7 @@ module spgemm_tile (
 
   xbar_req u_xbar_req (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n[SHARED]),
     .scan_en        (scan_en),
     .pe_valid       (req_valid),
     .pe_kind        (pe_req_kind),
@@ -814,7 +838,8 @@ module spgemm_tile (
 
     chan_if u_chan_if (
       .clk               (clk),
-      .rst_n             (rst_n),
+      .rst_n             (core_rst_n[c]),
+      .port_rst_n        (port_rst_n),
       .scan_en           (scan_en),
       .awid              (axi_awid[c]),
       .awaddr            (axi_awaddr[c]),
@@ -879,7 +904,7 @@ module spgemm_tile (
 
     b_fetch u_b_fetch (
       .clk                (clk),
-      .rst_n              (rst_n),
+      .rst_n              (core_rst_n[c]),
       .scan_en            (scan_en),
       .a_data_base        (cfg_a_data),
       .b_table_base       (cfg_b_table),
@@ -918,7 +943,7 @@ module spgemm_tile (
 
     rob u_rob (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (core_rst_n[c]),
       .scan_en         (scan_en),
       .write_valid     (rob_valid[c]),
       .write_pe        (rob_pe[c]),
@@ -937,7 +962,7 @@ module spgemm_tile (
 
   xbar_ret u_xbar_ret (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n[SHARED]),
     .scan_en     (scan_en),
     .a_valid     (a_valid),
     .a_data      (a_data),
@@ -966,7 +991,7 @@ module spgemm_tile (
   logic [23:0]   overflows_high;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n[SHARED]) begin
       done_d        <= 4'd0;
       settle        <= 4'd0;
       finished      <= 1'b0;
@@ -1045,7 +1070,7 @@ module spgemm_tile (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!core_rst_n[SHARED]) begin
         for (int k = 0; k < RETURN_CYCLES; k++) begin
           arrival_seen[k] <= 4'd0;
         end
@@ -1062,7 +1087,7 @@ module spgemm_tile (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (core_rst_n[SHARED]) begin
         for (int p = 0; p < 4; p++) begin
           if (arrival_seen[RETURN_CYCLES-1][p]) begin
             assert (pe_ret_valid[p] &&

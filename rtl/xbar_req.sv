@@ -99,42 +99,133 @@ module xbar_req (
     end
   end
 
-  // ---- PE side: oldest request ----
-  // Each PE offers one request per cycle, its oldest one whose channel's
-  // fetch unit can hold its kind now, so that a request never waits behind
-  // one for a busy channel. A data reads go to one channel with one kind,
-  // so they stay in order.
-  logic [SLOTS-1:0] offered   [4];
-  logic [SLOTS-1:0] oldest    [4];
-  logic [3:0]       offer;
-  logic [1:0]       offer_target [4];
-  logic [WORD-1:0]  offer_word   [4];
-  logic [3:0]       granted;
+  // ---- Readiness hints ----
+  // Each channel's readies are registered at the channel and again beside
+  // every PE, so the wire across the die runs from register to register.
+  // A PE only uses them to choose what to offer; the channel checks its live
+  // readies before it takes an offer.
+  logic [3:0] ready_sent [4];
+  logic [3:0] ready_seen [4][4];
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int e = 0; e < SLOTS; e++) begin
-        offered[p][e] = slot_valid[p][e] && channel_ready[slot_target[p][e]][slot_word[p][e][WORD-1 -: 2]];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        ready_sent[c] <= 4'd0;
+        for (int p = 0; p < 4; p++) begin
+          ready_seen[p][c] <= 4'd0;
+        end
       end
-      for (int e = 0; e < SLOTS; e++) begin
-        oldest[p][e] = offered[p][e] && ((slot_older[p][e] & offered[p]) == '0);
-      end
-      offer[p]        = (offered[p] != '0);
-      offer_target[p] = 2'd0;
-      offer_word[p]   = '0;
-      for (int e = 0; e < SLOTS; e++) begin
-        if (oldest[p][e]) begin
-          offer_target[p] = offer_target[p] | slot_target[p][e];
-          offer_word[p]   = offer_word[p] | slot_word[p][e];
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        ready_sent[c] <= channel_ready[c];
+        for (int p = 0; p < 4; p++) begin
+          ready_seen[p][c] <= ready_sent[c];
         end
       end
     end
   end
 
+  // ---- PE side: offer register ----
+  // Each PE offers one request per cycle from a register beside its slots,
+  // its oldest one whose channel looks ready, so that a request never waits
+  // behind one for a busy channel. The channel's answer comes back a cycle
+  // later, so the slot offered now and the one offered in the last cycle
+  // are not offered next. A slot waits for every older slot with its
+  // channel and kind, which keeps each channel's requests of a kind in order.
+  logic [SLOTS-1:0] same_queue [4][SLOTS];
+  logic [SLOTS-1:0] candidate  [4];
+  logic [SLOTS-1:0] oldest     [4];
+  logic [3:0]       offer_valid;
+  logic [SLOTS-1:0] offer_slot   [4];
+  logic [1:0]       offer_target [4];
+  logic [WORD-1:0]  offer_word   [4];
+  logic [SLOTS-1:0] prior_slot   [4];
+  logic [3:0]       took         [4];
+  logic [3:0]       granted;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < SLOTS; e++) begin
+        for (int f = 0; f < SLOTS; f++) begin
+          same_queue[p][e][f] = slot_valid[p][f] && (slot_word[p][f][WORD-1 -: 2] == KIND_A_DATA) &&
+                                (slot_word[p][e][WORD-1 -: 2] == KIND_A_DATA);
+        end
+        candidate[p][e] = slot_valid[p][e] && !offer_slot[p][e] && !prior_slot[p][e] &&
+                          ((slot_older[p][e] & same_queue[p][e]) == '0) &&
+                          ready_seen[p][slot_target[p][e]][slot_word[p][e][WORD-1 -: 2]];
+      end
+      for (int e = 0; e < SLOTS; e++) begin
+        oldest[p][e] = candidate[p][e] && ((slot_older[p][e] & candidate[p]) == '0);
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_offer
+    logic            offer_clock;
+    logic [1:0]      next_target;
+    logic [WORD-1:0] next_word;
+    logic [1:0]      target;
+    logic [WORD-1:0] word;
+
+    always_comb begin
+      next_target = 2'd0;
+      next_word   = '0;
+      for (int e = 0; e < SLOTS; e++) begin
+        if (oldest[p][e]) begin
+          next_target = next_target | slot_target[p][e];
+          next_word   = next_word | slot_word[p][e];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        offer_valid[p] <= 1'b0;
+        offer_slot[p]  <= '0;
+        prior_slot[p]  <= '0;
+      end else begin
+        offer_valid[p] <= (candidate[p] != '0);
+        offer_slot[p]  <= oldest[p];
+        prior_slot[p]  <= offer_slot[p];
+      end
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (candidate[p] != '0),
+      .test_enable (scan_en),
+      .gated_clk   (offer_clock)
+    );
+
+    always_ff @(posedge offer_clock) begin
+      target <= next_target;
+      word   <= next_word;
+    end
+
+    assign offer_target[p] = target;
+    assign offer_word[p]   = word;
+  end
+
+  // ---- PE side: answers ----
+  // A PE offers to one channel at a time, so at most one channel takes its
+  // offer, it frees at most one slot per cycle, and the credit goes back
+  // with the answer.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      granted[p] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        granted[p] = granted[p] || took[c][p];
+      end
+      slot_taken[p] = granted[p] ? prior_slot[p] : '0;
+    end
+  end
+
+  assign pe_credit = granted;
+
   // ---- Channel side: arbitration ----
   // Each channel takes one request per cycle, round robin over the PEs that
-  // offer one to it. A PE offers to one channel at a time, so it frees at
-  // most one slot per cycle and its credit goes straight back.
+  // offer one to it that it can hold now. The answer is registered here and
+  // crosses the die to the PEs in the next cycle.
   logic [3:0]      eligible  [4];
   logic [1:0]      turn      [4];
   logic [3:0]      take;
@@ -144,7 +235,8 @@ module xbar_req (
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int p = 0; p < 4; p++) begin
-        eligible[c][p] = offer[p] && (offer_target[p] == 2'(c));
+        eligible[c][p] = offer_valid[p] && (offer_target[p] == 2'(c)) &&
+                         channel_ready[c][offer_word[p][WORD-1 -: 2]];
       end
 
       take[c]    = 1'b0;
@@ -167,27 +259,21 @@ module xbar_req (
       channel_pe[c]    = take_pe[c];
       {channel_kind[c], channel_lane[c], channel_run[c], channel_index[c], channel_length[c]} = take_word[c];
     end
-
-    for (int p = 0; p < 4; p++) begin
-      granted[p] = 1'b0;
-      for (int c = 0; c < 4; c++) begin
-        granted[p] = granted[p] || (take[c] && (take_pe[c] == 2'(p)));
-      end
-      slot_taken[p] = granted[p] ? oldest[p] : '0;
-    end
   end
-
-  assign pe_credit = granted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) begin
         turn[c] <= 2'd0;
+        took[c] <= 4'd0;
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (take[c]) begin
           turn[c] <= take_pe[c] + 2'd1;
+        end
+        for (int p = 0; p < 4; p++) begin
+          took[c][p] <= take[c] && (take_pe[c] == 2'(p));
         end
       end
     end
@@ -200,6 +286,9 @@ module xbar_req (
         assert (!(pe_valid[p] && slot_valid[p] == '1));
         assert ((slot_taken[p] & ~slot_valid[p]) == '0);
         assert ((oldest[p] & (oldest[p] - 8'd1)) == '0);
+        assert (!(granted[p] && prior_slot[p] == '0));
+        assert ((offer_slot[p] & ~slot_valid[p]) == '0);
+        assert (offer_valid[p] == (offer_slot[p] != '0));
       end
     end
   end

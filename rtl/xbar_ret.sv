@@ -43,19 +43,21 @@ module xbar_ret (
   // ---- Arbitration per PE ----
   // A data of the PE's own channel goes first, because the A data read was
   // issued against the PE's buffer and never waits. Otherwise the channels
-  // take turns among those whose head beat's lane has a credit. The head to
-  // arbiter to pop path crosses the die twice in one cycle.
-  logic [3:0]   eligible [4];
+  // take turns among those whose head beat's lane has a credit. The pop is
+  // registered beside the arbiter and reaches the channel a cycle later, so
+  // a head granted in the last cycle is still shown and is left out.
+  logic [3:0]   eligible  [4];
   logic [3:0]   grant;
-  logic [1:0]   winner   [4];
-  logic [1:0]   turn     [4];
-  logic [127:0] beat     [4];
+  logic [1:0]   winner    [4];
+  logic [1:0]   turn      [4];
+  logic [127:0] beat      [4];
   logic [1:0]   beat_lane [4];
+  logic [3:0]   pop       [4];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < 4; c++) begin
-        eligible[p][c] = head_valid[c][p] && (head_beat[c][p][126] == 1'b0) &&
+        eligible[p][c] = head_valid[c][p] && !pop[p][c] && (head_beat[c][p][126] == 1'b0) &&
                          lane_ready[p][head_beat[c][p][125]];
       end
       grant[p]  = 1'b0;
@@ -73,7 +75,22 @@ module xbar_ret (
 
     for (int c = 0; c < 4; c++) begin
       for (int p = 0; p < 4; p++) begin
-        head_pop[c][p] = grant[p] && (winner[p] == 2'(c));
+        head_pop[c][p] = pop[p][c];
+      end
+    end
+  end
+
+  // ---- Pop registers beside the PE pins ----
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        pop[p] <= 4'd0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        for (int c = 0; c < 4; c++) begin
+          pop[p][c] <= grant[p] && (winner[p] == 2'(c));
+        end
       end
     end
   end
@@ -149,6 +166,9 @@ module xbar_ret (
       for (int p = 0; p < 4; p++) begin
         for (int l = 0; l < LANES; l++) begin
           assert (!(lane_credit[p][l] && credit[p][l] == LANE_CREDITS));
+        end
+        for (int c = 0; c < 4; c++) begin
+          assert (!(pop[p][c] && !head_valid[c][p]));
         end
       end
     end
