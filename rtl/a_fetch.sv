@@ -56,7 +56,8 @@ module a_fetch #(
   localparam logic [5:0] RUNS_OVER   = 6'd33;
 
   // A piece takes A buffer credit for all its beats at once, so it is held
-  // to the buffer's 8 beats rather than to the 16 of a burst.
+  // to the buffer's 8 beats rather than to the 16 of a burst, and to the
+  // credit in hand, so that no credit waits for a whole row.
   localparam logic [3:0] PIECE_LIMIT = 4'd8;
 
   // ---- Descriptor buffer ----
@@ -266,6 +267,7 @@ module a_fetch #(
   logic [5:0]  issue_elements;
   logic [3:0]  credit_count;
   logic [3:0]  room_beats;
+  logic [3:0]  span_beats;
   logic [3:0]  piece_beats;
   logic        piece_final;
   logic        boundary_end;
@@ -286,18 +288,19 @@ module a_fetch #(
   // A piece stops at the next 4 KB boundary, 256 beats from the aligned base.
   assign room_beats  = (issue_offset[7:3] == 5'h1f) ? (PIECE_LIMIT - {1'b0, issue_offset[2:0]})
                                                     : PIECE_LIMIT;
-  assign piece_beats = (issue_beats < room_beats) ? issue_beats : room_beats;
+  assign span_beats  = (issue_beats < room_beats) ? issue_beats : room_beats;
+  assign piece_beats = (credit_count < span_beats) ? credit_count : span_beats;
   assign piece_final = (piece_beats == issue_beats);
 
   // The upper offset bits change only when a piece ends on a 4 KB boundary,
   // so their increment runs beside the piece arithmetic.
-  assign boundary_end = (issue_offset[7:3] == 5'h1f) && (issue_beats >= room_beats);
+  assign boundary_end = (issue_offset[7:3] == 5'h1f) && (issue_beats >= room_beats) && (credit_count >= room_beats);
   assign offset_upper = boundary_end ? issue_offset[31:8] + 24'd1 : issue_offset[31:8];
   assign offset_lower = issue_offset[7:0] + {4'd0, piece_beats};
 
-  // A pieces are rare, so the request register is refilled only once empty,
-  // which keeps the arbiter's grant off this wide enable.
-  assign issue = issue_active && !areq_valid && (credit_count >= piece_beats);
+  // The request register is refilled only once empty, which keeps the
+  // arbiter's grant off this wide enable.
+  assign issue = issue_active && !areq_valid && (credit_count != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

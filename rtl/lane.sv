@@ -114,7 +114,8 @@ module lane (
   // The words, values and channels have one read port: a data beat reads
   // its run in the cycle it is taken, a data request step in any other cycle.
   // The beat claims the port whenever it could be taken, so that the address
-  // does not wait for the insert stall.
+  // does not wait for the insert stall. A request step leaves its word write
+  // in a register, so that it waits only for the read port.
   logic        port_claim;
   logic [4:0]  port_slot;
   logic [31:0] port_word;
@@ -153,7 +154,10 @@ module lane (
   logic        reserve_desc_take;
   logic        reserve_issue_step;
   logic        dreq_load;
-  logic        word_port_free;
+  logic        issue_port_free;
+  logic        issue_write_valid;
+  logic [4:0]  issue_write_slot;
+  logic [20:0] issue_write_word;
   logic [10:0] issue_length;
 
   always_comb begin
@@ -167,13 +171,13 @@ module lane (
     reserve_desc_take  = (reserve_state == RESERVE_SCAN) && !reserve_scan_end && run_table_desc[reserve_slot] &&
                          !table_schedule;
     issue_length       = table_length;
-    word_port_free     = !beat_fresh && !desc_take && !port_claim;
-    dreq_load          = (reserve_state == RESERVE_ISSUE) && (reserve_run != reserve_runs) && word_port_free &&
-                         !table_schedule && (issue_length != 11'd0) && (!dreq_valid || dreq_ready);
-    reserve_issue_step = (reserve_state == RESERVE_ISSUE) && (reserve_run != reserve_runs) && word_port_free &&
-                         !table_schedule && ((issue_length == 11'd0) || dreq_load);
+    issue_port_free    = !port_claim && !table_schedule && (!issue_write_valid || !beat_fresh);
+    dreq_load          = (reserve_state == RESERVE_ISSUE) && (reserve_run != reserve_runs) && issue_port_free &&
+                         (issue_length != 11'd0) && (!dreq_valid || dreq_ready);
+    reserve_issue_step = (reserve_state == RESERVE_ISSUE) && (reserve_run != reserve_runs) && issue_port_free &&
+                         ((issue_length == 11'd0) || dreq_load);
     reserve_done       = ((reserve_state == RESERVE_ROOM) && reserve_overflow) ||
-                         ((reserve_state == RESERVE_ISSUE) && (reserve_run == reserve_runs));
+                         ((reserve_state == RESERVE_ISSUE) && (reserve_run == reserve_runs) && !issue_write_valid);
   end
 
   // state and row pointer
@@ -198,7 +202,7 @@ module lane (
             reserve_state <= RESERVE_ISSUE;
         end
         default: begin
-          if (reserve_run == reserve_runs)
+          if (reserve_done)
             reserve_state <= RESERVE_IDLE;
         end
       endcase
@@ -287,7 +291,7 @@ module lane (
     beat_issue        = beat_valid && !insert_stall;
     beat_last_element = (beat_element == beat_count - 2'd1);
     if (lbeat_desc)
-      lbeat_ready = !beat_fresh;
+      lbeat_ready = !beat_fresh && !issue_write_valid;
     else
       lbeat_ready = !beat_valid || (beat_issue && beat_last_element);
     beat_take         = lbeat_valid && !lbeat_desc && lbeat_ready;
@@ -310,11 +314,13 @@ module lane (
   end
 
   // protocol checks: a data beat belongs to a requested run with elements
-  // still to come, and never follows its run's previous beat by one cycle
+  // still to come, never follows its run's previous beat by one cycle, and
+  // never meets its run's request step still held
   always_ff @(posedge clk) begin
     if (rst_n && beat_take) begin
       assert (beat_new_count != 2'd0);
       assert (!beat_fresh || (lbeat_slot != beat_slot));
+      assert (!issue_write_valid || (lbeat_slot != issue_write_slot));
     end
   end
 
@@ -396,22 +402,39 @@ module lane (
   // ---- Run table writes ----
 
   // The word has one write port. A beat's write-back goes first, then a
-  // table entry, then a data request step, which waits for a free cycle.
+  // held request step, then a table entry, which waits while a step is held.
   logic        word_write;
   logic [4:0]  word_slot;
   logic [31:0] word_data;
 
   always_comb begin
-    word_write = beat_fresh || desc_take || reserve_issue_step;
+    word_write = beat_fresh || issue_write_valid || desc_take;
     if (beat_fresh) begin
       word_slot = beat_slot;
       word_data = {11'd0, beat_update};
-    end else if (desc_take) begin
+    end else if (issue_write_valid) begin
+      word_slot = issue_write_slot;
+      word_data = {11'd0, issue_write_word};
+    end else begin
       word_slot = lbeat_slot;
       word_data = lbeat_data[31:0];
-    end else begin
-      word_slot = reserve_slot;
-      word_data = {11'd0, issue_length, reserve_position};
+    end
+  end
+
+  // held request step
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      issue_write_valid <= 1'b0;
+    else if (reserve_issue_step)
+      issue_write_valid <= 1'b1;
+    else if (!beat_fresh)
+      issue_write_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reserve_issue_step) begin
+      issue_write_slot <= reserve_slot;
+      issue_write_word <= {issue_length, reserve_position};
     end
   end
 
@@ -687,6 +710,7 @@ module lane (
   logic [1:0]            pass_group [PASS_DEPTH];
   logic [2:0]            pass_row   [PASS_DEPTH];
   logic [1:0]            pass_write;
+  logic [1:0]            pass_root;
   logic [1:0]            pass_read;
   logic [2:0]            pass_count;
   logic                  pass_push;
@@ -694,19 +718,33 @@ module lane (
   logic [1:0]            pass_push_group;
   logic                  pass_pop;
   logic                  pass_space;
+  logic                  root_end;
+  logic [2:0]            root_row;
+  logic                  queue_release;
+  logic [10:0]           release_need;
 
+  // A pass's sentinel leaves the root only after every leaf has read its
+  // whole run, so the queue space of a row is freed when the sentinel of its
+  // last pass does, ahead of the combine levels and the output.
   always_comb begin
-    pass_space = (pass_count != 3'(PASS_DEPTH));
+    pass_space    = (pass_count != 3'(PASS_DEPTH));
+    root_end      = merge_advance && node_valid[6] && node_head[6][56];
+    root_row      = pass_row[pass_root];
+    queue_release = root_end && pass_last[pass_root];
+    release_need  = (row_runs[root_row] > 6'd8) ? {row_size[root_row][9:0], 1'b0} : row_size[root_row];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_write <= 2'd0;
+      pass_root  <= 2'd0;
       pass_read  <= 2'd0;
       pass_count <= 3'd0;
     end else begin
       if (pass_push)
         pass_write <= pass_write + 2'd1;
+      if (root_end)
+        pass_root <= pass_root + 2'd1;
       if (pass_pop)
         pass_read <= pass_read + 2'd1;
       pass_count <= pass_count + {2'd0, pass_push} - {2'd0, pass_pop};
@@ -740,6 +778,8 @@ module lane (
   logic [10:0] intermediate_length [4];
   logic        schedule_wait_done;
   logic        schedule_finish;
+  logic        slot_release;
+  logic [5:0]  release_runs;
 
   always_comb begin
     schedule_row_runs    = row_runs[schedule_row];
@@ -783,6 +823,12 @@ module lane (
 
     schedule_finish = (schedule_state == SCHEDULE_LOAD) && (schedule_leaf >= schedule_runs) &&
                       schedule_rest_idle && (schedule_second || !schedule_two_pass);
+
+    // The leaves hold start and length from their load on, so a row's run
+    // slots are freed once the last group of its first pass is loaded.
+    slot_release = (schedule_state == SCHEDULE_LOAD) && !schedule_second && (schedule_leaf >= schedule_runs) &&
+                   schedule_rest_idle && !(schedule_two_pass && schedule_more_groups);
+    release_runs = (schedule_row_runs > 6'd32) ? 6'd0 : schedule_row_runs;
 
     pass_push       = schedule_begin || schedule_wait_done ||
                       ((schedule_state == SCHEDULE_NEXT) && pass_space);
@@ -864,8 +910,6 @@ module lane (
   logic        out_free;
   logic        send_start;
   logic        row_free;
-  logic [5:0]  free_runs;
-  logic [10:0] free_need;
 
   always_comb begin
     tail_pending = (pass_count != 3'd0);
@@ -882,8 +926,6 @@ module lane (
       tail_take = combined_entry[56] || !writeback_valid || writeback_granted;
     pass_pop     = tail_take && combined_entry[56];
     row_free     = pass_pop && tail_last;
-    free_runs    = (row_runs[tail_row] > 6'd32) ? 6'd0 : row_runs[tail_row];
-    free_need    = (row_runs[tail_row] > 6'd8) ? {row_size[tail_row][9:0], 1'b0} : row_size[tail_row];
   end
 
   always_ff @(posedge clk) begin
@@ -989,16 +1031,18 @@ module lane (
         row_reserved[admit_row] <= 1'b0;
       end
       row_count        <= row_count + {2'd0, admit} - {2'd0, row_free};
-      slot_used        <= slot_used + (admit ? admit_slots : 6'd0) - (row_free ? free_runs : 6'd0);
+      slot_used        <= slot_used + (admit ? admit_slots : 6'd0) - (slot_release ? release_runs : 6'd0);
       reserve_pending  <= reserve_pending + {2'd0, admit} - {2'd0, reserve_done};
       schedule_pending <= schedule_pending + {2'd0, admit} - {2'd0, schedule_finish};
 
-      if ((reserve_state == RESERVE_ROOM) && (reserve_overflow || reserve_room))
+      // A row is marked only once its last data request step is done, since
+      // that step still uses the run slots that the merge frees.
+      if (reserve_done)
         row_reserved[reserve_row] <= 1'b1;
       if ((reserve_state == RESERVE_ROOM) && !reserve_overflow && reserve_room)
         queue_alloc <= queue_alloc + reserve_need;
-      if (row_free)
-        queue_free <= queue_free + free_need;
+      if (queue_release)
+        queue_free <= queue_free + release_need;
 
       // first slot and queue base of the rows under reservation and merge
       if (reserve_done)
