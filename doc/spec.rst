@@ -210,7 +210,10 @@ product into the run's place in the queues. When all runs of the oldest row
 are complete, the lane merges them through its merge tree and combine
 levels and passes the output elements, followed by a row-end marker, to
 ``c_write``. Phase 1 (insert) and phase 2 (merge) run at the same time on
-different rows. A lane holds up to four rows in phase 1 and one in phase 2.
+different rows. A lane holds up to five rows, and its 32 run slots limit it
+to four rows of eight runs. A row's run slots are freed as soon as the
+leaves of its first (or only) pass are loaded, and its queue space when the
+end of its last pass leaves the merge tree.
 
 4.3 Overflow
 ------------
