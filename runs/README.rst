@@ -12,11 +12,13 @@ cells, or of synthesized cells and macros at synthesis. Overflow is the
 placer's final overflow. A dash marks a figure that the stage does not
 produce.
 
-===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
+===  =========  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
 Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC  Area (um2)  Record
 ===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
 01   spgemm_pe    synthesis  --      --      --      --        --   17,114      01_pe_trial_synthesis.rst
 02   spgemm_pe    placement  +0.066  0       +0.020  0.099     --   10,243      02_pe_place.rst
 03   spgemm_tile  placement  -0.860  -946.6  +0.019  0.099     --   11,995      03_tile_place_first_die.rst
 04   spgemm_tile  bench      --      --      --      --        --   --          04_workload_throughput.rst
+05   spgemm_pe    placement  +0.040  0       +0.020  --        --   10,257      05_pe_place_head.rst
+06   spgemm_tile  placement  -0.215  -36.7   +0.018  --        --   12,927      06_tile_place_new_die.rst
 ===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
