@@ -1,6 +1,6 @@
-====================================
+===========================================
 Run 05: PE placement after the lane changes
-====================================
+===========================================
 
 1 Result
 ========

@@ -12,7 +12,7 @@ cells, or of synthesized cells and macros at synthesis. Overflow is the
 placer's final overflow. A dash marks a figure that the stage does not
 produce.
 
-===  =========  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
+===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
 Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC  Area (um2)  Record
 ===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
 01   spgemm_pe    synthesis  --      --      --      --        --   17,114      01_pe_trial_synthesis.rst
