@@ -395,6 +395,77 @@ def small_case(name, seed, origin):
     return case
 
 
+def zero_or_moderate(rng):
+    """A B value that reads as zero (exponent 0) about a third of the time."""
+    if rng.random() < 0.35:
+        return (rng.getrandbits(1) << 15) | rng.getrandbits(7)
+    return moderate(rng)
+
+
+def stall_case():
+    rng = random.Random(9)
+    case = Case("stall", "Insert and output stalls, runs of rows with no product, late last rows")
+    carry = {61: ONE, 62: 0x3FC0, 63: 0x4120}
+    # runs 0 to 4 at column 60: (a + b) + (c + 0) = 2 - 2^-23, plus e carries with
+    # the rounding bits 1, 1, 0, 0 below an even last bit
+    rounding = [0x3FFF, 0x3BFF, 0x37FF, POS_ZERO, 0x3705]
+
+    def sometimes_zero(source):
+        return (source.getrandbits(1) << 15) | source.getrandbits(7) if source.random() < 0.1 else moderate(source)
+
+    # 8-run rows with carries, and rows of 8 to 16 runs with zero-exponent values
+    for row in range(96):
+        runs = []
+        if (row // 4) % 3 == 1:
+            for run in range(8):
+                elements = random_row(rng, rng.randint(2, 5), 60) + list(carry.items())
+                if run < len(rounding):
+                    elements.append((60, rounding[run]))
+                runs.append((rng.randrange(3), ONE, elements))
+            note = "8 runs, columns 61 to 63 in every run: 8 equal products; column 60 rounds up at level 3"
+        else:
+            count = rng.choice((8, 12, 16))
+            for _ in range(count):
+                length = 0 if rng.random() < 0.15 else rng.randint(4, 10)
+                runs.append((rng.randrange(3), sometimes_zero(rng), random_row(rng, length, 60, zero_or_moderate)))
+            note = f"{count} runs, a third of the values with exponent 0, some B rows empty"
+        add_runs(case, runs, note)
+
+    # rows that only pass a row-end marker through the lane
+    for row in range(48):
+        add_runs(case, [(rng.randrange(3), moderate(rng), []) for _ in range(rng.randint(1, 3))],
+                 "every B row empty")
+
+    # last rows of every lane: their B rows lie on channel 3, which the bench slows
+    for row in range(16):
+        add_runs(case, [(3, moderate(rng), []) for _ in range(rng.randint(1, 2))],
+                 "every B row empty, on channel 3")
+
+    case.remarks.append("Rows 4 to 7, 16 to 19 and so on have columns 61 to 63 in all 8 runs with A values of 1, "
+                        "so the sums of those columns carry out at each of the three combine levels. Their "
+                        "column 60 adds 2 - 2^-23 and 0x3705 at the third level, a sum that carries with the "
+                        "bits 1, 1, 0, 0 below an even last bit and so rounds up.")
+    case.remarks.append("In the other rows of 0 to 95 a third of the B values and a tenth of the A values have "
+                        "exponent 0, so products that read as zero mix with normal ones while inserts wait for "
+                        "merge reads and the write-back of two-pass rows.")
+    case.remarks.append("Rows 96 to 143 have no product, so row-end markers follow each other through the lanes.")
+    case.remarks.append("Rows 144 to 159 have no product and read their B row table entries from channel 3 only; "
+                        "with channel 3 slowed they reach the lanes late.")
+    return case
+
+
+def ids_case():
+    rng = random.Random(11)
+    case = Case("ids", "Short B rows from one channel at a time, to use up the B data IDs")
+    for channel in range(model.CHANNELS):
+        for row in range(64):
+            runs = [(channel, moderate(rng), random_row(rng, rng.randint(1, 3), 64)) for _ in range(8)]
+            add_runs(case, runs, f"8 runs of 1 to 3 elements on channel {channel}")
+    case.remarks.append("Rows 64c to 64c + 63 read their B rows from channel c only, in one beat each, "
+                        "so with a long read latency more rows are in flight on that channel than it has IDs.")
+    return case
+
+
 # ---- Layout ----
 
 def page_round(size):
@@ -563,7 +634,8 @@ def write_case(case):
 
 def main():
     cases = [workload_case(), order_case(), long_case(), empty_case(), special_case(), fill_case(),
-             small_case("small", 7, 0x01000), small_case("small2", 8, 0x40000)]
+             small_case("small", 7, 0x01000), small_case("small2", 8, 0x40000),
+             stall_case(), ids_case()]
     jobs = {}
     configs = {}
     for case in cases:

@@ -24,7 +24,7 @@ BF16_TWO_24 = 0x4B80
 NAN         = 0x7FC00000
 INFINITY    = 0x7F800000
 CASES_DIR   = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-TILE_CASES  = ("workload", "order", "long", "empty", "special", "fill", "small", "small2")
+TILE_CASES  = ("workload", "order", "long", "empty", "special", "fill", "small", "small2", "stall", "ids")
 
 
 def hex_values(elements):
@@ -139,6 +139,15 @@ class OrderTest(unittest.TestCase):
         self.check_sum([ONE] * 4 + [TWO_24], 0x4B800002)
         self.check_sum([TWO_24] + [ONE] * 7, 0x4B800003)
         self.check_sum([0xC0490FDB], 0xC0490FDB)
+
+    def test_third_level_rounding(self):
+        # (a + b) + (c + 0) = 2 - 2^-23, and adding 2^-17 x 1.0390625 carries with
+        # the bits 1, 1, 0, 0 below an even last bit, so the sum rounds up
+        products = [bf16_product(value, BF16_ONE) for value in (0x3FFF, 0x3BFF, 0x37FF, 0x0000, 0x3705)]
+        self.assertEqual(fp32_add(fp32_add(products[0], products[1]), fp32_add(products[2], products[3])),
+                         0x3FFFFFFF)
+        self.check_sum(products, 0x40000021)
+        self.check_sum([ONE] * 8, 0x41000000)
 
     def test_runs_0_1_4(self):
         a_row = [(k, BF16_ONE) for k in (0, 1, 2, 3, 4)]

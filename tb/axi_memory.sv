@@ -42,10 +42,19 @@ module axi_memory (
   localparam int POOL      = 256;
   localparam int WORDS     = 65536;
   localparam int B_LATENCY = 32;
+  localparam int FIRST_ID  = 3;
+  localparam int ID_RECENT = 8;
+  localparam int ID_MARGIN = 16;
+
+  localparam int ID_FREE   = 0;
+  localparam int ID_OPEN   = 1;
+  localparam int ID_MAYBE  = 2;
 
   logic [127:0] mem [0:WORDS-1];
 
   // ---- Knobs ----
+  // data_delay is added to the latency of B data bursts (IDs 3 to 63) only;
+  // write_stall holds awready and wready low in that percentage of cycles on top of stall_percent.
   int unsigned latency_min    = 64;
   int unsigned latency_max    = 128;
   bit          younger_first  = 1'b0;
@@ -54,6 +63,8 @@ module axi_memory (
   int unsigned bresp_error_at = 0;
   int unsigned rresp_error_at = 0;
   int unsigned random_state   = 32'h1234_5678;
+  int unsigned data_delay     = 0;
+  int unsigned write_stall    = 0;
 
   // ---- Write window of the current job ----
   bit          window_valid  = 1'b0;
@@ -93,6 +104,16 @@ module axi_memory (
   int              presented   = -1;
   int              streaming   = -1;
 
+  // ---- B data ID use ----
+  // A row's pieces share its ID. A piece shorter than 16 beats that does not
+  // end on a 4 KB boundary is the last of its row; after a full piece the row
+  // may or may not go on, so its ID is neither known free nor known busy.
+  int              id_state      [64];
+  bit              id_final      [64];
+  longint unsigned id_free_cycle [64];
+  longint unsigned recent_rows   [ID_RECENT];
+  int unsigned     max_ids_open  = 0;
+
   // ---- Writes in flight ----
   logic [5:0]      aw_id_queue    [$];
   int unsigned     aw_word_queue  [$];
@@ -128,6 +149,8 @@ module axi_memory (
     interleave    = interleaved;
     stall_percent = stall;
     random_state  = (seed == 0) ? 32'h9E37_79B9 : seed;
+    data_delay    = 0;
+    write_stall   = 0;
   endtask
 
   task automatic set_window(int unsigned table_base, int unsigned entries, int unsigned data_base,
@@ -147,6 +170,7 @@ module axi_memory (
     ar_count        = 0;
     last_b_cycle    = 0;
     max_outstanding = 0;
+    max_ids_open    = 0;
     bresp_error_at  = 0;
     rresp_error_at  = 0;
     w_partial       = 1'b0;
@@ -172,6 +196,12 @@ module axi_memory (
 
   function automatic bit stall();
     return (stall_percent != 0) && ((next_random() % 100) < stall_percent);
+  endfunction
+
+  function automatic bit write_stalled();
+    bit stalled;
+    stalled = stall();
+    return ((write_stall != 0) && ((next_random() % 100) < write_stall)) || stalled;
   endfunction
 
   // Prints the first errors of the channel only, so that one stuck signal does not flood the log.
@@ -228,6 +258,37 @@ module axi_memory (
     end
   endtask
 
+  // ---- B data ID rule ----
+  // A new row takes the lowest free ID of 3 to 63. The tile picks it up to a
+  // few rows before the AR, so an ID below counts against the pick only if it
+  // was free well before the AR of the row ID_RECENT rows back.
+  task automatic check_data_id(logic [5:0] id, int unsigned word, logic [7:0] length);
+    bit continues;
+    int unsigned open_ids;
+    continues = (id_state[id] != ID_FREE) && (word == id_next_word[id]);
+    if (!continues) begin
+      for (int y = FIRST_ID; y < id; y++) begin
+        if (id_state[y] == ID_FREE && recent_rows[ID_RECENT - 1] != 0 &&
+            id_free_cycle[y] + ID_MARGIN < recent_rows[ID_RECENT - 1]) begin
+          report($sformatf("AR id %0d starts a row while id %0d has been free since cycle %0d", id, y,
+                           id_free_cycle[y]));
+          break;
+        end
+      end
+      for (int i = ID_RECENT - 1; i > 0; i--)
+        recent_rows[i] = recent_rows[i - 1];
+      recent_rows[0] = cycle;
+    end
+    id_state[id] = ID_OPEN;
+    id_final[id] = (length < 8'd15) && (((word + length + 1) % 256) != 0);
+    open_ids = 0;
+    for (int y = FIRST_ID; y < 64; y++)
+      if (id_state[y] != ID_FREE)
+        open_ids++;
+    if (open_ids > max_ids_open)
+      max_ids_open = open_ids;
+  endtask
+
   // ---- Choice of the next R beat ----
   function automatic int choose_beat();
     int choice;
@@ -254,9 +315,14 @@ module axi_memory (
     for (int i = 0; i < POOL; i++)
       burst_valid[i] = 1'b0;
     for (int i = 0; i < 64; i++) begin
-      id_issued[i] = 0;
-      id_served[i] = 0;
+      id_issued[i]     = 0;
+      id_served[i]     = 0;
+      id_state[i]      = ID_FREE;
+      id_final[i]      = 1'b0;
+      id_free_cycle[i] = cycle;
     end
+    for (int i = 0; i < ID_RECENT; i++)
+      recent_rows[i] = 0;
     presented   = -1;
     streaming   = -1;
     outstanding = 0;
@@ -319,6 +385,10 @@ module axi_memory (
             burst_valid[presented] = 1'b0;
             id_served[burst_id[presented]]++;
             streaming = -1;
+            if (burst_id[presented] >= 6'(FIRST_ID)) begin
+              id_state[burst_id[presented]] = id_final[burst_id[presented]] ? ID_FREE : ID_MAYBE;
+              id_free_cycle[burst_id[presented]] = cycle;
+            end
           end else begin
             streaming = presented;
           end
@@ -339,6 +409,8 @@ module axi_memory (
         if (arid >= 6'd3 && id_issued[arid] != id_served[arid] && {12'h0, araddr[19:4]} != id_next_word[arid])
           report($sformatf("AR id %0d at 0x%010h while an earlier burst of that id is open, and not its next piece",
                            arid, araddr));
+        if (arid >= 6'(FIRST_ID))
+          check_data_id(arid, {12'h0, araddr[19:4]}, arlen);
         id_next_word[arid] = {12'h0, araddr[19:4]} + arlen + 1;
         if (slot < 0) begin
           report("more than 256 read bursts outstanding");
@@ -348,7 +420,8 @@ module axi_memory (
           burst_word[slot]  = {12'h0, araddr[19:4]};
           burst_len[slot]   = arlen;
           burst_sent[slot]  = 0;
-          burst_ready[slot] = cycle + latency_min + (next_random() % (latency_max - latency_min + 1));
+          burst_ready[slot] = cycle + latency_min + (next_random() % (latency_max - latency_min + 1)) +
+                              ((arid >= 6'(FIRST_ID)) ? data_delay : 0);
           burst_age[slot]   = age_counter++;
           burst_order[slot] = id_issued[arid]++;
           ar_count++;
@@ -447,8 +520,8 @@ module axi_memory (
 
       // Address and data readies
       arready_register <= !stall();
-      awready_register <= !stall();
-      wready_register  <= (aw_len_queue.size() != 0) && !stall();
+      awready_register <= !write_stalled();
+      wready_register  <= (aw_len_queue.size() != 0) && !write_stalled();
     end
   end
 

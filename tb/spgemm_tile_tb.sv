@@ -462,6 +462,33 @@ module spgemm_tile_tb;
     endcase
   endfunction
 
+  task automatic memory_set_data_delay(int c, int unsigned delay);
+    case (c)
+      0:       g_memory[0].u_memory.data_delay = delay;
+      1:       g_memory[1].u_memory.data_delay = delay;
+      2:       g_memory[2].u_memory.data_delay = delay;
+      default: g_memory[3].u_memory.data_delay = delay;
+    endcase
+  endtask
+
+  task automatic memory_set_write_stall(int c, int unsigned percent);
+    case (c)
+      0:       g_memory[0].u_memory.write_stall = percent;
+      1:       g_memory[1].u_memory.write_stall = percent;
+      2:       g_memory[2].u_memory.write_stall = percent;
+      default: g_memory[3].u_memory.write_stall = percent;
+    endcase
+  endtask
+
+  function automatic int unsigned memory_max_ids(int c);
+    case (c)
+      0:       return g_memory[0].u_memory.max_ids_open;
+      1:       return g_memory[1].u_memory.max_ids_open;
+      2:       return g_memory[2].u_memory.max_ids_open;
+      default: return g_memory[3].u_memory.max_ids_open;
+    endcase
+  endfunction
+
   function automatic int unsigned total_ar_count();
     return g_memory[0].u_memory.ar_count + g_memory[1].u_memory.ar_count +
            g_memory[2].u_memory.ar_count + g_memory[3].u_memory.ar_count;
@@ -518,6 +545,8 @@ module spgemm_tile_tb;
       beat  = memory_read(r % 4, base_word(1) + r / 8);
       entry = ((r / 4) % 2) ? beat[127:64] : beat[63:0];
       total = 0;
+      if (entry[63:32] > 32)
+        continue;
       for (int unsigned i = 0; i < entry[63:32]; i++) begin
         logic [39:0]  element;
         logic [63:0]  b_entry;
@@ -587,6 +616,7 @@ module spgemm_tile_tb;
   int unsigned    b_length [$];
   int unsigned    b_column [$];
   logic [15:0]    b_value [$];
+  int unsigned    a_extra [$];
   int unsigned    generator_state;
 
   localparam logic [39:0] GENERATED_A_TABLE = 40'h00000;
@@ -627,6 +657,10 @@ module spgemm_tile_tb;
     return {bits[63], 8'(bits[62:52] - 11'd896), bits[51:29]};
   endfunction
 
+  function automatic int unsigned row_extra(int unsigned r);
+    return (r < a_extra.size()) ? a_extra[r] : 0;
+  endfunction
+
   task automatic clear_generated();
     a_start.delete();
     a_length.delete();
@@ -636,6 +670,7 @@ module spgemm_tile_tb;
     b_length.delete();
     b_column.delete();
     b_value.delete();
+    a_extra.delete();
   endtask
 
   // Appends one sorted row of length n with columns below the limit.
@@ -728,11 +763,11 @@ module spgemm_tile_tb;
       reserved[c]  = 0;
     end
 
-    // A rows
+    // A rows; a row with length bits set above its elements lists more than 32 runs in its table entry
     for (int unsigned r = 0; r < generated_rows; r++) begin
       int c;
       c = r % 4;
-      put_entry(c, GENERATED_A_TABLE[19:4], r / 4, {a_length[r], a_pointer[c]});
+      put_entry(c, GENERATED_A_TABLE[19:4], r / 4, {a_length[r] | row_extra(r), a_pointer[c]});
       for (int unsigned i = 0; i < a_length[r]; i++)
         put_element(c, GENERATED_A_DATA[19:4], a_pointer[c], i, element_bits(a_column[a_start[r] + i],
                                                                          a_value[a_start[r] + i]));
@@ -767,7 +802,7 @@ module spgemm_tile_tb;
         total += b_length[a_column[a_start[r] + i]];
       needed = (runs <= 8) ? total : 2 * total;
       sum.delete();
-      if (runs > 32 || needed > 1024) begin
+      if (runs > 32 || needed > 1024 || row_extra(r) != 0) begin
         overflows++;
       end else begin
         products += total;
@@ -1351,9 +1386,31 @@ module spgemm_tile_tb;
   endtask
 
   task automatic test_empty();
-    watchdog_ns = 40000.0;
+    int unsigned extra_bit [12];
+    watchdog_ns = 60000.0;
     load_case("empty");
     memory_configure_all(64, 128, 1'b0, 1'b1, 0, 5);
+    run_job(20000);
+
+    // A table lengths with a bit from 6 to 31 set over 2 to 6 real elements: more than 32 runs, so each row
+    // overflows, while a length cut to its low bits would give a normal row
+    extra_bit = '{28, 28, 28, 28, 6, 12, 18, 24, 31, 9, 15, 21};
+    generate_random(19, 20, 32, 48, 6, 8);
+    foreach (extra_bit[r]) begin
+      if (a_length[r] < 2) begin
+        a_start[r]  = a_column.size();
+        a_length[r] = 3;
+        for (int unsigned k = 4; k < 32; k += 11) begin
+          a_column.push_back(k + r % 4);
+          a_value.push_back(random_bf16());
+        end
+      end
+      a_extra.push_back(32'h1 << extra_bit[r]);
+    end
+    layout_generated();
+    if (config_word[14] != 12)
+      fail($sformatf("%0d overflowing rows generated, 12 expected", config_word[14]));
+    memory_configure_all(64, 128, 1'b0, 1'b1, 0, 20);
     run_job(20000);
   endtask
 
@@ -1393,6 +1450,18 @@ module spgemm_tile_tb;
     run_job(60000);
     for (int c = 0; c < 4; c++)
       $display("%s: channel %0d, at most %0d read beats outstanding", test_name, c, memory_max_outstanding(c));
+
+    // Queue write stalls on zero-exponent products and last rows on a slow channel, then the same job with
+    // writes stalled in 85% of cycles, so that rows of row-end markers only pile up behind the output
+    load_case("stall");
+    memory_configure_all(64, 128, 1'b0, 1'b1, 0, 21);
+    memory_configure(3, 400, 500, 1'b0, 1'b1, 0, 78);
+    run_job(30000);
+    memory_configure_all(64, 128, 1'b0, 1'b1, 20, 24);
+    memory_configure(3, 400, 500, 1'b0, 1'b1, 20, 79);
+    for (int c = 0; c < 4; c++)
+      memory_set_write_stall(c, 85);
+    run_job(30000);
   endtask
 
   task automatic test_core_reset();
@@ -1755,7 +1824,7 @@ module spgemm_tile_tb;
 
   // Lone 16-beat B bursts from each channel to PE 0, with no other traffic
   task automatic test_latency();
-    watchdog_ns = 40000.0;
+    watchdog_ns = 80000.0;
     memory_configure_all(64, 64, 1'b0, 1'b1, 0, 12);
     for (int unsigned k = 1; k <= 4; k++) begin
       generator_state  = k;
@@ -1775,6 +1844,16 @@ module spgemm_tile_tb;
       layout_generated();
       run_job(5000);
     end
+
+    // One-beat B rows from one channel at a time, with a latency that keeps more rows in flight than there
+    // are B data IDs
+    load_case("ids");
+    memory_configure_all(64, 128, 1'b0, 1'b1, 0, 22);
+    for (int c = 0; c < 4; c++)
+      memory_set_data_delay(c, 300);
+    run_job(60000);
+    for (int c = 0; c < 4; c++)
+      $display("%s: channel %0d, at most %0d B data IDs in use", test_name, c, memory_max_ids(c));
   endtask
 
   task automatic test_random();
