@@ -107,6 +107,52 @@ module b_fetch (
   assign in_table = in_valid && (in_kind == KIND_B_TABLE);
   assign in_data  = in_valid && (in_kind == KIND_B_DATA) && (in_length != 11'd0);
 
+  // ---- Next state of the queues ----
+  logic       a_busy_next;
+  logic [2:0] table_count_next;
+  logic [2:0] data_count_next;
+  logic [5:0] free_count_next;
+
+  // ---- Base addresses ----
+  // The bases come from the configuration registers at the far edge of the
+  // die and are copied here, so that the wire takes a cycle of its own. They
+  // change only at the capture of a job's configuration, four cycles or more
+  // before its start. A start page is a base plus an offset from the request
+  // register, added in two halves: the upper half of the base is also kept
+  // plus one, a cycle after the copy, so that both upper sums form at once
+  // and the carry of the lower half only selects one.
+  localparam int BASES = 3;
+  localparam int SPLIT = 14;
+
+  logic [27:0] base_input  [BASES];
+  logic [27:0] page_offset [BASES];
+  logic [27:0] page_start  [BASES];
+
+  assign base_input[0]  = a_data_base;
+  assign base_input[1]  = b_table_base;
+  assign base_input[2]  = b_data_base;
+  assign page_offset[0] = {4'd0, in_index[31:8]};
+  assign page_offset[1] = {5'd0, in_index[31:9]};
+  assign page_offset[2] = {4'd0, in_index[31:8]};
+
+  for (genvar b = 0; b < BASES; b++) begin : g_base
+    logic [27:0]     base;
+    logic [27:SPLIT] base_carried;
+    logic [SPLIT:0]  low;
+    logic [27:SPLIT] high;
+    logic [27:SPLIT] high_carried;
+
+    always_ff @(posedge clk) begin
+      base         <= base_input[b];
+      base_carried <= base[27:SPLIT] + 1'b1;
+    end
+
+    assign low           = {1'b0, base[SPLIT-1:0]} + {1'b0, page_offset[b][SPLIT-1:0]};
+    assign high          = base[27:SPLIT] + page_offset[b][27:SPLIT];
+    assign high_carried  = base_carried + page_offset[b][27:SPLIT];
+    assign page_start[b] = {low[SPLIT] ? high_carried : high, low[SPLIT-1:0]};
+  end
+
   // ---- Partition space ----
   logic [5:0] space [4];
 
@@ -140,11 +186,7 @@ module b_fetch (
       a_busy   <= 1'b0;
       a_credit <= A_BUFFER;
     end else begin
-      if (in_a) begin
-        a_busy <= (in_length != 11'd0);
-      end else if (a_read_grant && a_final) begin
-        a_busy <= 1'b0;
-      end
+      a_busy   <= a_busy_next;
       a_credit <= a_credit - (a_read_grant ? a_piece : 4'd0) + {3'd0, credit_a};
     end
   end
@@ -152,7 +194,7 @@ module b_fetch (
   // A piece that ends on a 4 KB boundary moves the page on by one.
   always_ff @(posedge clk) begin
     if (in_a) begin
-      a_page      <= a_data_base + {4'd0, in_index[31:8]};
+      a_page      <= page_start[0];
       a_beat      <= in_index[7:0];
       a_remaining <= in_length;
     end else if (a_read_grant) begin
@@ -192,7 +234,7 @@ module b_fetch (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= {in_pe, in_lane, in_run, in_index[0], b_table_base + {5'd0, in_index[31:9]}, in_index[8:1]};
+      entry <= {in_pe, in_lane, in_run, in_index[0], page_start[1], in_index[8:1]};
     end
 
     assign table_entry[e] = entry;
@@ -213,7 +255,7 @@ module b_fetch (
     end else begin
       table_write <= table_write + in_table;
       table_read  <= table_read + table_read_grant;
-      table_count <= table_count + {2'd0, in_table} - {2'd0, table_read_grant};
+      table_count <= table_count_next;
     end
   end
 
@@ -291,7 +333,7 @@ module b_fetch (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= {free_id, in_pe, b_data_base + {4'd0, in_index[31:8]}, in_index[7:0], in_length,
+      entry <= {free_id, in_pe, page_start[2], in_index[7:0], in_length,
                 first_piece, first_final};
     end
 
@@ -308,7 +350,7 @@ module b_fetch (
     end else begin
       data_write <= data_write + in_data;
       data_read  <= data_read + data_load;
-      data_count <= data_count + {2'd0, in_data} - {2'd0, data_load};
+      data_count <= data_count_next;
     end
   end
 
@@ -421,7 +463,7 @@ module b_fetch (
     end else begin
       id_busy     <= (id_busy | id_taken) & ~id_retired;
       free_onehot <= free_next;
-      free_count  <= free_count - {5'd0, in_data} + {5'd0, id_retired != '0};
+      free_count  <= free_count_next;
     end
   end
 
@@ -463,14 +505,42 @@ module b_fetch (
   // A request offered now lands in the queues two cycles on, so the readies
   // leave room for the one in the request register. A B data request also
   // needs an ID for itself and one for that request. Kind 3 is not defined
-  // and is taken and dropped.
+  // and is taken and dropped. The readies are registers, set from the next
+  // state of the queues and the request taken in this cycle, because the
+  // crossbar's arbiter reads them in the cycle that it fills the request
+  // register.
+  logic taken_a;
+  logic taken_table;
+  logic taken_data;
   logic ready_a;
   logic ready_table;
   logic ready_data;
 
-  assign ready_a       = !a_busy && !in_a;
-  assign ready_table   = (table_count + {2'd0, in_table}) < 3'(TABLE_DEPTH);
-  assign ready_data    = ((data_count + {2'd0, in_data}) < 3'(DATA_DEPTH)) && (free_count >= 6'd2);
+  assign taken_a          = request_valid && (request_kind == KIND_A_DATA);
+  assign taken_table      = request_valid && (request_kind == KIND_B_TABLE);
+  assign taken_data       = request_valid && (request_kind == KIND_B_DATA);
+  assign a_busy_next      = in_a ? (in_length != 11'd0) : (a_busy && !(a_read_grant && a_final));
+  assign table_count_next = table_count + {2'd0, in_table} - {2'd0, table_read_grant};
+  assign data_count_next  = data_count + {2'd0, in_data} - {2'd0, data_load};
+  assign free_count_next  = free_count - {5'd0, in_data} + {5'd0, id_retired != '0};
+
+  // The request taken now comes late from across the die, so it only
+  // selects between readies formed from the queues' next state. A B data
+  // request counts here even at zero length, which costs at most a cycle of
+  // readiness and keeps the length compare off this path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_a     <= 1'b1;
+      ready_table <= 1'b1;
+      ready_data  <= 1'b1;
+    end else begin
+      ready_a     <= taken_a ? 1'b0 : !a_busy_next;
+      ready_table <= taken_table ? (table_count_next < 3'(TABLE_DEPTH - 1)) : (table_count_next < 3'(TABLE_DEPTH));
+      ready_data  <= (free_count_next >= 6'd2) &&
+                     (taken_data ? (data_count_next < 3'(DATA_DEPTH - 1)) : (data_count_next < 3'(DATA_DEPTH)));
+    end
+  end
+
   assign request_ready = {1'b1, ready_data, ready_table, ready_a};
 
   // ---- Response tags ----
@@ -506,6 +576,9 @@ module b_fetch (
       assert (!(table_read_grant && !table_read_valid));
       assert (!(data_read_grant && !data_read_valid));
       assert (!(credit_a && a_credit == A_BUFFER));
+      assert (ready_a == (!a_busy && !in_a));
+      assert (ready_table == ((table_count + {2'd0, in_table}) < 3'(TABLE_DEPTH)));
+      assert (!ready_data || (((data_count + {2'd0, in_data}) < 3'(DATA_DEPTH)) && (free_count >= 6'd2)));
       for (int q = 0; q < 4; q++) begin
         assert (!(release_beat[q] && space[q] == PARTITION));
       end

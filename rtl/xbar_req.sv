@@ -225,58 +225,59 @@ module xbar_req (
   // ---- Channel side: arbitration ----
   // Each channel takes one request per cycle, round robin over the PEs that
   // offer one to it that it can hold now. The answer is registered here and
-  // crosses the die to the PEs in the next cycle.
-  logic [3:0]      eligible  [4];
-  logic [1:0]      turn      [4];
-  logic [3:0]      take;
-  logic [1:0]      take_pe   [4];
-  logic [WORD-1:0] take_word [4];
+  // crosses the die to the PEs in the next cycle. Each channel's arbiter is
+  // a block of its own, so that the layout can keep it beside the channel:
+  // the offers then cross the die from their registers, and the readies and
+  // the request register stay close.
+  for (genvar c = 0; c < 4; c++) begin : g_arbiter
+    logic [3:0]      eligible;
+    logic [1:0]      turn;
+    logic            take;
+    logic [1:0]      take_pe;
+    logic [WORD-1:0] take_word;
+    logic [3:0]      answer;
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
+    always_comb begin
       for (int p = 0; p < 4; p++) begin
-        eligible[c][p] = offer_valid[p] && (offer_target[p] == 2'(c)) &&
-                         channel_ready[c][offer_word[p][WORD-1 -: 2]];
+        eligible[p] = offer_valid[p] && (offer_target[p] == 2'(c)) &&
+                      channel_ready[c][offer_word[p][WORD-1 -: 2]];
       end
 
-      take[c]    = 1'b0;
-      take_pe[c] = turn[c];
+      take    = 1'b0;
+      take_pe = turn;
       for (int i = 0; i < 4; i++) begin
-        if (!take[c] && eligible[c][2'(turn[c] + 2'(i))]) begin
-          take[c]    = 1'b1;
-          take_pe[c] = 2'(turn[c] + 2'(i));
+        if (!take && eligible[2'(turn + 2'(i))]) begin
+          take    = 1'b1;
+          take_pe = 2'(turn + 2'(i));
         end
       end
 
-      take_word[c] = '0;
+      take_word = '0;
       for (int p = 0; p < 4; p++) begin
-        if (take_pe[c] == 2'(p)) begin
-          take_word[c] = offer_word[p];
+        if (take_pe == 2'(p)) begin
+          take_word = offer_word[p];
         end
       end
-
-      channel_valid[c] = take[c];
-      channel_pe[c]    = take_pe[c];
-      {channel_kind[c], channel_lane[c], channel_run[c], channel_index[c], channel_length[c]} = take_word[c];
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        turn[c] <= 2'd0;
-        took[c] <= 4'd0;
-      end
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (take[c]) begin
-          turn[c] <= take_pe[c] + 2'd1;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        turn   <= 2'd0;
+        answer <= 4'd0;
+      end else begin
+        if (take) begin
+          turn <= take_pe + 2'd1;
         end
         for (int p = 0; p < 4; p++) begin
-          took[c][p] <= take[c] && (take_pe[c] == 2'(p));
+          answer[p] <= take && (take_pe == 2'(p));
         end
       end
     end
+
+    assign channel_valid[c] = take;
+    assign channel_pe[c]    = take_pe;
+    assign {channel_kind[c], channel_lane[c], channel_run[c], channel_index[c], channel_length[c]} = take_word;
+    assign took[c]          = answer;
   end
 
   // ---- Checks ----

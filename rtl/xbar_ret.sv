@@ -29,113 +29,94 @@ module xbar_ret (
   localparam logic [1:0] KIND_B_TABLE = 2'd1;
   localparam logic [1:0] KIND_B_DATA  = 2'd2;
 
-  // ---- Lane credits ----
-  logic [3:0] credit [4][LANES];
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int l = 0; l < LANES; l++) begin
-        lane_ready[p][l] = (credit[p][l] != 4'd0);
-      end
-    end
-  end
-
-  // ---- Arbitration per PE ----
+  // ---- Return ports ----
   // A data of the PE's own channel goes first, because the A data read was
   // issued against the PE's buffer and never waits. Otherwise the channels
-  // take turns among those whose head beat's lane has a credit. The pop is
-  // registered beside the arbiter and reaches the channel a cycle later, so
-  // a head granted in the last cycle is still shown and is left out.
-  logic [3:0]   eligible  [4];
-  logic [3:0]   grant;
-  logic [1:0]   winner    [4];
-  logic [1:0]   turn      [4];
-  logic [127:0] beat      [4];
-  logic [1:0]   beat_lane [4];
-  logic [3:0]   pop       [4];
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int c = 0; c < 4; c++) begin
-        eligible[p][c] = head_valid[c][p] && !pop[p][c] && (head_beat[c][p][126] == 1'b0) &&
-                         lane_ready[p][head_beat[c][p][125]];
-      end
-      grant[p]  = 1'b0;
-      winner[p] = turn[p];
-      for (int i = 0; i < 4; i++) begin
-        if (!grant[p] && eligible[p][2'(turn[p] + 2'(i))]) begin
-          grant[p]  = 1'b1;
-          winner[p] = 2'(turn[p] + 2'(i));
-        end
-      end
-      grant[p]      = grant[p] && !a_valid[p];
-      beat[p]       = head_beat[winner[p]][p];
-      beat_lane[p]  = beat[p][126:125];
-    end
-
-    for (int c = 0; c < 4; c++) begin
-      for (int p = 0; p < 4; p++) begin
-        head_pop[c][p] = pop[p][c];
-      end
-    end
-  end
-
-  // ---- Pop registers beside the PE pins ----
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
-        pop[p] <= 4'd0;
-      end
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        for (int c = 0; c < 4; c++) begin
-          pop[p][c] <= grant[p] && (winner[p] == 2'(c));
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
-        turn[p] <= 2'd0;
-        for (int l = 0; l < LANES; l++) begin
-          credit[p][l] <= LANE_CREDITS;
-        end
-      end
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (grant[p]) begin
-          turn[p] <= winner[p] + 2'd1;
-        end
-        for (int l = 0; l < LANES; l++) begin
-          credit[p][l] <= credit[p][l]
-                          - {3'd0, grant[p] && (beat_lane[p] == 2'(l))}
-                          + {3'd0, lane_credit[p][l]};
-        end
-      end
-    end
-  end
-
-  // ---- Destination registers beside the PE pins ----
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ret_valid <= 4'd0;
-    end else begin
-      ret_valid <= a_valid | grant;
-    end
-  end
+  // take turns among those whose head beat's lane has a credit. Each port's
+  // arbiter, credits, pop and destination registers form one block, which
+  // the layout keeps beside the PE's return pins: only the head beats and
+  // their valid bits cross the die to it. The pop reaches the channel a
+  // cycle later, so a head granted in the last cycle is still shown and is
+  // left out.
+  logic [3:0] pop         [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_port
+    logic [3:0]   credit [LANES];
+    logic [3:0]   credit_kept  [LANES];
+    logic [3:0]   credit_spent [LANES];
+    logic [3:0]   eligible;
+    logic         grant;
+    logic [1:0]   winner;
+    logic [1:0]   turn;
+    logic [127:0] beat;
+    logic [1:0]   beat_lane;
+    logic [3:0]   popped;
     logic         port_clock;
     logic [1:0]   kind;
     logic [1:0]   lane;
     logic [4:0]   run;
     logic [127:0] data;
 
+    // Arbitration
+    // The credit's next values with and without a beat sent are formed from
+    // registers alone, so that the grant, which waits for the head bits
+    // from across the die, only selects one.
+    always_comb begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_ready[p][l] = (credit[l] != 4'd0);
+        credit_kept[l]   = lane_credit[p][l] ? credit[l] + 4'd1 : credit[l];
+        credit_spent[l]  = lane_credit[p][l] ? credit[l] : credit[l] - 4'd1;
+      end
+      for (int c = 0; c < 4; c++) begin
+        eligible[c] = head_valid[c][p] && !popped[c] && (head_beat[c][p][126] == 1'b0) &&
+                      lane_ready[p][head_beat[c][p][125]];
+      end
+      grant  = 1'b0;
+      winner = turn;
+      for (int i = 0; i < 4; i++) begin
+        if (!grant && eligible[2'(turn + 2'(i))]) begin
+          grant  = 1'b1;
+          winner = 2'(turn + 2'(i));
+        end
+      end
+      grant     = grant && !a_valid[p];
+      beat      = head_beat[winner][p];
+      beat_lane = beat[126:125];
+    end
+
+    // Pop, turn and lane credits
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        popped <= 4'd0;
+        turn   <= 2'd0;
+        for (int l = 0; l < LANES; l++) begin
+          credit[l] <= LANE_CREDITS;
+        end
+      end else begin
+        for (int c = 0; c < 4; c++) begin
+          popped[c] <= grant && (winner == 2'(c));
+        end
+        if (grant) begin
+          turn <= winner + 2'd1;
+        end
+        for (int l = 0; l < LANES; l++) begin
+          credit[l] <= (grant && (beat_lane == 2'(l))) ? credit_spent[l] : credit_kept[l];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ret_valid[p] <= 1'b0;
+      end else begin
+        ret_valid[p] <= a_valid[p] || grant;
+      end
+    end
+
+    // Destination registers
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (a_valid[p] || grant[p]),
+      .enable      (a_valid[p] || grant),
       .test_enable (scan_en),
       .gated_clk   (port_clock)
     );
@@ -147,10 +128,10 @@ module xbar_ret (
         run  <= 5'd0;
         data <= a_data[p];
       end else begin
-        kind <= beat[p][127] ? KIND_B_TABLE : KIND_B_DATA;
-        lane <= beat_lane[p];
-        run  <= beat[p][124:120];
-        data <= {8'd0, beat[p][119:0]};
+        kind <= beat[127] ? KIND_B_TABLE : KIND_B_DATA;
+        lane <= beat_lane;
+        run  <= beat[124:120];
+        data <= {8'd0, beat[119:0]};
       end
     end
 
@@ -158,15 +139,30 @@ module xbar_ret (
     assign ret_lane[p] = lane;
     assign ret_run[p]  = run;
     assign ret_data[p] = data;
+    assign pop[p]      = popped;
+
+    // Credit check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        for (int l = 0; l < LANES; l++) begin
+          assert (!(lane_credit[p][l] && credit[l] == LANE_CREDITS));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int p = 0; p < 4; p++) begin
+        head_pop[c][p] = pop[p][c];
+      end
+    end
   end
 
   // ---- Checks ----
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int p = 0; p < 4; p++) begin
-        for (int l = 0; l < LANES; l++) begin
-          assert (!(lane_credit[p][l] && credit[p][l] == LANE_CREDITS));
-        end
         for (int c = 0; c < 4; c++) begin
           assert (!(pop[p][c] && !head_valid[c][p]));
         end

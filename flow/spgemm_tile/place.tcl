@@ -158,12 +158,14 @@ puts "place: $link_cells link cells placed"
 
 # ---- Regions ----
 # Each channel's logic stands in a fence under its own PE, from the south
-# edge up to the crossbar strip; the AHB-Lite registers and their
-# synchronizers stand in a fence over the north strip. A cell joins a
-# channel by its name (settings), or else by its neighbours: once most of
-# its nets reach labelled cells or the channel's memory ports and PE pins,
-# and all these lie in one channel. What serves several channels stays
-# free, over the crossbar strip and the band under the middle channel.
+# edge up to the crossbar strip; each return port of the crossbar stands in
+# a fence of the strip under its PE's return pins; the AHB-Lite registers
+# and their synchronizers stand in a fence over the north strip. A cell
+# joins a fence by its name (settings), by the cones of logic that feed the
+# registers so named, or else by its neighbours: once most of its nets
+# reach labelled cells or the channel's memory ports and PE pins, and all
+# these lie in one channel. What serves several channels stays free, over
+# the crossbar strip and the band under the middle channel.
 proc plain_name {inst} {
   string map {\\ {}} [$inst getName]
 }
@@ -199,6 +201,12 @@ for {set c 0} {$c < 4} {incr c} {
   }
   lappend fences channel_$c [list $west [$core yMin] $east $fence_y1]
 }
+foreach c {0 1 2 3} {
+  lassign [lindex $pe_boxes $c] x0
+  lassign $port_span west east
+  lappend fences port_$c [list [expr {$x0 + round($west * $dbu)}] $fence_y1 \
+                               [expr {$x0 + round($east * $dbu)}] $band_top]
+}
 lappend fences north [list [$core xMin] [expr {[lindex $pe_boxes 0 3] + round($macro_halo_y * $dbu)}] \
                            [$core xMax] [$core yMax]]
 
@@ -210,7 +218,37 @@ foreach {name box} $fences {
   dict set regions $name [list $region $box]
 }
 
+# The cells that feed a register, back to the next register, port or
+# partition, through at most depth cells.
+proc cone_of {inst depth} {
+  set cone {}
+  set front [list $inst]
+  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        foreach driver_term [$net getITerms] {
+          if {![$driver_term isOutputSignal]} continue
+          set driver [$driver_term getInst]
+          set master [$driver getMaster]
+          if {[dict exists $cone $driver] || [$master isBlock] || [is_register $driver] ||
+              [$driver getPlacementStatus] eq "FIRM"} continue
+          dict set cone $driver 1
+          lappend next $driver
+        }
+      }
+    }
+    set front $next
+  }
+  dict keys $cone
+}
+
 set label {}
+set port_label {}
+set seeds {}
 set movable {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -220,14 +258,50 @@ foreach inst [$block getInsts] {
     [lindex [dict get $regions north] 0] addInst $inst
     continue
   }
+  if {[regexp $port_pattern $name -> p]} {
+    dict set port_label $inst $p
+    lappend seeds $inst port_$p
+    continue
+  }
   lappend movable $inst
-  foreach pattern $channel_patterns {
+  foreach pattern [concat $channel_patterns $request_patterns] {
     if {[regexp $pattern $name -> c]} {
       dict set label $inst $c
       break
     }
   }
+  foreach pattern $request_patterns {
+    if {[regexp $pattern $name -> c] && [is_register $inst]} {
+      lappend seeds $inst channel_$c
+    }
+  }
 }
+
+# A cell in the cones of the registers named above joins their fence if it
+# feeds no other fence.
+set owners {}
+foreach {inst fence} $seeds {
+  foreach cell [cone_of $inst $cone_depth] { dict lappend owners $cell $fence }
+}
+set cone_cells {0 0}
+dict for {cell fences} $owners {
+  set fences [lsort -unique $fences]
+  if {[llength $fences] != 1 || [dict exists $port_label $cell] || [dict exists $label $cell] ||
+      [regexp $north_pattern [plain_name $cell]]} continue
+  regexp {^(channel|port)_(\d)$} [lindex $fences 0] -> kind index
+  if {$kind eq "port"} {
+    dict set port_label $cell $index
+    lset cone_cells 1 [expr {[lindex $cone_cells 1] + 1}]
+  } else {
+    dict set label $cell $index
+    lset cone_cells 0 [expr {[lindex $cone_cells 0] + 1}]
+  }
+}
+set movable [lmap inst $movable { expr {[dict exists $port_label $inst] ? [continue] : $inst} }]
+dict for {inst p} $port_label {
+  [lindex [dict get $regions port_$p] 0] addInst $inst
+}
+puts "place: cones add [lindex $cone_cells 0] cells to the channel fences, [lindex $cone_cells 1] to the port fences, which hold [dict size $port_label]"
 
 # pins that tell a channel: memory ports and partition pins
 set pin_label {}
@@ -444,10 +518,14 @@ improve_placement
 # Wires over the partitions can only run on M6 and M7, so setup repair
 # works from a trial global route, whose parasitics follow the layers that
 # each net takes, rather than from the placement estimate of one mean
-# layer. The route is then brought up to date for the reports.
+# layer. The route is then brought up to date for the reports. At normal
+# effort the repair judged the target out of reach in several trials,
+# sized almost nothing and ended up to 400 ps worse; at high effort it
+# sized in each of three trials.
 global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
+set_opt_config -effort high
 repair_timing -setup
 join_regions
 detailed_placement
@@ -458,7 +536,8 @@ estimate_parasitics -global_routing
 # ---- Regions ----
 # Cells over the row area of each region, taps and macros aside: the
 # channel fences, the crossbar strip over them, the band under the middle
-# channel, the north strip and the middle channel beside the partitions.
+# channel, the return port fences in the strip, the north strip and the
+# middle channel beside the partitions.
 set tap    [[ord::get_db] findMaster $tap_master]
 set pe_top [lindex $pe_boxes 0 3]
 set areas {}
@@ -469,6 +548,10 @@ lappend areas \
   crossbar_strip [list [$core xMin] $fence_y1 [$core xMax] $band_top] \
   band_middle    [list [lindex $pe_boxes 1 2] [$core yMin] [lindex $pe_boxes 2 0] $fence_y1] \
   south_band     [list [$core xMin] [$core yMin] [$core xMax] $band_top] \
+  port_0         [lindex [dict get $regions port_0] 1] \
+  port_1         [lindex [dict get $regions port_1] 1] \
+  port_2         [lindex [dict get $regions port_2] 1] \
+  port_3         [lindex [dict get $regions port_3] 1] \
   north_strip    [lindex [dict get $regions north] 1] \
   middle_channel [list [lindex $pe_boxes 1 2] [lindex $pe_boxes 1 1] [lindex $pe_boxes 2 0] $pe_top]
 set file [open $::flow::build/reports/5_place.regions.txt w]

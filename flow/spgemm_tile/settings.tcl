@@ -129,6 +129,28 @@ set channel_patterns {{^g_channel\[(\d)\]\.u_(?:chan_if|rob)\.}}
 set north_pattern   {^u_(ahb_regs|cfg_sync)\.}
 set label_fanout    16
 set label_rounds    12
+
+# The request crossbar's arbiter of each channel, and the request register,
+# readies and copies of the base addresses of the channel's fetch stage,
+# join the fence by name as well, and so does the logic that feeds these
+# registers (cone_depth). A copy of a base left free stands halfway along
+# the wire from the configuration registers, away from its adders.
+set request_patterns {
+  {^u_xbar_req\.g_arbiter\[(\d)\]\.}
+  {^g_channel\[(\d)\]\.u_b_fetch\.(?:in|ready)_[a-z]+(?:\[\d+\])?\$}
+  {^g_channel\[(\d)\]\.u_b_fetch\.g_base\[\d\]\.}
+}
+
+# Each return port of the crossbar stands in a fence of its own over the
+# channel fences, between these offsets from its PE's west edge, under the
+# PE's return pins.
+set port_pattern    {^u_xbar_ret\.g_port\[(\d)\]\.}
+set port_span       {50.0 84.0}
+
+# The logic that feeds a register named above joins its fence when it
+# feeds no other fence, traced back through at most cone_depth cells.
+set cone_depth      12
+
 set buffer_cell     BUFx2_ASAP7_75t_R
 set link_driver     BUFx6f_ASAP7_75t_R
 set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
