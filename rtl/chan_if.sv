@@ -260,6 +260,28 @@ module chan_if (
     end
   end
 
+  // ---- Base addresses ----
+  // The C bases come from the configuration registers at the far edge of the
+  // die and are copied here, so that the wire takes a cycle of its own. They
+  // change only at the capture of a job's configuration, four cycles or more
+  // before its start, when no write of the channel is open. A write page is a
+  // base plus the beat offset, added in two halves: the upper half of the
+  // base is also kept plus one, a cycle after the copy, so that both upper
+  // sums form at once and the carry of the lower half only selects one.
+  localparam int SPLIT = 14;
+
+  logic [27:0]     table_base;
+  logic [27:0]     data_base;
+  logic [27:SPLIT] table_base_carried;
+  logic [27:SPLIT] data_base_carried;
+
+  always_ff @(posedge clk) begin
+    table_base         <= c_table_base;
+    data_base          <= c_data_base;
+    table_base_carried <= table_base[27:SPLIT] + 1'b1;
+    data_base_carried  <= data_base[27:SPLIT] + 1'b1;
+  end
+
   // ---- Write address stage ----
   // Four AW slots: three queue entries, written straight from the PE pins so
   // that they are the top's registers of the aw_ pins, and the output
@@ -279,6 +301,14 @@ module chan_if (
   logic [1:0]  aw_len;
   logic [31:0] aw_beat;
   logic        aw_clock;
+
+  logic [27:0]     aw_base;
+  logic [27:SPLIT] aw_base_carried;
+  logic [27:0]     aw_offset_page;
+  logic [SPLIT:0]  aw_low;
+  logic [27:SPLIT] aw_high;
+  logic [27:SPLIT] aw_high_carried;
+  logic [27:0]     aw_page;
 
   for (genvar e = 0; e < AW_QUEUE; e++) begin : g_aw_entry
     logic        entry_clock;
@@ -331,6 +361,14 @@ module chan_if (
                                         (aw_read == 2'd1) ? aw_queue[1] : aw_queue[0];
   assign aw_beat = aw_kind ? {1'b0, aw_offset[31:1]} : aw_offset;
 
+  assign aw_base         = aw_kind ? table_base : data_base;
+  assign aw_base_carried = aw_kind ? table_base_carried : data_base_carried;
+  assign aw_offset_page  = {4'd0, aw_beat[31:8]};
+  assign aw_low          = {1'b0, aw_base[SPLIT-1:0]} + {1'b0, aw_offset_page[SPLIT-1:0]};
+  assign aw_high         = aw_base[27:SPLIT] + aw_offset_page[27:SPLIT];
+  assign aw_high_carried = aw_base_carried + aw_offset_page[27:SPLIT];
+  assign aw_page         = {aw_low[SPLIT] ? aw_high_carried : aw_high, aw_low[SPLIT-1:0]};
+
   clock_gate u_aw_gate (
     .clk         (clk),
     .enable      (aw_load),
@@ -340,7 +378,7 @@ module chan_if (
 
   always_ff @(posedge aw_clock) begin
     awid[0]      <= aw_kind;
-    awaddr[39:4] <= {(aw_kind ? c_table_base : c_data_base) + {4'd0, aw_beat[31:8]}, aw_beat[7:0]};
+    awaddr[39:4] <= {aw_page, aw_beat[7:0]};
     awlen[1:0]   <= aw_len;
   end
 

@@ -24,6 +24,7 @@ module rob (
   logic [5:0]   count         [4];
   logic [4:0]   write_pointer [4];
   logic [4:0]   read_pointer  [4];
+  logic [3:0]   head_held;
 
   logic         read_pending;
   logic [1:0]   read_partition;
@@ -74,22 +75,28 @@ module rob (
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      bypass[q] = arrival_empty && (write_pe == 2'(q)) && (!head_valid[q] || head_pop[q]);
+      bypass[q] = arrival_empty && (write_pe == 2'(q)) && (!head_held[q] || head_pop[q]);
       store[q]  = write_valid && (write_pe == 2'(q)) && !bypass[q];
       load[q]   = read_pending && (read_partition == 2'(q)) && (read_slot == read_pointer[q]) &&
-                  (!head_valid[q] || head_pop[q]) && !arrival_empty;
+                  (!head_held[q] || head_pop[q]) && !arrival_empty;
     end
   end
 
+  // The head flags are kept twice. head_valid runs to the return ports under
+  // all four PEs; head_held stays here for the refill and arrival logic, so
+  // that the long wire of the ports stays off the macros' read address.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 4'd0;
+      head_held  <= 4'd0;
     end else begin
       for (int q = 0; q < 4; q++) begin
         if (load[q] || bypass[q]) begin
           head_valid[q] <= 1'b1;
+          head_held[q]  <= 1'b1;
         end else if (head_pop[q]) begin
           head_valid[q] <= 1'b0;
+          head_held[q]  <= 1'b0;
         end
       end
     end
@@ -148,7 +155,7 @@ module rob (
     for (int q = 0; q < 4; q++) begin
       ahead[q]     = read_pending && (read_partition == 2'(q)) && (read_slot == read_pointer[q]);
       candidate[q] = (count[q] > {5'd0, ahead[q]});
-      refill[q]    = candidate[q] && !head_valid[q];
+      refill[q]    = candidate[q] && !head_held[q];
     end
     choice = (refill != 4'd0) ? refill : candidate;
 
@@ -190,13 +197,13 @@ module rob (
     if (!rst_n) begin
       release_beat <= 4'd0;
     end else begin
-      release_beat <= head_pop & head_valid;
+      release_beat <= head_pop & head_held;
     end
   end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      partition_empty[q] = !head_valid[q] && (count[q] == 6'd0);
+      partition_empty[q] = !head_held[q] && (count[q] == 6'd0);
     end
   end
 
@@ -207,7 +214,8 @@ module rob (
     if (rst_n) begin
       for (int q = 0; q < 4; q++) begin
         assert (!(store[q] && count[q] == 6'd32));
-        assert (!(head_pop[q] && !head_valid[q]));
+        assert (!(head_pop[q] && !head_held[q]));
+        assert (head_held[q] == head_valid[q]);
         assert (!(load[q] && count[q] == 6'd0));
       end
     end

@@ -35,28 +35,34 @@ module row_dispatch (
   for (genvar c = 0; c < 4; c++) begin : g_channel
 
     // ---- Rows of this channel ----
-    // Row r of the job lives on channel r mod 4 at local index r div 4.
+    // Row r of the job lives on channel r mod 4 at local index r div 4. The
+    // row count comes from the far edge of the die and is copied here, so
+    // that its wire takes a cycle of its own; it changes only at the capture
+    // of a job's configuration, four cycles or more before the start.
+    logic [23:0] rows_copy;
     logic [22:0] rows_local;
     logic [22:0] rows_total;
     logic [21:0] beats_total;
 
-    assign rows_local  = 23'(({1'b0, a_rows} + 25'(3 - c)) >> 2);
+    always_ff @(posedge clk) begin
+      rows_copy <= a_rows;
+    end
+
+    assign rows_local  = 23'(({1'b0, rows_copy} + 25'(3 - c)) >> 2);
     assign beats_total = 22'((rows_total + 23'd1) >> 1);
 
     // ---- Table reads ----
     // The buffer holds two beats of four entries. A beat's place is reserved
-    // when its AR is granted, so the table response never waits. The read
-    // address adds the beat count to the base, which the configuration holds
-    // from the job start until the job is done.
+    // when its AR is granted, so the table response never waits.
     logic [21:0] next_beat;
+    logic [21:0] beat_advance;
     logic [27:0] page;
     logic [1:0]  occupied;
     logic        two_beats;
 
-    assign page = a_table_base + {14'd0, next_beat[21:8]};
-
     assign two_beats       = (occupied == 2'd0) && (next_beat + 22'd1 != beats_total) &&
                              (next_beat[7:0] != 8'hff);
+    assign beat_advance    = next_beat + (two_beats ? 22'd2 : 22'd1);
     assign read_valid[c]   = (next_beat != beats_total) && (occupied != 2'd2);
     assign read_address[c] = {page, next_beat[7:0]};
     assign read_length[c]  = {3'd0, two_beats};
@@ -120,7 +126,7 @@ module row_dispatch (
           next_row   <= 23'd0;
         end else begin
           if (read_grant[c]) begin
-            next_beat <= next_beat + (two_beats ? 22'd2 : 22'd1);
+            next_beat <= beat_advance;
           end
           if (send) begin
             next_row <= next_row + 23'd1;
@@ -147,6 +153,18 @@ module row_dispatch (
       end
     end
 
+    // The read page is the base, which comes from the far edge of the die and
+    // holds from the job start until the job is done, plus the page count of
+    // next_beat. It is loaded at the start and counted on here, so that no
+    // adder follows the base's wire and none lies on the AR path.
+    always_ff @(posedge clk) begin
+      if (job_start) begin
+        page <= a_table_base;
+      end else if (read_grant[c] && (beat_advance[8] != next_beat[8])) begin
+        page <= page + 28'd1;
+      end
+    end
+
     assign idle[c] = (next_beat == beats_total) && (next_row == rows_total) && (occupied == 2'd0);
 
     // ---- Checks ----
@@ -155,6 +173,7 @@ module row_dispatch (
         assert (!(table_valid[c] && filled[fill_slot]));
         assert (!(row_credit[c] && credits == ROW_SLOTS));
         assert (!(job_start && !idle[c]));
+        assert (!read_valid[c] || (page == a_table_base + {14'd0, next_beat[21:8]}));
       end
     end
   end

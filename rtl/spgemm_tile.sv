@@ -990,6 +990,22 @@ module spgemm_tile (
   logic [23:0]   overflows_low;
   logic [23:0]   overflows_high;
 
+  // The idle flags of each channel are taken into a register per channel
+  // first, so that the wire across the die gets a cycle of its own. The extra
+  // cycle keeps the rule above: chan_if's idle register drops in the cycle
+  // after a write at its PE pins, so the copy drops in step with done_d.
+  logic [3:0]    channel_quiet;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n[SHARED]) begin
+      channel_quiet <= 4'd0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        channel_quiet[c] <= channel_idle[c] && fetch_idle[c] && rob_idle[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n[SHARED]) begin
       done_d        <= 4'd0;
@@ -1005,7 +1021,7 @@ module spgemm_tile (
         settle <= settle - 4'd1;
       end
       finished <= (settle == 4'd0) && !job_start_q && (&(done_d | no_rows)) && (&dispatch_idle) &&
-                  (&channel_idle) && (&fetch_idle) && (&rob_idle);
+                  (&channel_quiet);
       if (job_start_q) begin
         job_done <= 1'b0;
       end else if (finished) begin
@@ -1015,14 +1031,21 @@ module spgemm_tile (
     end
   end
 
-  // A PE without rows may still show the counts of an earlier job.
+  // A PE without rows may still show the counts of an earlier job. The
+  // flags are set at the job start and read at its end, so a copy beside
+  // the adders takes their wire off the adders' cycle.
+  logic [3:0]    count_no_rows;
   logic [31:0]   products  [4];
   logic [23:0]   overflows [4];
 
+  always_ff @(posedge clk) begin
+    count_no_rows <= no_rows;
+  end
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      products[p]  = no_rows[p] ? 32'd0 : product_count_q[p];
-      overflows[p] = no_rows[p] ? 24'd0 : overflow_count_q[p];
+      products[p]  = count_no_rows[p] ? 32'd0 : product_count_q[p];
+      overflows[p] = count_no_rows[p] ? 24'd0 : overflow_count_q[p];
     end
   end
 

@@ -507,6 +507,36 @@ puts "place: [llength $core_flops] core and [llength $ahb_flops] ahb_clk flops s
 source $::env(FLOW_LEVEL_DIR)/spares.tcl
 global_connect
 
+# ---- Constant port ----
+# scan_mode is held by case analysis in both modes, so neither the port
+# buffers nor the repairs touch its net, which runs from the north edge over
+# the middle channel to the pins of all four partitions. It gets a buffer
+# beside its pin, one halfway down the middle channel, one under the channel
+# that fans out along the crossbar strip, and one beside each partition pin.
+proc input_pin {buffer} {
+  if {[catch {$buffer getName} name]} { set name [get_full_name $buffer] }
+  get_pins $name/A
+}
+
+set constant_cell [get_lib_cells */$constant_driver]
+set scan_mode_x   [expr {[[[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox] xMin] / double($dbu)}]
+set core_top      [expr {[$core yMax] / double($dbu) - 2 * $row_height / double($dbu)}]
+set strip_y       [expr {($fence_y1 + $band_top) / 2.0 / $dbu}]
+set pe_buffers    {}
+insert_buffer -net scan_mode -buffer_cell $constant_cell -location [list $scan_mode_x $core_top] \
+  -buffer_name scan_mode_port
+foreach name $pe_instances {
+  lassign [[[$block findInst $name] findITerm scan_mode] getAvgXY] - x y
+  set buffer [insert_buffer -load_pins [get_pins $name/scan_mode] -buffer_cell $constant_cell \
+    -location [list [expr {$x / double($dbu)}] $strip_y] -buffer_name scan_mode_$name]
+  lappend pe_buffers [input_pin $buffer]
+}
+set fanout [insert_buffer -load_pins $pe_buffers -buffer_cell $constant_cell \
+  -location [list $scan_mode_x $strip_y] -buffer_name scan_mode_fanout]
+insert_buffer -load_pins [input_pin $fanout] \
+  -buffer_cell $constant_cell -location [list $scan_mode_x [expr {($core_top + $strip_y) / 2}]] \
+  -buffer_name scan_mode_channel
+
 # ---- Repair and legalization ----
 estimate_parasitics -placement
 repair_design

@@ -153,4 +153,5 @@ set cone_depth      12
 
 set buffer_cell     BUFx2_ASAP7_75t_R
 set link_driver     BUFx6f_ASAP7_75t_R
+set constant_driver BUFx12f_ASAP7_75t_R
 set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
