@@ -22,4 +22,5 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC  Area (um2)  
 05   spgemm_pe    placement  +0.040  0       +0.020  --        --   10,257      05_pe_place_head.rst
 06   spgemm_tile  placement  -0.215  -36.7   +0.018  --        --   12,927      06_tile_place_new_die.rst
 07   spgemm_tile  placement  -0.062  -1.5    +0.016  --        --   12,591      07_tile_place_fences.rst
+08   spgemm_tile  placement  +0.001  0       +0.020  --        --   12,505      08_tile_place_met.rst
 ===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
