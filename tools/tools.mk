@@ -40,6 +40,12 @@ layout = echo 'layout: $(1) $(2)' && mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/r
     flow/scripts/$(3).tcl > /dev/null 2>&1 \
   || { grep -E '^\[ERROR|^Error|FLOW FAULT' $(BUILD)/$(1)/logs/$(2).log | tail -20; exit 1; }
 
+# The stages behind placement time the fast corner as well.
+# $(call corner_layout,LEVEL,STAGE,SCRIPT,INPUT[,MORE ENVIRONMENT])
+corner_layout_words = $(call layout_words,$(1)) fast_libs=$(call cell_libs,FF)
+
+corner_layout = $(call layout,$(1),$(2),$(3),$(4),FAST_LIB_FILES='$(call cell_libs,FF) $(call macro_libs,$(1))' $(5))
+
 # ---- Equivalence ----
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level below. Keys that
