@@ -63,6 +63,7 @@ spgemm_pe_SDC        := constraints/spgemm_pe_func.sdc
 spgemm_pe_MODE_SDC   := constraints/spgemm_pe_shift.sdc
 
 -include flow/spgemm_tile/tile.mk
+include flow/checks/checks.mk
 
 # ---- Fingerprints ----
 # A stage is redone when the content of its inputs or its command changes,
@@ -79,6 +80,7 @@ endef
 # Each stage reads the database of the one before and writes an .odb and a
 # DEF under build/LEVEL/, with its log in logs/ and its reports in reports/.
 ABSTRACT_FROM ?= 5_place
+CLOCK_FROM    ?= 6_cts
 
 # $(call level_rules,LEVEL)
 define level_rules
@@ -91,8 +93,13 @@ scan-$($(1)_SHORT):      $(BUILD)/$(1)/4_scan.odb
 place-$($(1)_SHORT):     $(BUILD)/$(1)/5_place.odb $(BUILD)/$(1)/5_place.modes
 lef-$($(1)_SHORT):       $(BUILD)/$(1)/$(1).lef
 abstract-$($(1)_SHORT):  $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+cts-$($(1)_SHORT):       $(BUILD)/$(1)/6_cts.odb $(BUILD)/$(1)/reports/6_cts_clock.txt
+clock-$($(1)_SHORT):     $(BUILD)/$(1)/reports/$$(CLOCK_FROM)_clock.txt
+grt-$($(1)_SHORT):       $(BUILD)/$(1)/7_grt.odb
+drt-$($(1)_SHORT):       $(BUILD)/$(1)/8_drt.odb
 .PHONY: synth-$($(1)_SHORT) floorplan-$($(1)_SHORT) pdn-$($(1)_SHORT) scan-$($(1)_SHORT) place-$($(1)_SHORT) \
-        lef-$($(1)_SHORT) abstract-$($(1)_SHORT) eqcheck-$($(1)_SHORT) eqcheck-place-$($(1)_SHORT) lanes-$($(1)_SHORT) clean-$($(1)_SHORT)
+        lef-$($(1)_SHORT) abstract-$($(1)_SHORT) eqcheck-$($(1)_SHORT) eqcheck-place-$($(1)_SHORT) lanes-$($(1)_SHORT) clean-$($(1)_SHORT) \
+        cts-$($(1)_SHORT) clock-$($(1)_SHORT) grt-$($(1)_SHORT) drt-$($(1)_SHORT)
 
 # synthesis
 $(BUILD)/$(1)/1_synth.hash: $$($(1)_RTL) tools/synth.tcl $$($(1)_SDC) FORCE
@@ -136,6 +143,34 @@ $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.hash
 $(BUILD)/$(1)/5_place.modes: $(BUILD)/$(1)/5_place.odb $$($(1)_MODE_SDC) flow/scripts/flow.tcl flow/scripts/modes.tcl
 	@$$(foreach sdc,$$($(1)_MODE_SDC),$$(call layout,$(1),5_place_$$(basename $$(notdir $$(sdc))),modes,$$<,FLOW_SDC='$$(sdc)');)
 	sha256sum $$^ > $$@
+
+# clock tree, then setup and hold repair at the slow and fast corners
+$(BUILD)/$(1)/6_cts.hash: $(BUILD)/$(1)/5_place.odb $$($(1)_LAYOUT_SCRIPTS) flow/scripts/corners.tcl flow/scripts/cts.tcl \
+    flow/$(1)/clock.tcl flow/$(1)/cts.tcl $$($(1)_SDC) FORCE
+	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^),$$(call corner_layout_words,$(1)))
+
+$(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.hash
+	@$$(call corner_layout,$(1),6_cts,cts,$(BUILD)/$(1)/5_place.odb)
+
+# insertion delay and skew at the registers at SS; CLOCK_FROM names the stage
+$(BUILD)/$(1)/reports/%_clock.txt: $(BUILD)/$(1)/%.odb flow/scripts/clock_tree.tcl flow/$(1)/clock.tcl $$($(1)_SDC)
+	@$$(call layout,$(1),$$*_clock,clock_tree,$$<)
+
+# global route, antennas and repair on the routes
+$(BUILD)/$(1)/7_grt.hash: $(BUILD)/$(1)/6_cts.odb $$($(1)_LAYOUT_SCRIPTS) flow/scripts/corners.tcl flow/scripts/grt.tcl \
+    flow/$(1)/clock.tcl flow/$(1)/grt.tcl $$($(1)_SDC) FORCE
+	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^),$$(call corner_layout_words,$(1)))
+
+$(BUILD)/$(1)/7_grt.odb: $(BUILD)/$(1)/7_grt.hash
+	@$$(call corner_layout,$(1),7_grt,grt,$(BUILD)/$(1)/6_cts.odb)
+
+# detailed route, fillers, final DEF and netlist
+$(BUILD)/$(1)/8_drt.hash: $(BUILD)/$(1)/7_grt.odb $$($(1)_LAYOUT_SCRIPTS) flow/scripts/corners.tcl flow/scripts/drt.tcl \
+    flow/$(1)/clock.tcl flow/$(1)/drt.tcl $$($(1)_SDC) FORCE
+	$$(call fingerprint,$$@,$$(filter-out FORCE,$$^),$$(call corner_layout_words,$(1)))
+
+$(BUILD)/$(1)/8_drt.odb: $(BUILD)/$(1)/8_drt.hash
+	@$$(call corner_layout,$(1),8_drt,drt,$(BUILD)/$(1)/7_grt.odb)
 
 # abstract: LEF, and one timing view per corner, each in a session of its own
 $(BUILD)/$(1)/abstract.sdc: $$($(1)_SDC)
