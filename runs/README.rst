@@ -9,8 +9,9 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Slack figures are at the SS corner with 5% OCV and the
 specification's uncertainty, in ns. Area is the area of placed standard
 cells, or of synthesized cells and macros at synthesis. Overflow is the
-placer's final overflow. A dash marks a figure that the stage does not
-produce.
+placer's final overflow at placement and the global router's at routing.
+DRC is the detailed router's violation count; the kit's DRC deck has not
+run yet. A dash marks a figure that the stage does not produce.
 
 ===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
 Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC  Area (um2)  Record
@@ -23,4 +24,5 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC  Area (um2)  
 06   spgemm_tile  placement  -0.215  -36.7   +0.018  --        --   12,927      06_tile_place_new_die.rst
 07   spgemm_tile  placement  -0.062  -1.5    +0.016  --        --   12,591      07_tile_place_fences.rst
 08   spgemm_tile  placement  +0.001  0       +0.020  --        --   12,505      08_tile_place_met.rst
+09   spgemm_pe    route      +0.042  0       +0.030  0         0    10,671      09_pe_cts_route.rst
 ===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
