@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Tile top clock trees, balance to the partitions, repairs
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_LEVEL_DIR)/views.tcl
+tile::read_clocked_views
+
+set_dont_use $dont_use
+set_routing_layers -signal $route_bottom-$route_top -clock $clock_trunk_layers
+set_wire_rc -clock -layers $clock_leaf_layers
+
+# ---- Clock cells ----
+# As in the partition, the tree and the clock gates are LVT, and the RVT
+# buffers and inverters are barred while the tree is built.
+set clock_barred {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
+set clock_gates  {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L}
+
+foreach {slow fast} $clock_gates {
+  set master [[ord::get_db] findMaster $fast]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $slow} {
+      $inst swapMaster $master
+    }
+  }
+}
+
+# ---- Trees ----
+# The partitions' clock pins carry their insertion delay in the views, so
+# the tree reaches them that much ahead of the top's registers.
+estimate_parasitics -placement
+set_dont_use $clock_barred
+clock_tree_synthesis -max_skew $clock_skew_limit
+unset_dont_use $clock_barred
+
+# ---- Port budgets on the tree ----
+flow::read_built_tree $::env(FLOW_SDC)
+estimate_parasitics -placement
+set gap [tile::report_clocks $::flow::build/reports/6_cts.clock_built.txt]
+if {abs($gap) > $clock_balance_margin} {
+  flow::fault [format "the top's registers lie %.1f ps from the partitions' at SS, over %s ps" $gap $clock_balance_margin]
+}
+
+# ---- Repairs ----
+# Setup repair works from a trial global route, as at placement, since the
+# wires over the partitions run on M6 and M7 alone. Hold gets 10 ps in hand.
+# The clock gates stay as the tree left them.
+set cts_hold_margin 10
+set_dont_use ICG*
+repair_design
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
+set_opt_config -effort high
+repair_timing -setup
+repair_timing -hold -hold_margin $cts_hold_margin
+tile::join_regions
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+tile::report_clocks $::flow::build/reports/6_cts.clock_tree.txt

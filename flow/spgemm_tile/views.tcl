@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------------
+# views.tcl  Partition views with its clock tree, fences, clock report
+# ----------------------------------------------------------------------------
+
+namespace eval tile {}
+
+# ---- Partition views ----
+# The partition's views are written from its placement with ideal clocks:
+# their arcs start at the clock pin, their clock tree path is 0 and the clock
+# pin carries the load of every flop. The stages behind placement time the
+# partition from copies that carry its insertion delay at each corner, as a
+# view of the built tree would: clock to output later by it, setup earlier,
+# hold later, and a clock tree path equal to it, which the tree builder
+# balances the top's registers against. The clock pin then loads the top
+# with the partition's root buffer alone.
+proc tile::clocked_view {source target insertion capacitance} {
+  set shifts {
+    rising_edge          {cell_rise 1 cell_fall 1}
+    min_clock_tree_path  {cell_rise 1 cell_fall 1}
+    max_clock_tree_path  {cell_rise 1 cell_fall 1}
+    setup_rising         {rise_constraint -1 fall_constraint -1}
+    hold_rising          {rise_constraint 1 fall_constraint 1}
+  }
+  set in [open $source]
+  set lines [split [read $in] \n]
+  close $in
+  set type  ""
+  set shift 0
+  set pin   ""
+  set out [open $target w]
+  foreach line $lines {
+    if {[regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set line [string map [list $name ${name}_clocked] $line]
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\s*\(\s*\w+\s*\)\s*\{} $line -> table]} {
+      set shift 0
+      if {[dict exists $shifts $type $table]} {
+        set shift [expr {[dict get $shifts $type $table] * $insertion}]
+      }
+    } elseif {$pin eq $::pe_clock_pin &&
+              [regexp {^(\s*)(capacitance|rise_capacitance|fall_capacitance)\s*:} $line -> indent key]} {
+      set line "$indent$key : $capacitance;"
+    } elseif {$pin eq $::pe_clock_pin &&
+              [regexp {^(\s*)(rise_capacitance_range|fall_capacitance_range)\s*\(} $line -> indent key]} {
+      set line "$indent$key ($capacitance, $capacitance);"
+    }
+    if {$shift != 0 && [regexp {^\s*(values\s*\()?\s*"[-0-9.eE,+ ]+"} $line]} {
+      set line [regsub -all -- {-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?} $line \
+        "\[format %.3f \[expr {& + $shift}\]\]"]
+      set line [subst -novariables -nobackslashes $line]
+    }
+    if {[regexp {^\s*\}} $line]} {
+      set shift 0
+    }
+    puts $out $line
+  }
+  close $out
+}
+
+# The slow copies go to the SS corner and the fast copies to FF, in place of
+# the placement's slow view that the session has read for both.
+proc tile::read_clocked_views {} {
+  file mkdir $::flow::build/views
+  foreach corner {SS FF} variable {SLOW_BLOCK_LIBS FAST_BLOCK_LIBS} {
+    foreach lib $::env($variable) {
+      set copy $::flow::build/views/[file rootname [file tail $lib]]_clocked.lib
+      tile::clocked_view $lib $copy [dict get $::pe_insertion $corner] $::pe_clock_capacitance
+      read_liberty -corner $corner $copy
+    }
+  }
+}
+
+# ---- Fences ----
+# Clock and repair buffers join no region; those that stand in a fence join
+# it ahead of legalization, which would else carry them out of it.
+proc tile::join_regions {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fences $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] ||
+        [$inst getPlacementStatus] eq "FIRM"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {region fence} $fences {
+      lassign $fence x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $region addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "tile: $joined new cells joined their fence"
+}
+
+# ---- Clock report ----
+# Rising clock arrival midway between early and late, in ps.
+proc tile::arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  set values {}
+  foreach {- early late} [regexp -all -inline {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+    lappend values [expr {($early + $late) / 2}]
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  tcl::mathfunc::max {*}$values
+}
+
+# For each clock and corner: the top's registers (macros and clock gates
+# aside) with their mean, earliest and latest arrival, and for core_clk the
+# partitions' internal registers, their pin arrival plus their insertion.
+# Returns the gap between the top's mean and the partitions' at SS.
+proc tile::report_clocks {file_name} {
+  set file [open $file_name w]
+  puts $file [format "%-9s %-7s %-7s %8s %9s %9s %9s %8s" clock corner sinks count mean_ps min_ps max_ps skew_ps]
+  set gap ""
+  foreach clock {core_clk ahb_clk} {
+    set sinks [::clock_arrival::sinks $clock]
+    foreach corner $::flow::corners {
+      set times [dict values [dict get $sinks $corner]]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set low  [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      puts $file [format "%-9s %-7s %-7s %8d %9.1f %9.1f %9.1f %8.1f" $clock $corner top \
+        [llength $times] $mean $low $high [expr {$high - $low}]]
+      if {$clock ne $::pe_clock} continue
+      set inside {}
+      foreach name $::pe_instances {
+        lappend inside [expr {[arrival $name/$::pe_clock_pin $corner] + [dict get $::pe_insertion $corner]}]
+      }
+      set pe_mean [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
+      set pe_low  [tcl::mathfunc::min {*}$inside]
+      set pe_high [tcl::mathfunc::max {*}$inside]
+      puts $file [format "%-9s %-7s %-7s %8d %9.1f %9.1f %9.1f %8.1f" $clock $corner partition \
+        [llength $inside] $pe_mean $pe_low $pe_high [expr {$pe_high - $pe_low}]]
+      if {$corner eq "SS"} {
+        set gap [expr {$mean - $pe_mean}]
+      }
+    }
+  }
+  puts $file [format "top_minus_partition_ss_ps %.1f" $gap]
+  close $file
+  return $gap
+}
