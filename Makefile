@@ -64,6 +64,7 @@ spgemm_pe_MODE_SDC   := constraints/spgemm_pe_shift.sdc
 
 -include flow/spgemm_tile/tile.mk
 include flow/checks/checks.mk
+include flow/gds.mk
 
 # ---- Fingerprints ----
 # A stage is redone when the content of its inputs or its command changes,
