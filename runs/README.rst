@@ -25,5 +25,6 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC  Area (um2)  
 07   spgemm_tile  placement  -0.062  -1.5    +0.016  --        --   12,591      07_tile_place_fences.rst
 08   spgemm_tile  placement  +0.001  0       +0.020  --        --   12,505      08_tile_place_met.rst
 09   spgemm_pe    route      +0.042  0       +0.030  0         0    10,671      09_pe_cts_route.rst
+10   spgemm_pe    sign-off   +0.054  0       +0.005  --        0    10,671      10_pe_first_signoff.rst
 11   spgemm_tile  cts        -0.017  -0.017  -0.015  0         --   --          11_tile_cts_attempt.rst
 ===  ===========  =========  ======  ======  ======  ========  ===  ==========  ===========================
