@@ -48,6 +48,18 @@ module a_fetch #(
   output logic                   admit_last
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   localparam int         LANE_BITS   = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int         DESC_DEPTH  = 3;
   localparam int         ROW_DEPTH   = 6;
@@ -449,11 +461,11 @@ module a_fetch #(
   end
 
   // ---- Protocol checks ----
-  assert property (@(posedge clk) disable iff (!rst_n) !(desc_push && !desc_pop && desc_count == 2'(DESC_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(row_arrive && !row_done && rows_held == 3'(ROW_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(abeat_valid && abuf_count == 4'(ABUF_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) 5'(credit_count) + 5'(abuf_count) <= 5'(ABUF_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) !(areq_ready && !areq_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(treq_ready && !treq_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(desc_push && !desc_pop && desc_count == 2'(DESC_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(row_arrive && !row_done && rows_held == 3'(ROW_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(abeat_valid && abuf_count == 4'(ABUF_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) 5'(credit_count) + 5'(abuf_count) <= 5'(ABUF_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(areq_ready && !areq_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(treq_ready && !treq_valid));
 
 endmodule

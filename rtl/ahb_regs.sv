@@ -42,6 +42,18 @@ module ahb_regs (
   output logic [39:12]  cfg_c_data
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge hclk) begin
+    reset_edges <= {reset_edges[0], !hresetn};
+    if (!hresetn && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   localparam logic [4:0]  WORD_CTRL    = 5'd0;
   localparam logic [4:0]  WORD_STATUS  = 5'd1;
   localparam logic [4:0]  WORD_A_ROWS  = 5'd2;
@@ -235,7 +247,7 @@ module ahb_regs (
 
   // ---- Protocol checks ----
   always_ff @(posedge hclk) begin
-    if (hresetn) begin
+    if (hresetn && checks_on) begin
       assert (!(start_request && start_request_next));
       assert (!(ctrl_wait && transfer));
       assert (!(error_first && transfer));

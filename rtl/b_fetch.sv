@@ -49,6 +49,18 @@ module b_fetch (
   output logic         idle
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   localparam logic [1:0] KIND_A_DATA  = 2'd0;
   localparam logic [1:0] KIND_B_TABLE = 2'd1;
   localparam logic [1:0] KIND_B_DATA  = 2'd2;
@@ -565,7 +577,7 @@ module b_fetch (
 
   // ---- Checks ----
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(pending_pop && pending_count == 6'd0));
       assert (!(request_valid && request_lane[1]));
       assert (!(retire && !retire_current && !id_busy[response_id]));

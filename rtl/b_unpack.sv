@@ -29,6 +29,18 @@ module b_unpack #(
   output logic [LANES-1:0]       credit_lane
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   localparam int DEPTH = 9;
 
   localparam logic [1:0] KIND_A_DATA  = 2'd0;
@@ -97,12 +109,12 @@ module b_unpack #(
     assign credit_lane[l] = pop;
 
     // The top sends a lane beat only against a returned credit.
-    assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 4'(DEPTH)));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && !pop && count == 4'(DEPTH)));
   end
 
   // ---- Return checks ----
-  assert property (@(posedge clk) disable iff (!rst_n) !(ret_valid && ret_kind == 2'd3));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(ret_valid && ret_kind == 2'd3));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                    !(ret_valid && ret_kind != KIND_A_DATA && ret_lane >= 2'(LANES)));
 
 endmodule

@@ -35,6 +35,18 @@ module c_write #(
   output logic                    idle
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   localparam int         LANE_BITS   = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int         RING_DEPTH  = 4;
   localparam int         QUEUE_DEPTH = 2;
@@ -453,10 +465,10 @@ module c_write #(
   end
 
   // ---- Protocol checks ----
-  assert property (@(posedge clk) disable iff (!rst_n) aw_slots <= AW_SLOTS);
-  assert property (@(posedge clk) disable iff (!rst_n) w_slots <= W_SLOTS);
-  assert property (@(posedge clk) disable iff (!rst_n) !(aw_credit && aw_slots == AW_SLOTS));
-  assert property (@(posedge clk) disable iff (!rst_n) !(w_credit && w_slots == W_SLOTS));
-  assert property (@(posedge clk) disable iff (!rst_n) !(aw_send && order_count == (ORDER_BITS+1)'(ORDER_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) aw_slots <= AW_SLOTS);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) w_slots <= W_SLOTS);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(aw_credit && aw_slots == AW_SLOTS));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(w_credit && w_slots == W_SLOTS));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(aw_send && order_count == (ORDER_BITS+1)'(ORDER_DEPTH)));
 
 endmodule

@@ -41,6 +41,25 @@ module cfg_sync (
   input  logic          job_bus_error
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
+  logic [1:0] reset_edges_ahb = 2'd0;
+  logic       checks_on_ahb   = 1'b0;
+  always_ff @(posedge hclk) begin
+    reset_edges_ahb <= {reset_edges_ahb[0], !hresetn};
+    if (!hresetn && reset_edges_ahb == 2'b11) checks_on_ahb <= 1'b1;
+  end
+
   localparam logic [2:0] STATE_IDLE    = 3'd0;
   localparam logic [2:0] STATE_CONFIRM = 3'd1;
   localparam logic [2:0] STATE_RUN     = 3'd2;
@@ -302,14 +321,14 @@ module cfg_sync (
 
   // ---- Protocol checks ----
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(done_req && state != STATE_REPORT));
       assert (!(job_start && state != STATE_RUN));
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (hresetn) begin
+    if (hresetn && checks_on_ahb) begin
       assert (!(start_req && !start_pending));
     end
   end

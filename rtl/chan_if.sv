@@ -83,6 +83,18 @@ module chan_if (
   output logic         bus_error
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   localparam logic [5:0] ID_ROW_TABLE = 6'd0;
   localparam logic [5:0] ID_A_DATA    = 6'd1;
   localparam logic [5:0] ID_B_TABLE   = 6'd2;
@@ -395,6 +407,7 @@ module chan_if (
   logic [2:0]   w_count;
   logic         w_pop;
   logic [1:0]   w_half;
+  logic         w_slot_last;
 
   for (genvar e = 0; e < W_SLOTS; e++) begin : g_w_slot
     logic         slot_clock;
@@ -416,7 +429,11 @@ module chan_if (
 
   assign w_pop   = w_valid && wready;
   assign w_valid = (w_count != 3'd0);
-  assign {w_half, wlast, wdata} = w_slot[w_read];
+  assign {w_half, w_slot_last, wdata} = w_slot[w_read];
+
+  // The slots have no reset, so WLAST is held low while no beat is offered;
+  // after reset it would else be unknown until the first write.
+  assign wlast   = w_valid && w_slot_last;
   assign wstrb   = {{8{w_half[1]}}, {8{w_half[0]}}};
 
   always_ff @(posedge clk) begin
@@ -480,13 +497,13 @@ module chan_if (
 
   // ---- Checks ----
   always_ff @(posedge clk) begin
-    if (rst_n && awake) begin
+    if (rst_n && awake && checks_on) begin
       assert (!rvalid || rready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(pe_aw_valid && !aw_load && aw_count == 2'(AW_QUEUE)));
       assert (!(pe_w_valid && !w_pop && w_count == 3'(W_SLOTS)));
       assert (!(b_valid && writes_open == 10'd0));

@@ -49,6 +49,18 @@ module lane (
   output logic         overflow_pulse
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   localparam int          ROWS          = 5;
   localparam int          PASS_DEPTH    = 4;
   localparam logic [1:0]  KIND_START    = 2'd0;
@@ -317,7 +329,7 @@ module lane (
   // still to come, never follows its run's previous beat by one cycle, and
   // never meets its run's request step still held
   always_ff @(posedge clk) begin
-    if (rst_n && beat_take) begin
+    if (rst_n && beat_take && checks_on) begin
       assert (beat_new_count != 2'd0);
       assert (!beat_fresh || (lbeat_slot != beat_slot));
       assert (!issue_write_valid || (lbeat_slot != issue_write_slot));

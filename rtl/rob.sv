@@ -20,6 +20,18 @@ module rob (
   output logic         idle
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   // ---- Partition state ----
   logic [5:0]   count         [4];
   logic [4:0]   write_pointer [4];
@@ -211,7 +223,7 @@ module rob (
 
   // ---- Checks ----
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int q = 0; q < 4; q++) begin
         assert (!(store[q] && count[q] == 6'd32));
         assert (!(head_pop[q] && !head_held[q]));

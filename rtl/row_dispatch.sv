@@ -30,6 +30,18 @@ module row_dispatch (
   output logic [3:0]   idle
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   localparam logic [2:0] ROW_SLOTS = 3'd4;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
@@ -169,7 +181,7 @@ module row_dispatch (
 
     // ---- Checks ----
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(table_valid[c] && filled[fill_slot]));
         assert (!(row_credit[c] && credits == ROW_SLOTS));
         assert (!(job_start && !idle[c]));

@@ -499,10 +499,22 @@ module spgemm_pe #(
     end
   end
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n_q};
+    if (!rst_n_q && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   // ---- Protocol checks ----
-  assert property (@(posedge clk) disable iff (!rst_n_q) req_slots <= REQ_SLOTS);
-  assert property (@(posedge clk) disable iff (!rst_n_q) !(req_credit_q && req_slots == REQ_SLOTS));
-  assert property (@(posedge clk) disable iff (!rst_n_q) !(row_written && !admit && rows_open == 6'd0));
-  assert property (@(posedge clk) disable iff (!rst_n_q) !(admit && !row_written && rows_open == 6'h3f));
+  assert property (@(posedge clk) disable iff (!rst_n_q || !checks_on) req_slots <= REQ_SLOTS);
+  assert property (@(posedge clk) disable iff (!rst_n_q || !checks_on) !(req_credit_q && req_slots == REQ_SLOTS));
+  assert property (@(posedge clk) disable iff (!rst_n_q || !checks_on) !(row_written && !admit && rows_open == 6'd0));
+  assert property (@(posedge clk) disable iff (!rst_n_q || !checks_on) !(admit && !row_written && rows_open == 6'h3f));
 
 endmodule

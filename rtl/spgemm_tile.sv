@@ -298,6 +298,18 @@ module spgemm_tile (
 
   assign port_rst_n = rst_n && reset_pin_q;
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !core_rst_n[SHARED]};
+    if (!core_rst_n[SHARED] && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   // ---- Configuration and job control ----
   logic          start_request;
   logic          start_pending;
@@ -1110,7 +1122,7 @@ module spgemm_tile (
     end
 
     always_ff @(posedge clk) begin
-      if (core_rst_n[SHARED]) begin
+      if (core_rst_n[SHARED] && checks_on) begin
         for (int p = 0; p < 4; p++) begin
           if (arrival_seen[RETURN_CYCLES-1][p]) begin
             assert (pe_ret_valid[p] &&

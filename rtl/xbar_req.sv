@@ -26,6 +26,18 @@ module xbar_req (
   input  logic [3:0]  channel_ready  [4]
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   localparam logic [1:0] KIND_A_DATA = 2'd0;
 
   // Request word: kind, lane, run, index, length.
@@ -282,7 +294,7 @@ module xbar_req (
 
   // ---- Checks ----
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int p = 0; p < 4; p++) begin
         assert (!(pe_valid[p] && slot_valid[p] == '1));
         assert ((slot_taken[p] & ~slot_valid[p]) == '0);

@@ -22,6 +22,18 @@ module xbar_ret (
   output logic [1:0]   lane_ready  [4]
 );
 
+  // Checks start once the domain's reset has been low at three edges in a
+  // row: after a random start one copy of the reset can be low at the first
+  // edges alone, before the pin's reset has reached the other copies. The
+  // flags are read only by the assertions, so synthesis leaves no register
+  // for them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_on   = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
+  end
+
   localparam int         LANES        = 2;
   localparam logic [3:0] LANE_CREDITS = 4'd9;
 
@@ -143,7 +155,7 @@ module xbar_ret (
 
     // Credit check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         for (int l = 0; l < LANES; l++) begin
           assert (!(lane_credit[p][l] && credit[l] == LANE_CREDITS));
         end
@@ -161,7 +173,7 @@ module xbar_ret (
 
   // ---- Checks ----
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int p = 0; p < 4; p++) begin
         for (int c = 0; c < 4; c++) begin
           assert (!(pop[p][c] && !head_valid[c][p]));
