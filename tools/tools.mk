@@ -120,6 +120,13 @@ endef
 # $(call signoff_checks,LEVEL,CHECKS,OUT)
 signoff_checks = $(SIGNOFF_TOOL) run signoff/$(1).toml --only $(2) --out $(BUILD)/signoff/$(3) -j $(THREADS)
 
+# Every check of a level, into build/signoff/LEVEL. SIGNOFF_RECORD=--record
+# writes the run's figures to runs/signoff.csv, against which later runs are
+# held.
+# $(call signoff_full,LEVEL)
+SIGNOFF_RECORD ?=
+signoff_full = $(SIGNOFF_TOOL) run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(THREADS) $(SIGNOFF_RECORD)
+
 # Constraints and taps of an unrouted DEF or a synthesized netlist.
 # $(call signoff_early,LEVEL,DESIGN,OUT)
 signoff_early = $(SIGNOFF_TOOL) run signoff/$(1).toml --early $(2) --out $(BUILD)/signoff/$(3) -j $(THREADS)
