@@ -47,12 +47,14 @@ module ahb_regs (
   // edges alone, before the pin's reset has reached the other copies. The
   // flags are read only by the assertions, so synthesis leaves no register
   // for them.
+  /* verilator lint_off PROCASSINIT */
   logic [1:0] reset_edges = 2'd0;
   logic       checks_on   = 1'b0;
   always_ff @(posedge hclk) begin
     reset_edges <= {reset_edges[0], !hresetn};
     if (!hresetn && reset_edges == 2'b11) checks_on <= 1'b1;
   end
+  /* verilator lint_on PROCASSINIT */
 
   localparam logic [4:0]  WORD_CTRL    = 5'd0;
   localparam logic [4:0]  WORD_STATUS  = 5'd1;

@@ -46,19 +46,23 @@ module cfg_sync (
   // edges alone, before the pin's reset has reached the other copies. The
   // flags are read only by the assertions, so synthesis leaves no register
   // for them.
+  /* verilator lint_off PROCASSINIT */
   logic [1:0] reset_edges = 2'd0;
   logic       checks_on   = 1'b0;
   always_ff @(posedge clk) begin
     reset_edges <= {reset_edges[0], !rst_n};
     if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
   end
+  /* verilator lint_on PROCASSINIT */
 
+  /* verilator lint_off PROCASSINIT */
   logic [1:0] reset_edges_ahb = 2'd0;
   logic       checks_on_ahb   = 1'b0;
   always_ff @(posedge hclk) begin
     reset_edges_ahb <= {reset_edges_ahb[0], !hresetn};
     if (!hresetn && reset_edges_ahb == 2'b11) checks_on_ahb <= 1'b1;
   end
+  /* verilator lint_on PROCASSINIT */
 
   localparam logic [2:0] STATE_IDLE    = 3'd0;
   localparam logic [2:0] STATE_CONFIRM = 3'd1;

@@ -35,12 +35,14 @@ module row_dispatch (
   // edges alone, before the pin's reset has reached the other copies. The
   // flags are read only by the assertions, so synthesis leaves no register
   // for them.
+  /* verilator lint_off PROCASSINIT */
   logic [1:0] reset_edges = 2'd0;
   logic       checks_on   = 1'b0;
   always_ff @(posedge clk) begin
     reset_edges <= {reset_edges[0], !rst_n};
     if (!rst_n && reset_edges == 2'b11) checks_on <= 1'b1;
   end
+  /* verilator lint_on PROCASSINIT */
 
   localparam logic [2:0] ROW_SLOTS = 3'd4;
 

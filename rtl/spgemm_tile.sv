@@ -303,12 +303,14 @@ module spgemm_tile (
   // edges alone, before the pin's reset has reached the other copies. The
   // flags are read only by the assertions, so synthesis leaves no register
   // for them.
+  /* verilator lint_off PROCASSINIT */
   logic [1:0] reset_edges = 2'd0;
   logic       checks_on   = 1'b0;
   always_ff @(posedge clk) begin
     reset_edges <= {reset_edges[0], !core_rst_n[SHARED]};
     if (!core_rst_n[SHARED] && reset_edges == 2'b11) checks_on <= 1'b1;
   end
+  /* verilator lint_on PROCASSINIT */
 
   // ---- Configuration and job control ----
   logic          start_request;
@@ -997,10 +999,6 @@ module spgemm_tile (
   logic [3:0]    done_d;
   logic [3:0]    settle;
   logic          finished;
-  logic [31:0]   products_low;
-  logic [31:0]   products_high;
-  logic [23:0]   overflows_low;
-  logic [23:0]   overflows_high;
 
   // The idle flags of each channel are taken into a register per channel
   // first, so that the wire across the die gets a cycle of its own. The extra
@@ -1052,22 +1050,34 @@ module spgemm_tile (
 
   always_ff @(posedge clk) begin
     count_no_rows <= no_rows;
-  end
-
-  always_comb begin
     for (int p = 0; p < 4; p++) begin
-      products[p]  = count_no_rows[p] ? 32'd0 : product_count_q[p];
-      overflows[p] = count_no_rows[p] ? 24'd0 : overflow_count_q[p];
+      products[p]  <= count_no_rows[p] ? 32'd0 : product_count_q[p];
+      overflows[p] <= count_no_rows[p] ? 24'd0 : overflow_count_q[p];
     end
   end
 
+  // The four counts are added in two halves, the low half's carries joining
+  // the high half a cycle later, so that no carry chain runs the width of a
+  // count in one cycle. The totals stand from the cycle in which job_done
+  // rises, at whose end cfg_sync takes them.
+  logic [17:0]   products_low;
+  logic [15:0]   products_high  [4];
+  logic [13:0]   overflows_low;
+  logic [11:0]   overflows_high [4];
+
   always_ff @(posedge clk) begin
-    products_low   <= products[0] + products[1];
-    products_high  <= products[2] + products[3];
-    overflows_low  <= overflows[0] + overflows[1];
-    overflows_high <= overflows[2] + overflows[3];
-    job_products   <= products_low + products_high;
-    job_overflows  <= overflows_low + overflows_high;
+    products_low  <= 18'(products[0][15:0]) + 18'(products[1][15:0]) +
+                     18'(products[2][15:0]) + 18'(products[3][15:0]);
+    overflows_low <= 14'(overflows[0][11:0]) + 14'(overflows[1][11:0]) +
+                     14'(overflows[2][11:0]) + 14'(overflows[3][11:0]);
+    for (int p = 0; p < 4; p++) begin
+      products_high[p]  <= products[p][31:16];
+      overflows_high[p] <= overflows[p][23:12];
+    end
+    job_products  <= {products_high[0] + products_high[1] + products_high[2] + products_high[3] +
+                      16'(products_low[17:16]), products_low[15:0]};
+    job_overflows <= {overflows_high[0] + overflows_high[1] + overflows_high[2] + overflows_high[3] +
+                      12'(overflows_low[13:12]), overflows_low[11:0]};
   end
 
   // ---- Scan ----
