@@ -23,7 +23,7 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "spgemm_pe"
 lef  = "build/spgemm_pe/spgemm_pe.lef"
 gds  = "build/spgemm_pe/final.gds"
-lib  = { slow = "build/spgemm_pe/spgemm_pe_SS.lib", typical = "build/spgemm_pe/spgemm_pe_TT.lib", fast = "build/spgemm_pe/spgemm_pe_FF.lib" }
+lib  = { slow = "build/spgemm_pe/final/spgemm_pe_SS.lib", typical = "build/spgemm_pe/final/spgemm_pe_TT.lib", fast = "build/spgemm_pe/final/spgemm_pe_FF.lib" }
 
 # ---- Modes ----
 [[mode]]

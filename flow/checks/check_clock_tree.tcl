@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Insertion delay is the propagated arrival of the rising clock edge at a
-# register's clock pin, at the slow corner with placement parasitics and
-# without the derates, so that skew is the spread of the tree alone. The
-# 200 ps insertion target holds for the partition. No skew target is set
-# for either level, so 60 ps, about 5% of the core clock period, is used.
+# register's clock pin, at the slow corner without the derates, so that skew
+# is the spread of the tree alone; wires are extracted on a routed database
+# and estimated on a placed one. The 200 ps insertion target holds for the
+# partition. No skew target is set for either level, so 60 ps, about 5% of
+# the core clock period, is used.
 set insertion_target 200.0
 set skew_target      60.0
 
@@ -23,7 +24,11 @@ foreach sdc $::env(CHECK_SDC) {
   read_sdc $sdc
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[design_is_routed]} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 unset_timing_derate
 set_propagated_clock [all_clocks]
 

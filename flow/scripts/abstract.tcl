@@ -12,10 +12,52 @@ set view  $::env(FLOW_VIEW)
 flow::read_stage $::env(FLOW_INPUT)
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::flow::build/$level.lef
+} elseif {$view eq "pins"} {
+  # ---- Pin order ----
+  # Each pin with its edge, layer and centre, along each edge from its
+  # lower or left end, for the top's floorplan and its integrator.
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set unit  [expr {double([$block getDefUnits])}]
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [lindex [$bpin getBoxes] 0]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set gaps [list [expr {$y - [$die yMin]}] S [expr {[$die yMax] - $y}] N \
+                     [expr {$x - [$die xMin]}] W [expr {[$die xMax] - $x}] E]
+      set edge [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+      set along [expr {$edge in {S N} ? $x : $y}]
+      lappend rows [list $edge $along [$bterm getName] [string tolower [$bterm getIoType]] \
+        [[$box getTechLayer] getName] [expr {$x / $unit}] [expr {$y / $unit}]]
+    }
+  }
+  set file [open $::flow::build/${level}_pins.txt w]
+  puts $file [format "%-4s %-6s %-24s %-6s %-5s %9s %9s" order edge pin dir layer x_um y_um]
+  set order 0
+  foreach row [lsort -index 0 [lsort -integer -index 1 $rows]] {
+    lassign $row edge along name direction layer x y
+    puts $file [format "%-4d %-6s %-24s %-6s %-5s %9.3f %9.3f" [incr order] $edge $name $direction $layer $x $y]
+  }
+  close $file
+  puts "abstract: $order pins in ${level}_pins.txt"
 } else {
-  read_sdc $::env(FLOW_SDC)
   flow::set_wire_values
-  estimate_parasitics -placement
-  write_timing_model -library_name ${level}_[string tolower $view] -cell_name $::env(FLOW_TOP) \
-    $::flow::build/${level}_$view.lib
+  if {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)} {
+    # A routed partition is written with its built tree and extracted wires,
+    # so that its arcs carry the insertion delay and its clock tree paths.
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  } else {
+    read_sdc $::env(FLOW_SDC)
+    estimate_parasitics -placement
+  }
+  set library ${level}_[string tolower $view]
+  if {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)} {
+    append library _routed
+  }
+  write_timing_model -library_name $library -cell_name $::env(FLOW_TOP) $::flow::build/${level}_$view.lib
 }

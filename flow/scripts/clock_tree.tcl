@@ -28,7 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set latencies {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
+# The level's main clock alone: other clocks have trees of their own, with
+# other latencies, which a mean over all registers would mix in.
+set measured [get_clocks $clock_measured]
+foreach pin [all_registers -clock_pins -edge_triggered -clock $measured] {
   if {[dict exists $macros [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set late  [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
@@ -54,6 +57,7 @@ set skew [expr {$latest - $earliest}]
 
 # ---- Report and verdict ----
 set lines [list \
+  [format "%-22s %s"   clock               $clock_measured] \
   [format "%-22s %d"   registers           $count] \
   [format "%-22s %.1f" insertion_mean_ps   $mean] \
   [format "%-22s %.1f" insertion_min_ps    $earliest] \

@@ -18,6 +18,7 @@ def read_arguments():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--black-box", nargs="*", default=[])
+    parser.add_argument("--block", nargs="*", default=[], metavar="NAME=GDS")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -58,10 +59,42 @@ def merge_cells(layout, arguments):
     for path in arguments.gds:
         layout.read(path)
 
+    for block in arguments.block:
+        merge_block(layout, *block.split("=", 1))
+
     streamed = db.Layout()
     streamed.dbu = layout.dbu
     streamed.create_cell(arguments.top).copy_tree(top)
     return streamed
+
+
+# ---- Hardened blocks ----
+# A block's own GDS fills its empty master. Its library cells are those of
+# the kit, already read, so they are emptied in the block's copy and map by
+# name; its via cells take the block's name in front, since the routers of
+# the two levels name their own vias.
+def merge_block(layout, name, path):
+    if not layout.has_cell(name):
+        sys.exit(f"gds: the DEF has no master {name} for {path}")
+    target = layout.cell(name)
+    if not target.is_empty():
+        sys.exit(f"gds: master {name} is not empty before its GDS is merged")
+    block = db.Layout()
+    block.read(path)
+    if not block.has_cell(name):
+        sys.exit(f"gds: {path} has no cell {name}")
+    source = block.cell(name)
+    for index in source.called_cells():
+        cell = block.cell(index)
+        if cell.name.startswith("VIA"):
+            cell.name = f"{name}_{cell.name}"
+        elif layout.has_cell(cell.name):
+            cell.clear()
+    mapping = db.CellMapping()
+    mapping.from_names_full(target, source)
+    target.copy_tree_shapes(source, mapping)
+    if target.is_empty():
+        sys.exit(f"gds: nothing of {path} reached master {name}")
 
 
 # ---- Checks ----

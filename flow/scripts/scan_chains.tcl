@@ -18,8 +18,16 @@ proc scan::net_of_port {name} {
   return $net
 }
 
+# New nets and cells take plain names: a bracket in a name that is not a
+# bus bit is written escaped in Verilog, and the extracted parasitics and the
+# power run then fail to match it.
+proc scan::plain {name} {
+  return [string map {[ _ ] {}} $name]
+}
+
 proc scan::new_net {name} {
   set block [ord::get_db_block]
+  set name [plain $name]
   set net [$block findNet $name]
   set count 0
   while {$net ne "NULL"} {
@@ -67,7 +75,7 @@ proc scan::swap_flops {twins exempt enable_port inverter} {
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
     if {$output eq "Q"} {
-      set buffer [odb::dbInst_create $block [$db findMaster $inverter] ${name}_d_inverter]
+      set buffer [odb::dbInst_create $block [$db findMaster $inverter] [plain ${name}_d_inverter]]
       set inverted [new_net ${name}_d_inverted]
       [$buffer findITerm A] connect $data
       [$buffer findITerm Y] connect $inverted
@@ -238,7 +246,7 @@ proc scan::order {flops chains band} {
 # The chain's ports get buffers of their own, placed at their pins.
 proc scan::port_buffer {port buffer_master net_in net_out} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${port}_scan_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] [plain ${port}_scan_buffer]]
   [$buffer findITerm A] connect $net_in
   [$buffer findITerm Y] connect $net_out
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]

@@ -8,6 +8,7 @@
 set clock_insertion_target  200
 set clock_insertion_margin  25
 set clock_skew_limit        50
+set clock_measured          core_clk
 
 # ---- Layers ----
 # Trunks are routed on M4 and M5; the nets at the registers are estimated

@@ -52,15 +52,16 @@ floorplan_check = mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs && \
        grep -E '^\[ERROR|^Error' $(BUILD)/$(1)/logs/floorplan_check.log; exit 1; }
 
 # ---- Clock tree and routing ----
-# The stages behind placement time the partition from copies of its slow and
-# fast views that carry its clock insertion delay (views.tcl), the slow copy
-# at SS and the fast one at FF.
-spgemm_tile_FAST_BLOCK_LIBS ?= $(BUILD)/spgemm_pe/spgemm_pe_FF.lib
+# The stages behind placement time the partition from the views of its
+# routed layout (flow/gds.mk), which carry its clock tree: the slow view at
+# SS and the fast one at FF.
+spgemm_tile_ROUTED_SLOW_LIBS ?= $(BUILD)/spgemm_pe/final/spgemm_pe_SS.lib
+spgemm_tile_ROUTED_FAST_LIBS ?= $(BUILD)/spgemm_pe/final/spgemm_pe_FF.lib
 tile_routed_stages := 6_cts 7_grt 8_drt
 
 $(foreach stage,$(tile_routed_stages),$(BUILD)/spgemm_tile/$(stage).hash): \
-  flow/spgemm_tile/views.tcl $(spgemm_tile_BLOCK_LIBS) $(spgemm_tile_FAST_BLOCK_LIBS)
+  flow/spgemm_tile/views.tcl $(spgemm_tile_ROUTED_SLOW_LIBS) $(spgemm_tile_ROUTED_FAST_LIBS)
 $(foreach stage,$(tile_routed_stages),$(BUILD)/spgemm_tile/$(stage).odb): \
-  export SLOW_BLOCK_LIBS := $(spgemm_tile_BLOCK_LIBS)
+  export SLOW_BLOCK_LIBS := $(spgemm_tile_ROUTED_SLOW_LIBS)
 $(foreach stage,$(tile_routed_stages),$(BUILD)/spgemm_tile/$(stage).odb): \
-  export FAST_BLOCK_LIBS := $(spgemm_tile_FAST_BLOCK_LIBS)
+  export FAST_BLOCK_LIBS := $(spgemm_tile_ROUTED_FAST_LIBS)

@@ -1,74 +1,20 @@
 # ----------------------------------------------------------------------------
-# views.tcl  Partition views with its clock tree, fences, clock report
+# views.tcl  Routed partition views, fences, clock report
 # ----------------------------------------------------------------------------
 
 namespace eval tile {}
 
 # ---- Partition views ----
-# The partition's views are written from its placement with ideal clocks:
-# their arcs start at the clock pin, their clock tree path is 0 and the clock
-# pin carries the load of every flop. The stages behind placement time the
-# partition from copies that carry its insertion delay at each corner, as a
-# view of the built tree would: clock to output later by it, setup earlier,
-# hold later, and a clock tree path equal to it, which the tree builder
-# balances the top's registers against. The clock pin then loads the top
-# with the partition's root buffer alone.
-proc tile::clocked_view {source target insertion capacitance} {
-  set shifts {
-    rising_edge          {cell_rise 1 cell_fall 1}
-    min_clock_tree_path  {cell_rise 1 cell_fall 1}
-    max_clock_tree_path  {cell_rise 1 cell_fall 1}
-    setup_rising         {rise_constraint -1 fall_constraint -1}
-    hold_rising          {rise_constraint 1 fall_constraint 1}
-  }
-  set in [open $source]
-  set lines [split [read $in] \n]
-  close $in
-  set type  ""
-  set shift 0
-  set pin   ""
-  set out [open $target w]
-  foreach line $lines {
-    if {[regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
-      set line [string map [list $name ${name}_clocked] $line]
-    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
-      set type ""
-    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-    } elseif {[regexp {^\s*(\w+)\s*\(\s*\w+\s*\)\s*\{} $line -> table]} {
-      set shift 0
-      if {[dict exists $shifts $type $table]} {
-        set shift [expr {[dict get $shifts $type $table] * $insertion}]
-      }
-    } elseif {$pin eq $::pe_clock_pin &&
-              [regexp {^(\s*)(capacitance|rise_capacitance|fall_capacitance)\s*:} $line -> indent key]} {
-      set line "$indent$key : $capacitance;"
-    } elseif {$pin eq $::pe_clock_pin &&
-              [regexp {^(\s*)(rise_capacitance_range|fall_capacitance_range)\s*\(} $line -> indent key]} {
-      set line "$indent$key ($capacitance, $capacitance);"
-    }
-    if {$shift != 0 && [regexp {^\s*(values\s*\()?\s*"[-0-9.eE,+ ]+"} $line]} {
-      set line [regsub -all -- {-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?} $line \
-        "\[format %.3f \[expr {& + $shift}\]\]"]
-      set line [subst -novariables -nobackslashes $line]
-    }
-    if {[regexp {^\s*\}} $line]} {
-      set shift 0
-    }
-    puts $out $line
-  }
-  close $out
-}
-
-# The slow copies go to the SS corner and the fast copies to FF, in place of
-# the placement's slow view that the session has read for both.
+# The stages behind placement read the views of the routed partition, which
+# carry its clock tree: arcs from the clock pin include the insertion delay,
+# and the clock tree paths give the tree builder the partition's latency to
+# balance the top's registers against. The slow view goes to SS and the
+# fast one to FF, in place of the placement's view that the session has
+# read for both.
 proc tile::read_clocked_views {} {
-  file mkdir $::flow::build/views
   foreach corner {SS FF} variable {SLOW_BLOCK_LIBS FAST_BLOCK_LIBS} {
     foreach lib $::env($variable) {
-      set copy $::flow::build/views/[file rootname [file tail $lib]]_clocked.lib
-      tile::clocked_view $lib $copy [dict get $::pe_insertion $corner] $::pe_clock_capacitance
-      read_liberty -corner $corner $copy
+      read_liberty -corner $corner $lib
     }
   }
 }
