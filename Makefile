@@ -46,6 +46,7 @@ export PLATFORM_DIR TECH_LEF
 export FLOW_SCRIPTS := flow/scripts
 
 include tools/tools.mk
+-include tools/gatesim.mk
 
 # ---- Levels ----
 LEVELS := spgemm_pe
@@ -64,7 +65,9 @@ spgemm_pe_MODE_SDC   := constraints/spgemm_pe_shift.sdc
 
 -include flow/spgemm_tile/tile.mk
 include flow/checks/checks.mk
+include flow/checks/flat.mk
 include flow/gds.mk
+include flow/signoff.mk
 
 # ---- Fingerprints ----
 # A stage is redone when the content of its inputs or its command changes,

@@ -4,7 +4,7 @@
 
 # Steps in order. The first failure stops the run, and every step after it
 # counts as failed, since it cannot run. The last line is the summary.
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := pe-function tile-function pe-flow pe-equivalence pe-early tile-early
 CI_STEPS += $(if $(wildcard flow/checks/check_floorplan.tcl),floorplan-check)
 

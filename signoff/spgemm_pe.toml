@@ -19,6 +19,20 @@ model = ["rtl/models/fakeram_256x64.v"]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
+# ---- Unread inputs ----
+# A beat carries its elements in bits 119 to 0 (specification 2.1),
+# so the return decode never reads the top byte of the beat.
+[[allow]]
+what   = "unread_input"
+names  = ["ret_data[120]", "ret_data[121]", "ret_data[122]", "ret_data[123]",
+          "ret_data[124]", "ret_data[125]", "ret_data[126]", "ret_data[127]"]
+reason = "bits 127 to 120 of a return beat are unused in every beat kind"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the PE's clock gates take scan_en as their test enable, so scan_mode is a pin of the uniform partition scan interface only"
+
 # ---- Modes ----
 [[mode]]
 name = "func"

@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# signoff.mk  Both levels from the sources to GDS, sign-off and own checks
+# ----------------------------------------------------------------------------
+
+# The partition first, then the top, each a whole sign-off run of its own,
+# then the project's own checks on the routed layouts. Every step runs; the
+# summary counts those that failed. A sign-off verdict of OPEN (every
+# failure on the pending list) lets its step pass, as the command's exit
+# status says; only SIGNOFF PASS is signed off.
+SIGNOFF_STEPS := signoff-pe signoff-tile signoff-checks
+OWN_CHECKS    := check-targets flat-timing scan-sim-pe scan-sim-tile reset-sim-tile
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff:
+	@failed=0; start=$$SECONDS; \
+	for step in $(SIGNOFF_STEPS); do \
+	  begun=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then verdict=passed; else verdict=FAILED; failed=$$((failed + 1)); fi; \
+	  printf 'signoff: %-16s %s in %d s\n' $$step $$verdict $$((SECONDS - begun)); \
+	done; \
+	printf 'signoff: %d of %d steps failed, %d s in all\n' $$failed $(words $(SIGNOFF_STEPS)) $$((SECONDS - start)); \
+	[ $$failed -eq 0 ]
+
+signoff-pe: final-pe
+	$(call signoff_full,spgemm_pe)
+
+signoff-tile: final-tile
+	$(call signoff_full,spgemm_tile)
+
+signoff-checks: final-tile
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=8_drt || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	[ $$failed -eq 0 ]
