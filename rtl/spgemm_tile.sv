@@ -1050,34 +1050,51 @@ module spgemm_tile (
 
   always_ff @(posedge clk) begin
     count_no_rows <= no_rows;
+  end
+
+  always_comb begin
     for (int p = 0; p < 4; p++) begin
-      products[p]  <= count_no_rows[p] ? 32'd0 : product_count_q[p];
-      overflows[p] <= count_no_rows[p] ? 24'd0 : overflow_count_q[p];
+      products[p]  = count_no_rows[p] ? 32'd0 : product_count_q[p];
+      overflows[p] = count_no_rows[p] ? 24'd0 : overflow_count_q[p];
     end
   end
 
-  // The four counts are added in two halves, the low half's carries joining
-  // the high half a cycle later, so that no carry chain runs the width of a
-  // count in one cycle. The totals stand from the cycle in which job_done
-  // rises, at whose end cfg_sync takes them.
-  logic [17:0]   products_low;
-  logic [15:0]   products_high  [4];
-  logic [13:0]   overflows_low;
-  logic [11:0]   overflows_high [4];
+  // The four counts are added in halves over three cycles, each cycle
+  // adding two halves and a carry, so that no carry chain runs longer than
+  // half a count: the low halves of each pair first, then the two low sums
+  // and the high halves of each pair with their pair's carry, then the two
+  // high sums with the low carry. The totals stand from the cycle in which
+  // job_done rises, at whose end cfg_sync takes them.
+  logic [16:0]   products_pair_low  [2];
+  logic [15:0]   products_high      [4];
+  logic [16:0]   products_low;
+  logic [15:0]   products_pair_high [2];
+  logic [12:0]   overflows_pair_low  [2];
+  logic [11:0]   overflows_high      [4];
+  logic [12:0]   overflows_low;
+  logic [11:0]   overflows_pair_high [2];
 
   always_ff @(posedge clk) begin
-    products_low  <= 18'(products[0][15:0]) + 18'(products[1][15:0]) +
-                     18'(products[2][15:0]) + 18'(products[3][15:0]);
-    overflows_low <= 14'(overflows[0][11:0]) + 14'(overflows[1][11:0]) +
-                     14'(overflows[2][11:0]) + 14'(overflows[3][11:0]);
+    for (int k = 0; k < 2; k++) begin
+      products_pair_low[k]  <= 17'(products[2*k][15:0]) + 17'(products[2*k+1][15:0]);
+      overflows_pair_low[k] <= 13'(overflows[2*k][11:0]) + 13'(overflows[2*k+1][11:0]);
+    end
     for (int p = 0; p < 4; p++) begin
       products_high[p]  <= products[p][31:16];
       overflows_high[p] <= overflows[p][23:12];
     end
-    job_products  <= {products_high[0] + products_high[1] + products_high[2] + products_high[3] +
-                      16'(products_low[17:16]), products_low[15:0]};
-    job_overflows <= {overflows_high[0] + overflows_high[1] + overflows_high[2] + overflows_high[3] +
-                      12'(overflows_low[13:12]), overflows_low[11:0]};
+
+    products_low  <= 17'(products_pair_low[0][15:0]) + 17'(products_pair_low[1][15:0]);
+    overflows_low <= 13'(overflows_pair_low[0][11:0]) + 13'(overflows_pair_low[1][11:0]);
+    for (int k = 0; k < 2; k++) begin
+      products_pair_high[k]  <= products_high[2*k] + products_high[2*k+1] + 16'(products_pair_low[k][16]);
+      overflows_pair_high[k] <= overflows_high[2*k] + overflows_high[2*k+1] + 12'(overflows_pair_low[k][12]);
+    end
+
+    job_products  <= {products_pair_high[0] + products_pair_high[1] + 16'(products_low[16]),
+                      products_low[15:0]};
+    job_overflows <= {overflows_pair_high[0] + overflows_pair_high[1] + 12'(overflows_low[12]),
+                      overflows_low[11:0]};
   end
 
   // ---- Scan ----
