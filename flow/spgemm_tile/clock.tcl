@@ -10,18 +10,25 @@ set clock_insertion_target  580
 set clock_insertion_margin  25
 set clock_skew_limit        50
 set clock_balance_margin    25
+set clock_measured          core_clk
+
+# ---- Cells ----
+set clock_root_buffer       BUFx24_ASAP7_75t_L
+set clock_tree_buffer       BUFx16f_ASAP7_75t_L
 
 # ---- Partition clock ----
 # Mean insertion delay of the routed partition on extracted wires, at each
-# corner (clock-pe on 8_drt). After its tree the partition's clock pin
-# drives one BUFx6f beside the pin, 1.2 fF.
+# corner (clock-pe on 8_drt), which the clock report adds to the arrival at
+# a partition's clock pin.
 set pe_clock                core_clk
 set pe_clock_pin            clk
 set pe_insertion            {SS 276.8 FF 166.6}
-set pe_clock_capacitance    1.2
 
 # ---- Layers ----
-# Over the partitions the top owns M6 and M7 only, so trunks run on M4 to
-# M7; the nets at the registers are estimated as M2 and M3 wire.
-set clock_trunk_layers      M4-M7
+# Over the partitions the top owns M6 and M7 only. Clock nets may use M2 to
+# M7: held to M4 and up, the nets at the registers climbed via stacks and
+# crowded the south band's upper layers, and the trial routes put the
+# latest registers 200 ps behind the estimate. The nets at the registers
+# are estimated as M2 and M3 wire.
+set clock_trunk_layers      M2-M7
 set clock_leaf_layers       {M2 M3}

@@ -27,18 +27,22 @@ foreach {slow fast} $clock_gates {
 # ---- Trees ----
 # The partitions' clock pins carry their insertion delay in the views, so
 # the tree reaches them that much ahead of the top's registers.
+# The trunks cross the die from the port to the partitions and the south
+# band: they get the strongest buffers, which left the first tree's trunks
+# at 80 to 115 ps of slew from BUFx5 to BUFx10 cells. Non-default rules stay
+# on the upper half of the tree: on every level, the builder's default with
+# blocks over a quarter of the core, the wide wires took detours in the
+# south band, and the trial routes spread the registers by 220 ps.
 estimate_parasitics -placement
 set_dont_use $clock_barred
-clock_tree_synthesis -max_skew $clock_skew_limit
+clock_tree_synthesis -max_skew $clock_skew_limit -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
+  -apply_ndr half
 unset_dont_use $clock_barred
 
 # ---- Port budgets on the tree ----
 flow::read_built_tree $::env(FLOW_SDC)
 estimate_parasitics -placement
-set gap [tile::report_clocks $::flow::build/reports/6_cts.clock_built.txt]
-if {abs($gap) > $clock_balance_margin} {
-  flow::fault [format "the top's registers lie %.1f ps from the partitions' at SS, over %s ps" $gap $clock_balance_margin]
-}
+tile::report_clocks $::flow::build/reports/6_cts.clock_built.txt
 
 # ---- Repairs ----
 # Setup repair works from a trial global route, as at placement, since the
@@ -49,6 +53,12 @@ set_dont_use ICG*
 repair_design
 global_route -allow_congestion
 estimate_parasitics -global_routing
+
+# The tree was balanced on estimated wires, which put its latest registers
+# 100 ps later on the trial routes; it is evened out on them before repair.
+repair_clock_tree -max_skew $clock_skew_limit
+global_route -allow_congestion
+estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 set_opt_config -effort high
 repair_timing -setup
@@ -57,4 +67,7 @@ tile::join_regions
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-tile::report_clocks $::flow::build/reports/6_cts.clock_tree.txt
+set gap [tile::report_clocks $::flow::build/reports/6_cts.clock_tree.txt]
+if {abs($gap) > $clock_balance_margin} {
+  flow::fault [format "the top's registers lie %.1f ps from the partitions' at SS, over %s ps" $gap $clock_balance_margin]
+}

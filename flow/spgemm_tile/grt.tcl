@@ -34,12 +34,14 @@ if {$antennas} {
 
 # ---- Repair on the routes ----
 # Only where setup or hold misses, with the changed nets routed again and
-# new cells in their fences.
+# new cells in their fences. The design rules were repaired at placement
+# and after the tree: run again on the routes, the repair buffered 19,406
+# nets for their length, the incremental route then overflowed, and the
+# routes made anew lost 140 ps of setup.
 set setup_slack [flow::number {report_worst_slack -max -digits 1}]
 set hold_slack  [flow::number {report_worst_slack -min -digits 1}]
 if {$setup_slack < 0 || $hold_slack < $grt_hold_margin} {
   global_route -start_incremental
-  repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin $grt_hold_margin
   tile::join_regions
