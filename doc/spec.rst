@@ -404,15 +404,34 @@ west and east strips  5.2 x 272.0     link port buffers
 The widths add up as 2 x 5.2 + 4 x 120.4 + 2 x 4 + 12 = 512.0 um, and the
 heights as 78.4 + 272.0 + 8 = 358.4 um.
 
-The trial synthesis of the PE gave 65,155 cells and about 12,000 um2 of
-placed cells, against the 22,000 cells of the first estimate. At the
-planned utilization of 54% the PE then needs (12,000 + 5,618) / 0.54, or
-about 32,600 um2, for cells and its eight macros (8 x 16.72 x 42.0 =
-5,618 um2). The first outline of 82 x 208 um (17,056 um2) cannot hold it,
-so the die was grown to the next outline of about 1.4:1 that is a whole
-even number of bump pitches in each direction. The PE outline gives
-32,749 um2. The outline is derived again from the synthesized cell count at
-RTL freeze.
+7.1 Outlines at RTL freeze
+--------------------------
+
+The outlines are derived from the synthesized netlists of the frozen RTL
+(section 10) at the planned utilization of 54%, as listed below. Areas are
+in um2; the PE's eight queue macros take 5,618 um2 of its outline.
+
+==========================================  ==============  =================
+Figure                                      ``spgemm_pe``   Source
+==========================================  ==============  =================
+Synthesized cells, of them registers        49,125, 18,104  synthesis
+Synthesized standard-cell area              8,590           synthesis
+Placed standard-cell area, scan included    10,257          run 12, placement
+Routed standard-cell area, fillers aside    10,671          run 12, route
+Outline at 54%, from the synthesized area   26,311          (8,590 + 5,618)
+                                                            / 0.54
+Outline at 54%, from the routed area        30,165          (10,671 + 5,618)
+                                                            / 0.54
+==========================================  ==============  =================
+
+The standard-cell area grew by 24% from synthesis to routing on this design,
+mostly by the scan flops and the hold buffers. The PE's width is fixed at
+120.4 um by the die's 20 bump pitches, and its height by the die's rows of
+bumps less the south band and the north strip. A die of 13 rows (332.8 um)
+leaves a PE of 120.4 x 246.4 um (29,667 um2), which holds the synthesized
+area at 47.9% but the routed area at 54.9%. The next die, of 14 rows,
+leaves 120.4 x 272.0 um (32,749 um2), at 49.7% with the routed area, and is
+kept. The top's outline is the die, 512.0 x 358.4 um.
 
 In a PE the west macro column is mirrored so that both columns face the
 logic between them. Lane 0 uses the west column and lane 1 the east column.
@@ -470,7 +489,32 @@ Port            Mode    Budget      Reason
 ``scan_*``      shift   3,000 ps    tester pins at 100 MHz
 ==============  ======  ==========  ============================================
 
-10 ECO
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 458c3d8. From there an RTL change needs a reason
+from a report, a review or a failing test, which the change's record in
+``runs/`` names. The last changes before the freeze, each with the run or
+test that called for it, are listed below.
+
+=======  =====================================================  ===============
+Commit   Change                                                 Called for by
+=======  =====================================================  ===============
+21ba3a5  assertions start after three reset edges; WLAST held   sign-off's gate
+         low between bursts                                     runs (run 10);
+                                                                the reset
+                                                                simulation
+7fc3387  job totals registered after the no-rows select and     top placement,
+         added in halves                                        -170 ps (run 13)
+458c3d8  job totals added in half-width steps over three        top placement,
+         cycles                                                 -42 ps (run 15)
+=======  =====================================================  ===============
+
+At the freeze the bench passes 15 of 15 runs at the top and reaches 99.7% of
+the lines and 99.4% of the branches of the RTL; the PE's own sign-off reaches
+100% of its lines and 99.6% of its branches (run 14).
+
+11 ECO
 ======
 
 The late change will drop C elements whose merged sum is exactly zero and
