@@ -12,7 +12,7 @@ CHECK_OUT     ?= $(BUILD)/checks
 
 TARGET_CHECKS := check-slvt-pe check-slvt-tile check-utilization-pe check-cells \
                  check-clock-pe check-clock-tile check-strap-ir
-.PHONY: check-targets $(TARGET_CHECKS)
+.PHONY: check-targets check-targets-faults $(TARGET_CHECKS)
 
 # Every check runs, and the summary counts the misses.
 check-targets:
@@ -57,6 +57,57 @@ check-clock-tile:
 # ---- Power grid ----
 check-strap-ir:
 	@$(call target_check,spgemm_tile,check_strap_ir,$(TILE_CHECK_DB),strap_ir)
+
+# ---- Faults ----
+# Each check runs once more on a bad copy and must fail on it with its own
+# result line: a PE with about 60% SLVT cells and a top likewise, a PE with
+# half its cells, a PE with 80,000 extra buffers in each copy, the placed
+# PE and top, which have no clock tree, and a top without the VDD via
+# stacks over the middle of each partition. A copy that cannot be made, a
+# check that passes or one that ends without that line counts as a miss.
+CHECK_FAULTS        := $(BUILD)/checks/faults
+CHECK_FAULT_MAKERS  := tests/cases/check_faults
+FAULT_PE_DB         ?= $(PE_CHECK_DB)
+FAULT_TILE_DB       ?= $(TILE_CHECK_DB)
+CLOCK_FAULT_PE_DB   ?= $(BUILD)/spgemm_pe/5_place.odb
+CLOCK_FAULT_TILE_DB ?= $(BUILD)/spgemm_tile/5_place.odb
+SLVT_LEF            := $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+check-targets-faults:
+	@rm -rf $(CHECK_FAULTS)
+	@mkdir -p $(CHECK_FAULTS)
+	@missed=0; \
+	$(call fault_copy,swap_to_slvt,$(FAULT_PE_DB),pe_slvt,FAULT_LEF='$(SLVT_LEF)'); \
+	$(call fault_check,check-slvt-pe,PE_CHECK_DB=$(CHECK_FAULTS)/pe_slvt.odb,spgemm_pe/slvt.log,^FAIL slvt_share +[0-9.]+ % SLVT); \
+	$(call fault_copy,swap_to_slvt,$(FAULT_TILE_DB),tile_slvt,FAULT_LEF='$(SLVT_LEF)'); \
+	$(call fault_check,check-slvt-tile,TILE_CHECK_DB=$(CHECK_FAULTS)/tile_slvt.odb,spgemm_tile/slvt.log,^FAIL slvt_share +[0-9.]+ % SLVT); \
+	$(call fault_copy,remove_cells,$(FAULT_PE_DB),pe_half); \
+	$(call fault_check,check-utilization-pe,PE_CHECK_DB=$(CHECK_FAULTS)/pe_half.odb,spgemm_pe/utilization.log,^FAIL utilization +[0-9.]+ % of); \
+	$(call fault_copy,add_buffers,$(FAULT_PE_DB),pe_buffers); \
+	$(call fault_check,check-cells,PE_CHECK_DB=$(CHECK_FAULTS)/pe_buffers.odb TILE_CHECK_DB=$(FAULT_TILE_DB),spgemm_tile/cell_count.log,^FAIL placed_cells +[0-9]+ = [0-9]+ x); \
+	$(call fault_check,check-clock-pe,PE_CHECK_DB=$(CLOCK_FAULT_PE_DB),spgemm_pe/clock_tree.log,^FAIL clock_tree [^ ]+ +no clock tree); \
+	$(call fault_check,check-clock-tile,TILE_CHECK_DB=$(CLOCK_FAULT_TILE_DB),spgemm_tile/clock_tree.log,^FAIL clock_tree [^ ]+ +no clock tree); \
+	$(call fault_copy,remove_strap_vias,$(FAULT_TILE_DB),tile_vias,FAULT_LEVEL_DIR='flow/spgemm_tile'); \
+	$(call fault_check,check-strap-ir,TILE_CHECK_DB=$(CHECK_FAULTS)/tile_vias.odb,spgemm_tile/strap_ir.log,^FAIL strap_ir +[0-9.]+ %); \
+	echo "check faults: $$missed of $(words $(TARGET_CHECKS)) checks missed their fault"; \
+	[ $$missed -eq 0 ]
+
+# A copy that is not made is removed, so that its check finds no database.
+# $(call fault_copy,SCRIPT,DATABASE,COPY[,MORE ENVIRONMENT])
+fault_copy = echo 'fault copy: $(3) from $(2)'; \
+  if FAULT_INPUT='$(2)' FAULT_OUTPUT='$(CHECK_FAULTS)/$(3).odb' $(4) \
+       $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(CHECK_FAULT_MAKERS)/$(1).tcl \
+       > $(CHECK_FAULTS)/$(3).log 2>&1 && [ -s $(CHECK_FAULTS)/$(3).odb ]; \
+  then grep -E '^FAULT ' $(CHECK_FAULTS)/$(3).log || true; \
+  else grep -E '^FAULT |^\[ERROR|^Error' $(CHECK_FAULTS)/$(3).log || echo 'fault copy: no $(3), see $(CHECK_FAULTS)/$(3).log'; \
+       rm -f $(CHECK_FAULTS)/$(3).odb; fi
+
+# $(call fault_check,CHECK,DATABASES,LOG,FAILING LINE)
+fault_check = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) CHECK_OUT=$(CHECK_FAULTS) $(2); \
+  then echo 'fault missed: $(1) passed on its bad copy'; missed=$$((missed + 1)); \
+  elif line=$$(grep -m1 -E '$(4)' $(CHECK_FAULTS)/$(3)); \
+  then echo "fault caught: $(1): $$line"; \
+  else echo 'fault missed: $(1) failed without a line $(4) in $(CHECK_FAULTS)/$(3)'; missed=$$((missed + 1)); fi
 
 # ---- Runner ----
 # The log keeps everything the tool printed; the result lines are shown,
