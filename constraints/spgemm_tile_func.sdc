@@ -95,6 +95,15 @@ port_budget $ahb_outside {hresetn}      in  $fabric
 port_budget $ahb_outside {scan_in[16]}  in  1000
 port_budget $ahb_outside {scan_out[16]} out 1000
 
+# ---- Configuration copies ----
+# The job configuration changes only while no job runs and holds for the
+# three cycles before a job starts, which two assertions in cfg_sync check in
+# every bench run. Its copies beside the channels, the fetch stages and the
+# dispatcher, across the die from it, therefore take two cycles; hold stays
+# on the launch cycle.
+set_multicycle_path 2 -setup -from [get_cells {u_cfg_sync.cfg_*}]
+set_multicycle_path 1 -hold  -from [get_cells {u_cfg_sync.cfg_*}]
+
 # ---- Clock domain crossings ----
 # core_clk and ahb_clk are asynchronous. Data crosses only as words held
 # stable behind a four-phase request that passes a two-stage synchronizer,

@@ -331,6 +331,20 @@ module cfg_sync (
     end
   end
 
+  // The copies of the configuration beside the channels, the fetch stages
+  // and the dispatcher are timed as two-cycle paths: the configuration holds
+  // for the three cycles before a job starts and for the whole job.
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+                   job_start |-> $stable({cfg_a_rows, cfg_a_table, cfg_a_data, cfg_b_table, cfg_b_data,
+                                          cfg_c_table, cfg_c_data}) &&
+                                 $past($stable({cfg_a_rows, cfg_a_table, cfg_a_data, cfg_b_table, cfg_b_data,
+                                                cfg_c_table, cfg_c_data})) &&
+                                 $past($stable({cfg_a_rows, cfg_a_table, cfg_a_data, cfg_b_table, cfg_b_data,
+                                                cfg_c_table, cfg_c_data}), 2));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+                   (state == STATE_RUN) |-> $stable({cfg_a_rows, cfg_a_table, cfg_a_data, cfg_b_table, cfg_b_data,
+                                                     cfg_c_table, cfg_c_data}));
+
   always_ff @(posedge hclk) begin
     if (hresetn && checks_on_ahb) begin
       assert (!(start_req && !start_pending));
