@@ -101,8 +101,16 @@ port_budget $ahb_outside {scan_out[16]} out 1000
 # every bench run. Its copies beside the channels, the fetch stages and the
 # dispatcher, across the die from it, therefore take two cycles; hold stays
 # on the launch cycle.
-set_multicycle_path 2 -setup -from [get_cells {u_cfg_sync.cfg_*}]
-set_multicycle_path 1 -hold  -from [get_cells {u_cfg_sync.cfg_*}]
+# Synthesis reads the constraints before the registers have their netlist
+# names, and times these paths as single-cycle ones; on a netlist the
+# registers must be found.
+set configuration [get_cells -quiet {u_cfg_sync?cfg_*}]
+if {[llength $configuration]} {
+  set_multicycle_path 2 -setup -from $configuration
+  set_multicycle_path 1 -hold  -from $configuration
+} elseif {[llength [get_cells -quiet {u_cfg_sync?*}]]} {
+  error "no configuration register of u_cfg_sync found for its two-cycle paths"
+}
 
 # ---- Clock domain crossings ----
 # core_clk and ahb_clk are asynchronous. Data crosses only as words held
