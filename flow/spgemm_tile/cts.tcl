@@ -7,6 +7,7 @@ tile::read_clocked_views
 
 set_dont_use $dont_use
 set_routing_layers -signal $route_bottom-$route_top -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
 set_wire_rc -clock -layers $clock_leaf_layers
 
 # ---- Clock cells ----

@@ -7,10 +7,13 @@ tile::read_clocked_views
 
 set_dont_use [concat $dont_use ICG*]
 set_routing_layers -signal $route_bottom-$route_top -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
 set_wire_rc -clock -layers $clock_leaf_layers
 
-# Timing on the routes that detailed routing may start from, in ps.
-set grt_setup_floor -25
+# Timing on the routes that detailed routing may start from, in ps. The
+# first pass to GDS takes routes that miss setup by up to 100 ps, so that
+# every sign-off check gets a figure; the misses stand on the pending list.
+set grt_setup_floor -100
 set grt_hold_floor  0
 set grt_hold_margin 10
 

@@ -7,6 +7,7 @@ set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 set_dont_use $dont_use
 set_routing_layers -signal $route_bottom-$route_top -clock $route_bottom-$route_top
+set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
 
 # ---- Port buffers ----
 # Every switching port gets a buffer of its own beside the pin.
@@ -393,7 +394,9 @@ proc join_regions {} {
 }
 
 # ---- Global placement ----
-global_placement -timing_driven -density $place_density
+# Cells swell where the trial routes crowd, so that the south band leaves
+# detailed routing the tracks it needs.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ---- Scan chains ----
 # Top core flops are dealt to the 16 chains from west to east, so that

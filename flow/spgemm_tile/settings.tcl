@@ -110,8 +110,13 @@ set m8_resistance   8.4e-3
 set m9_resistance   8.9e-3
 
 # ---- Routing ----
-set route_bottom    M2
-set route_top       M7
+# The global router counts a quarter of each layer's tracks as taken, the
+# kit's platform setting: at its full count the routes of run 17 filled 5%
+# of the die beyond what detailed routing can use, in the south band, and
+# the detailed router stalled at 36,000 violations.
+set route_bottom     M2
+set route_top        M7
+set route_adjustment 0.25
 
 # ---- Placement ----
 set place_density   0.40
