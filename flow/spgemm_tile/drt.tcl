@@ -10,7 +10,7 @@ set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ---- Detailed route ----
-set drt_rounds          16
+set drt_rounds          32
 set drt_violations_left 100000
 
 # The router's rounds are bounded, so that a route that does not converge

@@ -87,8 +87,9 @@ pdngen
 # ---- Bump pads ----
 # A checkerboard of 10 um pads on M9, VDD where column and row add up to an
 # even number. Each pad is a pin of its supply, and reaches the M8 strap of
-# its net beneath it through copies of the grid's own M8 to M9 via, spaced
-# along the pad.
+# its net beneath it through three copies of the grid's own M8 to M9 via,
+# spaced along the pad. Five copies at 2.1 um broke the V8 cut spacing
+# between neighbouring arrays, 298,000 times over the die (run 19).
 foreach name {VDD VSS} type {POWER GROUND} {
   set net [$block findNet $name]
   set terminal($name) [$block findBTerm $name]
@@ -116,7 +117,7 @@ if {$pad_via eq ""} {
 
 set m9 [$tech findLayer M9]
 set half [expr {round($pad_size / 2 * $dbu)}]
-set via_step [expr {round(($pad_size - $m8_width) / 4 * $dbu)}]
+set via_step [expr {round(($pad_size - $m8_width) / 2 * $dbu)}]
 set m8_half  [expr {round($m8_width / 2 * $dbu)}]
 set pads 0
 for {set column 0} {$column < $bump_columns} {incr column} {
@@ -138,7 +139,7 @@ for {set column 0} {$column < $bump_columns} {incr column} {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
         if {[$box yMax] < $y - $half || [$box yMin] > $y + $half} continue
         set strap_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        for {set copy -2} {$copy <= 2} {incr copy} {
+        for {set copy -1} {$copy <= 1} {incr copy} {
           set via_x [expr {$x + $copy * $via_step}]
           if {$via_x - $m8_half < [$box xMin] || $via_x + $m8_half > [$box xMax]} continue
           odb::dbSBox_create $wire $pad_via $via_x $strap_y STRIPE
