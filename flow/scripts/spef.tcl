@@ -38,7 +38,9 @@ foreach net [$block getNets] {
 # the development option FLOW_ESTIMATE writes estimates instead. Placement
 # estimates leave out the nets of constants, which the global route covers.
 if {[design_is_routed]} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  # Shorts and opens that the router left are kept in the extraction, which
+  # names them; the routing check of sign-off judges them, not this one.
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
   write_spef $spef
 } elseif {$estimate in {placement global_route}} {
   puts "FLOW NOTE: [file tail $::env(FLOW_INPUT)] is not routed, parasitics estimated by $estimate"
