@@ -25,6 +25,34 @@ lef  = "build/spgemm_pe/spgemm_pe.lef"
 gds  = "build/spgemm_pe/final.gds"
 lib  = { slow = "build/spgemm_pe/final/spgemm_pe_SS.lib", typical = "build/spgemm_pe/final/spgemm_pe_TT.lib", fast = "build/spgemm_pe/final/spgemm_pe_FF.lib" }
 
+# ---- Structure ----
+# Interface specification, section 1.2: beats are 16-byte aligned, read
+# bursts take at most 16 beats and write bursts at most 4, and the write ID
+# tells C data (0) from C row table entries (1).
+[[allow]]
+what   = "constant_output"
+names  = ["mem*_araddr[0]", "mem*_araddr[1]", "mem*_araddr[2]", "mem*_araddr[3]",
+          "mem*_arlen[4]", "mem*_arlen[5]", "mem*_arlen[6]", "mem*_arlen[7]", "mem*_awid[1]",
+          "mem*_awid[2]", "mem*_awid[3]", "mem*_awid[4]", "mem*_awid[5]", "mem*_awaddr[0]",
+          "mem*_awaddr[1]", "mem*_awaddr[2]", "mem*_awaddr[3]", "mem*_awlen[2]", "mem*_awlen[3]",
+          "mem*_awlen[4]", "mem*_awlen[5]", "mem*_awlen[6]", "mem*_awlen[7]"]
+reason = "AXI address bits 3 to 0, ARLEN bits 7 to 4, AWLEN bits 7 to 2 and AWID bits 5 to 1 are 0 by the interface's alignment, burst lengths and write IDs"
+
+# Interface specification, sections 1.2 and 1.4: write responses are counted,
+# not matched by ID; only SLVERR and DECERR, both with bit 1 set, raise the bus
+# error; and HTRANS bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY.
+[[allow]]
+what   = "unread_input"
+names  = ["mem*_bid", "mem*_bresp[0]", "mem*_rresp[0]", "ahb_htrans[0]"]
+reason = "BID is not used, RRESP and BRESP bit 0 tells no error apart, and HTRANS bit 0 tells no transfer apart"
+
+# Scan chains that pass from one clock branch to another join through a
+# lockup latch (specification, section 5.4), placed in layout.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between the top's scan segments and the PE chains, on different clock branches"
+
 # ---- Modes ----
 [[mode]]
 name = "func"
