@@ -65,9 +65,9 @@ sdc  = ["constraints/spgemm_tile_shift.sdc"]
 # ---- Scan ----
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_pe*/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after the floorplan"
+reason = "scan flops are swapped in and stitched by location after the floorplan; each PE chain's input is rewired to the end of a top segment"
 
 # ---- Port budgets the specification leaves to the team ----
 [[timing.port]]

@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -69,32 +71,62 @@ def merge_cells(layout, arguments):
 
 
 # ---- Hardened blocks ----
-# A block's own GDS fills its empty master. Its library cells are those of
-# the kit, already read, so they are emptied in the block's copy and map by
-# name; its via cells take the block's name in front, since the routers of
-# the two levels name their own vias.
+# A block's own GDS takes the place of its empty master. Cells of the same
+# name in both are kept once, as the layout has them (the kit's library
+# cells, the vias of the technology); a cell of the block whose drawing
+# differs from the layout's cell of that name takes the block's name in
+# front. The master from LEF gives way to the block's top cell, and the
+# instances move over to it.
+def same_drawing(first, second):
+    layers = {}
+    for cell in (first, second):
+        layout = cell.layout()
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            layers.setdefault((info.layer, info.datatype), {})[id(cell)] = index
+    for indexes in layers.values():
+        regions = [db.Region(cell.begin_shapes_rec(indexes[id(cell)])) if id(cell) in indexes else db.Region()
+                   for cell in (first, second)]
+        if not (regions[0] ^ regions[1]).is_empty():
+            return False
+    return True
+
+
 def merge_block(layout, name, path):
     if not layout.has_cell(name):
         sys.exit(f"gds: the DEF has no master {name} for {path}")
-    target = layout.cell(name)
-    if not target.is_empty():
+    master = layout.cell(name)
+    if not master.is_empty():
         sys.exit(f"gds: master {name} is not empty before its GDS is merged")
     block = db.Layout()
     block.read(path)
     if not block.has_cell(name):
         sys.exit(f"gds: {path} has no cell {name}")
-    source = block.cell(name)
-    for index in source.called_cells():
+    renamed = 0
+    for index in block.cell(name).called_cells():
         cell = block.cell(index)
-        if cell.name.startswith("VIA"):
+        if layout.has_cell(cell.name) and not same_drawing(cell, layout.cell(cell.name)):
             cell.name = f"{name}_{cell.name}"
-        elif layout.has_cell(cell.name):
-            cell.clear()
-    mapping = db.CellMapping()
-    mapping.from_names_full(target, source)
-    target.copy_tree_shapes(source, mapping)
-    if target.is_empty():
-        sys.exit(f"gds: nothing of {path} reached master {name}")
+            renamed += 1
+
+    with tempfile.TemporaryDirectory() as folder:
+        copy = os.path.join(folder, "block.gds")
+        block.write(copy)
+        master.name = f"{name}$lef"
+        options = db.LoadLayoutOptions()
+        options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+        layout.read(copy, options)
+    drawn = layout.cell(name)
+    moved = 0
+    for parent in layout.each_cell():
+        for instance in list(parent.each_inst()):
+            if instance.cell_index == master.cell_index():
+                instance.cell_index = drawn.cell_index()
+                moved += 1
+    layout.delete_cell(master.cell_index())
+    if drawn.is_empty() or not moved:
+        sys.exit(f"gds: {path} did not reach the instances of {name}")
+    print(f"gds: {name} from {path}, {moved} instances, {renamed} cells renamed")
 
 
 # ---- Checks ----
