@@ -510,6 +510,12 @@ Commit   Change                                                 Called for by
          cycles                                                 -42 ps (run 15)
 =======  =====================================================  ===============
 
+One change followed the freeze: commit 76a7fa3 adds two assertions to
+``cfg_sync`` that hold the configuration stable for the three cycles before
+a job starts and through the job, which the tile's SDC relies on to time
+the configuration's copies as two-cycle paths; the global routes of run 18
+called for it. It adds no logic.
+
 At the freeze the bench passes 15 of 15 runs at the top and reaches 99.7% of
 the lines and 99.4% of the branches of the RTL; the PE's own sign-off reaches
 100% of its lines and 99.6% of its branches (run 14).
