@@ -61,7 +61,7 @@ Check                     Verdict  Figure
                                    met; no unannotated net
 ``check-targets``         fail     3 of 7: placed cells 340,350, 3.27 times the
                                    estimate; PE insertion 286.3 ps mean against
-                                   200; top skew (see below)
+                                   200; top skew 99.3 ps (see below)
 ========================  =======  ============================================
 
 Across the partition boundary the flat timing's worst paths meet: top to
@@ -72,11 +72,12 @@ the sign-off's timing of the top does not; its port path misses are read
 against that. Its extraction keeps the router's shorts and opens
 (``-allow_connection_faults``), which it names.
 
-The own clock check of the top measured the ``core_clk`` registers from
-538.0 to 3,180.3 ps (mean 578.5 ps) on extracted wires: a few register
-clock pins read about 2.6 ns late, which the flow's own reports on the same
-database do not show (its latest register at 744 ps on the global routes).
-The cause was not traced; the shorts at the reorder buffer macro are the
-first suspect. The ``ahb_clk`` registers spread over 91.5 ps, against the
-check's 60 ps. SLVT share (0% at both levels), PE utilization (51.4%) and
-the M5 span drop (0.298%) pass.
+The own clock check of the top first read a few register clock pins about
+2.6 ns late: it timed the routed top with the partition's placement view,
+whose clock pin carries the load of every flop of the partition, so the
+partitions' clock pins arrived 2.2 to 2.9 ns late. With the partition's
+routed views, as the check now takes from the clock tree stage on, the
+``core_clk`` registers of both levels lie from 538.0 to 637.3 ps (mean
+577.6 ps, 99.3 ps of skew) and the ``ahb_clk`` registers spread over
+91.5 ps, against the check's 60 ps; both fail. SLVT share (0% at both
+levels), PE utilization (51.4%) and the M5 span drop (0.298%) pass.

@@ -110,12 +110,19 @@ fault_check = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $
   else echo 'fault missed: $(1) failed without a line $(4) in $(CHECK_FAULTS)/$(3)'; missed=$$((missed + 1)); fi
 
 # ---- Runner ----
+# From the clock tree on, the top reads the partition's routed views, whose
+# clock pin carries its built tree; the placement's view loads that pin with
+# every flop of the partition.
+CHECK_ROUTED_STAGES := 6_cts 7_grt 8_drt
+check_libs = $(if $(and $(filter spgemm_tile,$(1)),$(filter $(CHECK_ROUTED_STAGES),$(CHECK_STAGE))),\
+  $(call tile_kit_macro_libs,$(1)) $(spgemm_tile_ROUTED_SLOW_LIBS),$(call macro_libs,$(1)))
+
 # The log keeps everything the tool printed; the result lines are shown,
 # and a run that ends without a result fails as well.
 # $(call target_check,LEVEL,SCRIPT,DATABASE,NAME[,MORE ENVIRONMENT])
 target_check = mkdir -p $(CHECK_OUT)/$(1) && echo 'check: $(1) $(4) on $(3)' && \
   { CHECK_DB='$(3)' CHECK_LEVEL_DIR='flow/$(1)' CHECK_SDC='$($(1)_SDC)' \
-    LIB_FILES='$(SLOW_LIBS) $(call macro_libs,$(1))' $(5) \
+    LIB_FILES='$(SLOW_LIBS) $(call check_libs,$(1))' $(5) \
     $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/checks/$(2).tcl \
       > $(CHECK_OUT)/$(1)/$(4).log 2>&1 \
     && grep -E '^(PASS|INFO) ' $(CHECK_OUT)/$(1)/$(4).log \
