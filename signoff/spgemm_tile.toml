@@ -64,10 +64,10 @@ sdc  = ["constraints/spgemm_tile_shift.sdc"]
 
 # ---- Scan ----
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_pe*/scan_in*"]
+hold   = { scan_en = 0, scan_mode = 0, "u_pe*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after the floorplan; each PE chain's input is rewired to the end of a top segment"
+reason = "scan flops are swapped in and stitched by location after the floorplan; each PE chain's input is rewired to the end of a top segment, and with scan_en at 0 the PE reads none of them"
 
 # ---- Port budgets the specification leaves to the team ----
 [[timing.port]]
