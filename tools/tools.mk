@@ -52,6 +52,9 @@ corner_layout = $(call layout,$(1),$(2),$(3),$(4),FAST_LIB_FILES='$(call cell_li
 # the hints ask for, such as clock gates taken as enables, join the job.
 # The reference is written from the RTL as it stands, so the run stops if
 # an input has changed since synthesis.
+# LEVEL_CLOCKS lists a level's clock ports (default clk); with several, the
+# checker's rule on clock and control paths is off, so glitches and
+# crossings are left to sign-off's own checks.
 # $(call equivalence,LEVEL,NETLIST,STAGES)
 define equivalence
 	@grep -E '^[0-9a-f]{64}  ' $(BUILD)/$(1)/1_synth.hash | sha256sum --check --quiet \
@@ -69,11 +72,12 @@ define equivalence
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$($(1)_TOP)'"; \
 	  echo "verilog_design2_top: '$($(1)_TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(call macro_libs,$(1))))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(abspath $(strip $(SLOW_LIBS) $(call macro_libs,$(1)))))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $$(grep -qsE '^(x|undriven|full_case|parallel_case)\b' $(BUILD)/$(1)/eqcheck/in/ref.findings && echo dont_care || echo free)"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(or $($(1)_CLOCKS),clk),'$(clock)'))]"; \
+	  $(if $(word 2,$($(1)_CLOCKS)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  sed -n 's/^# the job needs //p' $(3)/hints.lec; \
@@ -100,7 +104,7 @@ define netlist_equivalence
 	  echo "  - ['in/net.v']"; \
 	  echo "verilog_design1_top: '$($(1)_TOP)'"; \
 	  echo "verilog_design2_top: '$($(1)_TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(call macro_libs,$(1))))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(abspath $(strip $(SLOW_LIBS) $(call macro_libs,$(1)))))]"; \
 	  echo "mode: replace"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
