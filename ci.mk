@@ -5,7 +5,7 @@
 # Steps in order. The first failure stops the run, and every step after it
 # counts as failed, since it cannot run. The last line is the summary.
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := pe-function tile-function pe-flow pe-equivalence pe-early tile-early
+CI_STEPS := pe-function tile-function pe-flow pe-equivalence pe-early tile-early tile-equivalence
 CI_STEPS += $(if $(wildcard flow/checks/check_floorplan.tcl),floorplan-check)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -50,6 +50,11 @@ ci-pe-early: $(BUILD)/spgemm_pe/5_place.odb
 
 ci-tile-early: $(BUILD)/spgemm_tile/5_place.odb
 	$(call signoff_early,spgemm_tile,$(BUILD)/spgemm_tile/5_place.def,ci_tile_early)
+
+# The top's synthesized netlist against its RTL. It stands in for the
+# register pairing of sign-off's rtl check, which pairs the bits of the
+# RTL's [39:12] configuration vectors with the wrong netlist bits.
+ci-tile-equivalence: eqcheck-tile
 
 # ---- Floorplan ----
 ci-floorplan-check: check-floorplan-pe check-floorplan-tile

@@ -11,6 +11,7 @@ spgemm_tile_RESETS     := rst_n hresetn
 spgemm_tile_MACROS     := fakeregfile_128x64
 spgemm_tile_SDC        := constraints/spgemm_tile_func.sdc
 spgemm_tile_MODE_SDC   := constraints/spgemm_tile_shift.sdc
+spgemm_tile_CLOCKS     := clk hclk
 
 # ---- Partitions as blocks ----
 # The PE is hardened on its own and placed four times, so its RTL stays out
