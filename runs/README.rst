@@ -14,28 +14,31 @@ and the global router's at routing. DRC is the detailed router's violation
 count; the kit's DRC deck runs in the sign-off runs. A dash marks a figure
 that the stage does not produce or that was not kept.
 
-===  ===========  =========  ======  ======  ======  ========  ===  ==========  ================================
-Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC  Area (um2)  Record
-===  ===========  =========  ======  ======  ======  ========  ===  ==========  ================================
-01   spgemm_pe    synthesis  --      --      --      --        --   17,114      01_pe_trial_synthesis.rst
-02   spgemm_pe    placement  +0.066  0       +0.020  0.099     --   10,243      02_pe_place.rst
-03   spgemm_tile  placement  -0.860  -946.6  +0.019  0.099     --   11,995      03_tile_place_first_die.rst
-04   spgemm_tile  bench      --      --      --      --        --   --          04_workload_throughput.rst
-05   spgemm_pe    placement  +0.040  0       +0.020  --        --   10,257      05_pe_place_head.rst
-06   spgemm_tile  placement  -0.215  -36.7   +0.018  --        --   12,927      06_tile_place_new_die.rst
-07   spgemm_tile  placement  -0.062  -1.5    +0.016  --        --   12,591      07_tile_place_fences.rst
-08   spgemm_tile  placement  +0.001  0       +0.020  --        --   12,505      08_tile_place_met.rst
-09   spgemm_pe    route      +0.042  0       +0.030  0         0    10,671      09_pe_cts_route.rst
-10   spgemm_pe    sign-off   +0.054  0       +0.005  --        0    10,671      10_pe_first_signoff.rst
-11   spgemm_tile  cts        -0.017  -0.017  -0.015  0         --   --          11_tile_cts_attempt.rst
-12   spgemm_pe    route      +0.042  0       +0.008  0         0    10,671      12_pe_plain_names_views.rst
-13   spgemm_tile  cts        -0.038  -0.083  -0.037  --        --   --          13_tile_clock_trials.rst
-14   spgemm_pe    sign-off   +0.053  0       +0.008  --        0    10,671      14_pe_signoff_pass.rst
-15   spgemm_tile  placement  +0.013  0       +0.020  --        --   --          15_tile_place_totals.rst
-16   spgemm_tile  cts        -0.041  -0.049  -0.008  --        --   14,992      16_tile_cts_layers.rst
-17   spgemm_tile  grt        +0.002  0       +0.005  0         --   --          17_tile_grt_no_design_repair.rst
-18   spgemm_tile  grt        -0.081  -1.320  +0.008  0         --   --          18_tile_adjusted_routes.rst
-19   spgemm_tile  grt        -0.005  -0.012  +0.010  0         --   16,335      21_tile_route.rst
-20   spgemm_pe    sign-off   --      --      --      --        --   --          20_pe_signoff_frozen.rst
-21   spgemm_tile  route      -0.011  -0.018  +0.003  --        112  16,335      21_tile_route.rst
-===  ===========  =========  ======  ======  ======  ========  ===  ==========  ================================
+===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
+Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2)  Record
+===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
+01   spgemm_pe    synthesis  --      --      --      --        --      17,114      01_pe_trial_synthesis.rst
+02   spgemm_pe    placement  +0.066  0       +0.020  0.099     --      10,243      02_pe_place.rst
+03   spgemm_tile  placement  -0.860  -946.6  +0.019  0.099     --      11,995      03_tile_place_first_die.rst
+04   spgemm_tile  bench      --      --      --      --        --      --          04_workload_throughput.rst
+05   spgemm_pe    placement  +0.040  0       +0.020  --        --      10,257      05_pe_place_head.rst
+06   spgemm_tile  placement  -0.215  -36.7   +0.018  --        --      12,927      06_tile_place_new_die.rst
+07   spgemm_tile  placement  -0.062  -1.5    +0.016  --        --      12,591      07_tile_place_fences.rst
+08   spgemm_tile  placement  +0.001  0       +0.020  --        --      12,505      08_tile_place_met.rst
+09   spgemm_pe    route      +0.042  0       +0.030  0         0       10,671      09_pe_cts_route.rst
+10   spgemm_pe    sign-off   +0.054  0       +0.005  --        0       10,671      10_pe_first_signoff.rst
+11   spgemm_tile  cts        -0.017  -0.017  -0.015  0         --      --          11_tile_cts_attempt.rst
+12   spgemm_pe    route      +0.042  0       +0.008  0         0       10,671      12_pe_plain_names_views.rst
+13   spgemm_tile  cts        -0.038  -0.083  -0.037  --        --      --          13_tile_clock_trials.rst
+14   spgemm_pe    sign-off   +0.053  0       +0.008  --        0       10,671      14_pe_signoff_pass.rst
+15   spgemm_tile  placement  +0.013  0       +0.020  --        --      --          15_tile_place_totals.rst
+16   spgemm_tile  cts        -0.041  -0.049  -0.008  --        --      14,992      16_tile_cts_layers.rst
+17   spgemm_tile  grt        +0.002  0       +0.005  0         --      --          17_tile_grt_no_design_repair.rst
+18   spgemm_tile  grt        -0.081  -1.320  +0.008  0         --      --          18_tile_adjusted_routes.rst
+19   spgemm_tile  grt        -0.005  -0.012  +0.010  0         --      16,335      21_tile_route.rst
+20   spgemm_pe    sign-off   +0.053  0       +0.008  --        0       10,671      20_pe_signoff_frozen.rst
+21   spgemm_tile  route      -0.011  -0.018  +0.003  --        112     16,335      21_tile_route.rst
+22   spgemm_tile  sign-off   --      --      --      --        --      --          24_tile_signoff.rst
+23   spgemm_tile  eco        --      --      --      32,614    25,534  --          23_tile_eco_trial.rst
+24   spgemm_tile  sign-off   -0.018  -0.034  --      --        112     16,335      24_tile_signoff.rst
+===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================

@@ -1,0 +1,91 @@
+====================================
+Run 24: First sign-off of the top
+====================================
+
+1 Run
+=====
+
+The routed top of run 21 was signed off whole with ``make signoff-tile``
+into ``build/signoff/spgemm_tile``, four threads and ``patience = 3``, on
+the tree of commit df9fe24 (section 3 lists what the configuration and the
+GDS gained after two attempts that were stopped early).
+The partition was taken from its own run 20 (SIGNOFF PASS, same RTL and
+GDS). The result lines of the checks that had ended when this record was
+written are listed below, in the order they ended.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    OPEN  size         1 of 2 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 93 s
+    PASS  design       14 of 14 items passed, 103 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        15 of 15 items passed, 157 s
+    PASS  placement    4 of 4 items passed, 246 s
+    PASS  crossings    5 of 5 items passed, 269 s
+    PASS  coverage     3 of 3 items passed, 273 s
+    PASS  equiv        6 of 6 items passed, 306 s
+    PASS  grid         7 of 7 items passed, 947 s
+    PASS  gatesim      22 of 22 items passed, 1032 s
+    FAIL  rtl          4 of 6 items passed, 1578 s
+    FAIL  lvs          6 of 7 items passed, 1724 s
+    PASS  power        4 of 4 items passed, 2240 s
+    PASS  macros       11 of 11 items passed, 2289 s
+    PASS  parasitics   3 of 3 items passed, 2673 s
+    FAIL  electrical   7 of 13 items passed, 2673 s
+    FAIL  slack        35 of 36 items passed, 2678 s
+    PASS  corners      11 of 11 items passed, 2678 s
+    FAIL  ir           0 of 2 items passed, 2774 s
+
+2 Failures
+==========
+
+``size``: 52,767 cells as the check counts them (53,044 synthesized)
+against 48,000, 1.5 times the planned 32,000; on the pending list since
+run 08.
+
+``rtl``: 208 of 19,716 registers' next states differ from the RTL, all in
+``u_ahb_regs`` and ``u_cfg_sync``, and 20 macro inputs stay undecided with
+those differences. The check reads the RTL's ``base`` vectors, declared
+``[39:12]`` inside an unpacked array, from bit 0, while the netlist names
+their bits from 12 (``base[0][12]`` to ``base[0][39]``): bits 12 to 27 pair
+with the wrong RTL bits, 28 to 39 have no partner, and the copies and read
+data behind them follow. ``make eqcheck-tile`` proves the top's synthesized
+netlist equal to its RTL (EQUIVALENT, scan_en held at 0) and sign-off's
+``equiv`` check proves the final netlist equal to the synthesized one, so
+the row on the pending list begins with ``tool:``, and CI now runs
+``eqcheck-tile``.
+
+``lvs``: 5 shorts, all at channel 3's upper reorder buffer macro, where
+the router left 112 markers (run 21): VDD and VSS each to three signal nets
+at the pin edge, two pairs of signal nets, and one pair of buffer nets.
+
+``electrical``: 488 pins over the 320 ps slew limit at SS (254 at TT, 231
+at FF), all ``SE`` pins of scan flops and clock gates behind ``scan_en``
+(worst 688 ps in ``u_b_fetch``). ``scan_en`` is under case analysis in the
+func mode, and the layout tool's design repair leaves the nets of such
+ports unbuffered unless it is told to buffer them too.
+
+``slack``: setup -17.9 ps at SS in the func mode, 4 of 41,310 endpoints,
+from the ``mem1_wready`` input (530 ps budget) to channel 1's W slot read
+pointer; hold and every other mode and corner are met.
+
+``ir``: 3.70% static drop on VDD (25.9 mV at channel 2's upper reorder
+buffer macro) and 3.18% on VSS (at an ``ahb_clk`` leaf buffer in the
+north-west corner), against the top's 2.5%, fed over the 140 bump pads of
+each net on M9. The M5 span estimate of the design review gave 0.30%; the
+drop lies in the M8 and M9 grid and its vias to the pads, not in the M5
+spans.
+
+3 Configuration
+===============
+
+Two attempts before this run stopped early and led to these changes: the
+partition's library-cell instances were missing from the top's GDS (LVS
+found it not drawn as its own GDS; fixed in ``gds.py``), the constant
+outputs, unread inputs and lockup latches of the top were not listed
+(structure), and the PE instances' scan inputs, rewired by the stitching,
+differed in the functional comparison (equiv; now held at 0 with
+``scan_en``).
