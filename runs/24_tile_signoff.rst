@@ -38,6 +38,12 @@ written are listed below, in the order they ended.
     FAIL  slack        35 of 36 items passed, 2678 s
     PASS  corners      11 of 11 items passed, 2678 s
     FAIL  ir           0 of 2 items passed, 2774 s
+    PASS  exceptions   3 of 3 items passed, 5454 s
+    FAIL  clocks       12 of 16 items passed, 5455 s
+    PASS  constrained  19 of 19 items passed, 5455 s
+    PASS  sdc          23 of 23 items passed, 5459 s
+    FAIL  routing      4 of 12 items passed, 6911 s
+    PASS  mutants      2 of 2 items passed, 7079 s
 
 2 Failures
 ==========
@@ -71,6 +77,24 @@ ports unbuffered unless it is told to buffer them too.
 ``slack``: setup -17.9 ps at SS in the func mode, 4 of 41,310 endpoints,
 from the ``mem1_wready`` input (530 ps budget) to channel 1's W slot read
 pointer; hold and every other mode and corner are met.
+
+``clocks``: the skew at the port registers reads 59.8 ps at SS against its
+58.8 ps limit, for 9 of 4,249 port registers (channel 1's W slots behind
+their clock gate, 633 ps against a mean of 573 ps), and the clock slew
+80.6 ps at TT against 60 ps at 62 of 19,682 clock pins.
+
+``routing``: the router's checker, run afresh, finds 98 rule markers (49 M4
+spacing, 19 M4 end-of-line, 8 M4 end-of-line keep-out, 17 M4, 2 M5 and 2
+M6 shorts, 1 V4 cut spacing) and the trace 21 shorts: all but two at the
+pin edge of channel 3's upper reorder buffer macro (x = 457.4 um), the
+others a V4 cut at channel 0's macro and an M6 short of two signal nets at
+(200.6, 35.4) um, the same places as the detailed router's own markers.
+
+``mutants`` passes at the top as in CI.
+
+``exceptions`` passes; the two-cycle paths from the configuration are not
+proved by the check, which leaves them to the project's assertions in
+``cfg_sync`` (section 10 of the specification, 76a7fa3).
 
 ``ir``: 3.70% static drop on VDD (25.9 mV at channel 2's upper reorder
 buffer macro) and 3.18% on VSS (at an ``ahb_clk`` leaf buffer in the
