@@ -159,7 +159,11 @@ def main():
     if faults:
         sys.exit(1)
 
-    streamed.write(arguments.out)
+    # Without timestamps a GDS written again from the same DEF is the same
+    # file, so that a sign-off run of a block still matches its GDS.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    streamed.write(arguments.out, options)
     top = streamed.cell(arguments.top)
     instances = sum(1 for _ in top.each_inst())
     print(f"gds: {arguments.out}, {instances} instances under {arguments.top}, "
