@@ -10,8 +10,10 @@ into ``build/signoff/spgemm_tile``, four threads and ``patience = 3``, on
 the tree of commit df9fe24 (section 3 lists what the configuration and the
 GDS gained after two attempts that were stopped early).
 The partition was taken from its own run 20 (SIGNOFF PASS, same RTL and
-GDS). The result lines of the checks that had ended when this record was
-written are listed below, in the order they ended.
+GDS). The run took 2 h 24 min, 1 h 53 min of it the kit's DRC deck on 375
+sampled windows of the die. Its result lines are listed below, in the
+order they ended. Main figures: setup -17.9 ps and hold +2.7 ps worst,
+89.5 mW on the workload, 85,756 timed endpoints, 14 exceptions.
 
 ::
 
@@ -44,6 +46,14 @@ written are listed below, in the order they ended.
     PASS  sdc          23 of 23 items passed, 5459 s
     FAIL  routing      4 of 12 items passed, 6911 s
     PASS  mutants      2 of 2 items passed, 7079 s
+    FAIL  drc          3 of 5 items passed, 8613 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL spgemm_tile (not signed off): 18 passed; failed: rtl, routing,
+      ir, drc, lvs, slack, clocks, electrical, levels, record; open: size, goals;
+      not applicable: frozen, antenna, rebuilt, faults
 
 2 Failures
 ==========
@@ -91,6 +101,21 @@ others a V4 cut at channel 0's macro and an M6 short of two signal nets at
 (200.6, 35.4) um, the same places as the detailed router's own markers.
 
 ``mutants`` passes at the top as in CI.
+
+``drc``: 97 markers of ``M9.W.5`` (M9 at most 2 um wide) at the 10 um bump
+pads, which the grid draws on M9, and the V4 cut at channel 0's macro, on
+375 of the die's 1,872 windows; 246,946 markers in 15 rules that stock
+blocks break too are not judged. The pads need another drawing.
+
+``levels``: the partition's GDS had been written again after its own run
+20, for the top's merge, and the new file carries new timestamps, so no
+run of its own has judged it. GDS files are now written without
+timestamps; the partition's sign-off is due again.
+
+``record``: the run was made without ``--record``, so ``runs/signoff.csv``
+has no row for the top.
+
+``goals`` stays open on the workload's 3.99 products per cycle.
 
 ``exceptions`` passes; the two-cycle paths from the configuration are not
 proved by the check, which leaves them to the project's assertions in

@@ -40,5 +40,5 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 21   spgemm_tile  route      -0.011  -0.018  +0.003  --        112     16,335      21_tile_route.rst
 22   spgemm_tile  sign-off   --      --      --      --        --      --          24_tile_signoff.rst
 23   spgemm_tile  eco        --      --      --      32,614    25,534  --          23_tile_eco_trial.rst
-24   spgemm_tile  sign-off   -0.018  -0.034  --      --        112     16,335      24_tile_signoff.rst
+24   spgemm_tile  sign-off   -0.018  -0.034  +0.003  --        112     16,335      24_tile_signoff.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
