@@ -1,7 +1,7 @@
 # spgemm_tile: the tile top, four spgemm_pe instances and the top logic
 kind = "block"
 kit = "asap7"
-cells = 32000                      # ceiling: twice the planned 16,000 of top logic
+cells = 106000                     # ceiling: twice the planned 53,000 of top logic, corrected at trial synthesis
 
 [limits]
 ir_drop_pct = 2.5                  # top share of the 3% static drop
@@ -68,3 +68,7 @@ load_ff = 6.0
 [[goal]]
 figure = "bench_products_per_cycle"
 min = 5.6                          # 70% of 8 products per cycle, sustained run
+
+[[goal]]
+figure = "die_area_um2"
+max = 183501                       # 20 x 14 bump pitches of 25.6 um (1.43:1), partitions at 54%
