@@ -41,7 +41,8 @@ Memory interfaces              4 AXI4 managers, 128-bit data, 40-bit address
 Configuration interface        AHB-Lite subordinate, 32-bit
 Pass-through link              288 bits each way, two register stages
 SRAM macros                    32 ``fakeram_256x64``, 8 ``fakeregfile_128x64``
-Cells, first estimate          22,000 per PE, 16,000 at the top
+Cells, planned                 49,000 per PE (``LANES`` = 2), 53,000 at
+                               the top, from trial synthesis
 =============================  ==========================================
 
 2 Data formats
@@ -389,20 +390,20 @@ listed below.
 ====================  ==============  ======================================
 Region                Size (um)       Contents
 ====================  ==============  ======================================
-``spgemm_pe``         120.4 x 272.0   8 queue macros in two columns of four,
+``spgemm_pe``         120.4 x 244.08  8 queue macros in two columns of four,
                                       logic between and below them
-south band            512.0 x 78.4    ``chan_if``, ``b_fetch``, ``rob``
+south band            512.0 x 106.32  ``chan_if``, ``b_fetch``, ``rob``
                                       macros, crossbars, ``row_dispatch``,
                                       channel p under PE p
-middle channel        12 x 272.0      ``link_pipe`` registers, clock trunk
-other PE channels     4 x 272.0       routing only
+middle channel        12 x 244.08     ``link_pipe`` registers, clock trunk
+other PE channels     4 x 244.08      routing only
 north strip           512.0 x 8       ``ahb_regs``, ``cfg_sync``, clock,
                                       reset and scan entry
-west and east strips  5.2 x 272.0     link port buffers
+west and east strips  5.2 x 244.08    link port buffers
 ====================  ==============  ======================================
 
 The widths add up as 2 x 5.2 + 4 x 120.4 + 2 x 4 + 12 = 512.0 um, and the
-heights as 78.4 + 272.0 + 8 = 358.4 um.
+heights as 106.32 + 244.08 + 8 = 358.4 um.
 
 7.1 Outlines at RTL freeze
 --------------------------
@@ -420,18 +421,21 @@ Placed standard-cell area, scan included    10,257          run 12, placement
 Routed standard-cell area, fillers aside    10,671          run 12, route
 Outline at 54%, from the synthesized area   26,311          (8,590 + 5,618)
                                                             / 0.54
+Outline at 54%, from the placed area        29,398          (10,257 + 5,618)
+                                                            / 0.54
 Outline at 54%, from the routed area        30,165          (10,671 + 5,618)
                                                             / 0.54
 ==========================================  ==============  =================
 
-The standard-cell area grew by 24% from synthesis to routing on this design,
-mostly by the scan flops and the hold buffers. The PE's width is fixed at
-120.4 um by the die's 20 bump pitches, and its height by the die's rows of
-bumps less the south band and the north strip. A die of 13 rows (332.8 um)
-leaves a PE of 120.4 x 246.4 um (29,667 um2), which holds the synthesized
-area at 47.9% but the routed area at 54.9%. The next die, of 14 rows,
-leaves 120.4 x 272.0 um (32,749 um2), at 49.7% with the routed area, and is
-kept. The top's outline is the die, 512.0 x 358.4 um.
+The partition starts at 54% of its outline with its placed area, scan flops
+included, so its outline is at most 29,398 um2, and sign-off holds it to
+29,400 um2 as a goal. The PE's width is fixed at 120.4 um by the die's 20
+bump pitches, so its height is at most 244.2 um. It is 244.08 um, 896 rows
+of 0.27 um between core margins of 1.08 um, for an outline of 29,387 um2.
+The routed area of run 12 fills 55.4% of it. The die stays at 14 rows of
+bumps (358.4 um), and the 27.92 um that the partition gives up go to the
+south band, where the crossbars and the reorder buffers route. The top's
+outline is the die, 512.0 x 358.4 um, which sign-off holds to 183,501 um2.
 
 In a PE the west macro column is mirrored so that both columns face the
 logic between them. Lane 0 uses the west column and lane 1 the east column.
