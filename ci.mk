@@ -2,29 +2,49 @@
 # ci.mk  Continuous integration of the PE and the tile
 # ----------------------------------------------------------------------------
 
-# Steps in order. The first failure stops the run, and every step after it
-# counts as failed, since it cannot run. The last line is the summary.
+# Three lanes run side by side, each a list of steps in order: the two
+# function checks, and the layout chain, whose steps read what the ones
+# before them built. In a lane the first failure stops it, and every step
+# after it counts as failed, since it cannot run. Each step's output goes
+# to build/ci/STEP.log and is shown when the step fails. The last line is
+# the summary.
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := pe-function tile-function pe-flow pe-equivalence pe-early tile-early tile-equivalence
-CI_STEPS += $(if $(wildcard flow/checks/check_floorplan.tcl),floorplan-check)
+CI_LANE_1 := pe-function
+CI_LANE_2 := tile-function
+CI_LANE_3 := pe-flow pe-equivalence pe-early tile-early tile-equivalence
+CI_LANE_3 += $(if $(wildcard flow/checks/check_floorplan.tcl),floorplan-check)
+CI_STEPS  := $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 ci:
-	@passed=0; failed=0; start=$$SECONDS; \
+	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/*.verdict; start=$$SECONDS; \
+	lane() { \
+	  stopped=0; \
+	  for step in "$$@"; do \
+	    if [ $$stopped -ne 0 ]; then \
+	      echo "not run" > $(BUILD)/ci/$$step.verdict; \
+	      continue; \
+	    fi; \
+	    begun=$$SECONDS; \
+	    if $(MAKE) --no-print-directory ci-$$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	      verdict=passed; \
+	    else \
+	      verdict=FAILED; stopped=1; \
+	    fi; \
+	    echo "$$verdict in $$((SECONDS - begun)) s" > $(BUILD)/ci/$$step.verdict; \
+	  done; \
+	}; \
+	lane $(CI_LANE_1) & lane $(CI_LANE_2) & lane $(CI_LANE_3) & wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if [ $$failed -ne 0 ]; then \
-	    failed=$$((failed + 1)); \
-	    printf 'ci: %-16s not run\n' $$step; \
-	    continue; \
-	  fi; \
-	  begun=$$SECONDS; \
-	  if $(MAKE) --no-print-directory ci-$$step; then \
-	    passed=$$((passed + 1)); verdict=passed; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAILED; \
-	  fi; \
-	  printf 'ci: %-16s %s in %d s\n' $$step $$verdict $$((SECONDS - begun)); \
+	  verdict=$$(cat $(BUILD)/ci/$$step.verdict 2>/dev/null || echo "not run"); \
+	  printf 'ci: %-16s %s\n' $$step "$$verdict"; \
+	  case "$$verdict" in \
+	    passed*) passed=$$((passed + 1)) ;; \
+	    FAILED*) failed=$$((failed + 1)); tail -40 $(BUILD)/ci/$$step.log ;; \
+	    *) failed=$$((failed + 1)) ;; \
+	  esac; \
 	done; \
 	printf 'ci: %d s in all\n' $$((SECONDS - start)); \
 	echo "$$passed passed, $$failed failed"; \
