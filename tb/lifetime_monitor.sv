@@ -135,6 +135,8 @@ module lifetime_monitor;
   longint first_w_beat    = -1;
   longint last_w_beat     = -1;
   longint last_free       = -1;
+  longint first_r_beat    = -1;
+  longint last_r_beat     = -1;
 
   function automatic void row_mark(int row, int event_index, longint t);
     if (row < 0) return;
@@ -396,6 +398,10 @@ module lifetime_monitor;
           pe_return_busy[p] += pe_tap[p].return_busy ? 1 : 0;
           port_r_beats[p]   += (channel_tap[p].rvalid && channel_tap[p].rready) ? 1 : 0;
           port_w_beats[p]   += channel_tap[p].w_beat ? 1 : 0;
+          if (channel_tap[p].rvalid && channel_tap[p].rready) begin
+            if (first_r_beat < 0) first_r_beat = t;
+            last_r_beat = t;
+          end
           if (channel_tap[p].w_beat) begin
             if (first_w_beat < 0) first_w_beat = t;
             last_w_beat = t;
@@ -618,7 +624,6 @@ module lifetime_monitor;
     add("L09 admission to slots freed (run slot hold)", row_event[row][L_FREE] - row_event[row][L_ADMIT]);
     add("L10 admission to last table entry in lane", row_event[row][L_ENTRY] - row_event[row][L_ADMIT]);
     add("L11 last table entry to last data in lane", row_event[row][L_DATA] - row_event[row][L_ENTRY]);
-    add("L12 reservation start wait after last entry", row_event[row][L_RESERVE] - row_event[row][L_ENTRY]);
     if (dump_file != 0)
       $fwrite(dump_file, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", row_pe[row], row_lane[row],
               row_runs[row], row_event[row][L_ADMIT], row_event[row][L_TREQ], row_event[row][L_TGRANT],
@@ -641,6 +646,8 @@ module lifetime_monitor;
       $display("LIFETIME %0d cycles from the job start counted", lane_cycles);
       $display("LIFETIME job start to first admission %0d, to first W beat %0d; last slots freed to last W beat %0d",
                first_admit - job_start_cycle, first_w_beat - job_start_cycle, last_w_beat - last_free);
+      $display("LIFETIME job start to first R beat %0d, last R beat to last W beat %0d",
+               first_r_beat - job_start_cycle, last_w_beat - last_r_beat);
       for (int p = 0; p < 4; p++)
         for (int l = 0; l < 2; l++)
           $display("LIFETIME lane %0d.%0d refused %0d cycles, mean %0.1f slots and %0.2f rows held, output stalled %0d",
