@@ -41,4 +41,5 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 22   spgemm_tile  sign-off   --      --      --      --        --      --          24_tile_signoff.rst
 23   spgemm_tile  eco        --      --      --      32,614    25,534  --          23_tile_eco_trial.rst
 24   spgemm_tile  sign-off   -0.018  -0.034  +0.003  --        112     16,335      24_tile_signoff.rst
+25   spgemm_tile  bench      --      --      --      --        --      --          25_b_row_lifetime.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
