@@ -626,6 +626,12 @@ module spgemm_tile_tb;
   localparam logic [39:0] GENERATED_C_TABLE = 40'h70000;
   localparam logic [39:0] GENERATED_C_DATA  = 40'h80000;
 
+  // Jobs of more than 8,192 rows a channel move A data and the C table up, so that the A and C tables hold
+  // 16,384 entries a channel
+  localparam logic [39:0] WIDE_A_DATA  = 40'h20000;
+  localparam logic [39:0] WIDE_C_TABLE = 40'h50000;
+  bit                     generated_wide = 1'b0;
+
   function automatic int unsigned generator_random();
     generator_state ^= generator_state << 13;
     generator_state ^= generator_state >> 17;
@@ -756,6 +762,10 @@ module spgemm_tile_tb;
     int unsigned overflows;
     int unsigned elements;
     real         sum       [int unsigned];
+    logic [39:0] a_data_base;
+    logic [39:0] c_table_base;
+    a_data_base  = generated_wide ? WIDE_A_DATA : GENERATED_A_DATA;
+    c_table_base = generated_wide ? WIDE_C_TABLE : GENERATED_C_TABLE;
     memory_clear_all();
     for (int c = 0; c < 4; c++) begin
       a_pointer[c] = 0;
@@ -769,9 +779,9 @@ module spgemm_tile_tb;
       c = r % 4;
       put_entry(c, GENERATED_A_TABLE[19:4], r / 4, {a_length[r] | row_extra(r), a_pointer[c]});
       for (int unsigned i = 0; i < a_length[r]; i++)
-        put_element(c, GENERATED_A_DATA[19:4], a_pointer[c], i, element_bits(a_column[a_start[r] + i],
+        put_element(c, a_data_base[19:4], a_pointer[c], i, element_bits(a_column[a_start[r] + i],
                                                                          a_value[a_start[r] + i]));
-      put_filler(c, GENERATED_A_DATA[19:4], a_pointer[c], a_length[r]);
+      put_filler(c, a_data_base[19:4], a_pointer[c], a_length[r]);
       a_pointer[c] += (a_length[r] + 2) / 3;
     end
 
@@ -835,10 +845,10 @@ module spgemm_tile_tb;
       config_word[i] = '0;
     config_word[0]  = generated_rows;
     config_word[1]  = {GENERATED_A_TABLE[31:12], 12'h0};
-    config_word[3]  = {GENERATED_A_DATA[31:12], 12'h0};
+    config_word[3]  = {a_data_base[31:12], 12'h0};
     config_word[5]  = {GENERATED_B_TABLE[31:12], 12'h0};
     config_word[7]  = {GENERATED_B_DATA[31:12], 12'h0};
-    config_word[9]  = {GENERATED_C_TABLE[31:12], 12'h0};
+    config_word[9]  = {c_table_base[31:12], 12'h0};
     config_word[11] = {GENERATED_C_DATA[31:12], 12'h0};
     config_word[13] = products;
     config_word[14] = overflows;
@@ -1411,6 +1421,54 @@ module spgemm_tile_tb;
     if (config_word[14] != 12)
       fail($sformatf("%0d overflowing rows generated, 12 expected", config_word[14]));
     memory_configure_all(64, 128, 1'b0, 1'b1, 0, 20);
+    run_job(20000);
+
+    // 8,194 rows a channel, so that each A table takes 4,097 beats. The first two and the last two rows of
+    // each channel have products and all others are empty, except 600 rows each on channels 0 and 1 whose
+    // lengths are above 32, so that the overflow count of PEs 0 and 1 together reaches 1,200.
+    generator_state  = 23;
+    generated_rows   = 32776;
+    generated_b_rows = 16;
+    clear_generated();
+    for (int unsigned r = 0; r < generated_rows; r++) begin
+      if (r < 8 || r >= generated_rows - 8) begin
+        add_random_row(1'b1, 1 + generator_random() % 3, generated_b_rows);
+      end else begin
+        a_start.push_back(a_column.size());
+        a_length.push_back(0);
+      end
+      a_extra.push_back((r % 4 < 2 && r / 4 >= 2 && r / 4 < 602) ? 32'd33 << ((r / 4) % 8) : 0);
+    end
+    for (int unsigned k = 0; k < generated_b_rows; k++)
+      add_random_row(1'b0, 1 + generator_random() % 8, 64);
+    generated_wide = 1'b1;
+    layout_generated();
+    generated_wide = 1'b0;
+    if (config_word[14] != 1200)
+      fail($sformatf("%0d overflowing rows generated, 1200 expected", config_word[14]));
+    memory_configure_all(2, 6, 1'b0, 1'b1, 0, 25);
+    run_job(30000);
+
+    // Empty rows read faster than their table entries can be written, so that every lane fills with rows
+    // that wait for the output
+    generator_state  = 29;
+    generated_rows   = 256;
+    generated_b_rows = 8;
+    clear_generated();
+    for (int unsigned r = 0; r < generated_rows; r++) begin
+      if (r % 61 == 7) begin
+        add_random_row(1'b1, 1 + generator_random() % 3, generated_b_rows);
+      end else begin
+        a_start.push_back(a_column.size());
+        a_length.push_back(0);
+      end
+    end
+    for (int unsigned k = 0; k < generated_b_rows; k++)
+      add_random_row(1'b0, 1 + generator_random() % 8, 64);
+    layout_generated();
+    memory_configure_all(2, 6, 1'b0, 1'b1, 0, 26);
+    for (int c = 0; c < 4; c++)
+      memory_set_write_stall(c, 85);
     run_job(20000);
   endtask
 
