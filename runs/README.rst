@@ -42,4 +42,7 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 23   spgemm_tile  eco        --      --      --      32,614    25,534  --          23_tile_eco_trial.rst
 24   spgemm_tile  sign-off   -0.018  -0.034  +0.003  --        112     16,335      24_tile_signoff.rst
 25   spgemm_tile  bench      --      --      --      --        --      --          25_b_row_lifetime.rst
+26   spgemm_tile  census     --      --      --      --        --      --          26_tile_census.rst
+27   spgemm_pe    sign-off   +0.044  0       +0.009  --        0       10,681      27_pe_outline_54.rst
+27   spgemm_tile  route      -0.009  -0.024  -0.001  --        107     16,966      27_pe_outline_54.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
