@@ -65,10 +65,14 @@ Signal             Dir    Width   Use
 
 Every valid and ready output is low from the first rising edge of ``clk``
 with ``rst_n`` low until the end of the first cycle after ``rst_n`` rises.
-The outputs are registered and the reset is synchronous, so in the cycle in
-which ``rst_n`` first falls they still hold their earlier values. Write data follows the order of the AW requests, as AXI4
-requires. Reads with different IDs may return in any order and interleaved
-beat by beat; the tile accepts any such order.
+The outputs are driven from registers and the reset is synchronous, so in
+the cycle in which ``rst_n`` first falls they still hold their earlier
+values. The AR, AW and W outputs pass one select between their registers
+and the port, whose control is itself a register (specification, section
+4.7). Every memory port input goes straight into a register. Write data
+follows the order of the AW requests, as AXI4 requires. Reads with
+different IDs may return in any order and interleaved beat by beat; the
+tile accepts any such order.
 
 1.3 Pass-through link
 ---------------------
@@ -149,7 +153,7 @@ Port                         Dir    Width   Description
                                             data
 ``req_channel``              out    2       channel of the request
 ``req_lane``                 out    2       lane of the beats
-``req_run``                  out    5       run table slot of the beats
+``req_run``                  out    6       run table slot of the beats
 ``req_index``                out    32      B table: local B row index;
                                             data: start offset in beats
 ``req_length``               out    11      data: length in elements
@@ -158,7 +162,7 @@ Port                         Dir    Width   Description
 ``ret_kind``                 in     2       0 A data, 1 B table entry, 2 B
                                             data
 ``ret_lane``                 in     2
-``ret_run``                  in     5
+``ret_run``                  in     6       run table slot of the beat
 ``ret_data``                 in     128     B table entry in bits 63 to 0
 ``ret_credit_a``             out    1       8 A data beats
 ``ret_credit_lane``          out    LANES   9 beats per lane
@@ -172,11 +176,14 @@ Port                         Dir    Width   Description
 ``w_data``                   out    128
 ``w_half``                   out    2       bit 0 lower, bit 1 upper 64 bits
 ``w_last``                   out    1
-``w_credit``                 in     1       4 W slots at the top
+``w_credit``                 in     1       8 W slots at the top
 ===========================  =====  ======  ===================================
 
-A data requests go to the PE's own channel. The top issues the A data read
-only when the PE's A data buffer has room for the whole response, and the
+A lane has 64 run slots, and every B table entry and data beat is steered
+to its slot, so ``req_run`` and ``ret_run`` carry 6 bits. No other port
+depends on the number of run slots. A data requests go to the PE's own
+channel. The top issues the A data read only when the PE's A data buffer
+has room for the whole response, and the
 return crossbar gives A data priority at the PE's port, so A data never
 waits for a credit. A table entry write carries the 64-bit entry in the half
 that ``w_half`` selects (the lower half for an even local row).

@@ -211,10 +211,13 @@ product into the run's place in the queues. When all runs of the oldest row
 are complete, the lane merges them through its merge tree and combine
 levels and passes the output elements, followed by a row-end marker, to
 ``c_write``. Phase 1 (insert) and phase 2 (merge) run at the same time on
-different rows. A lane holds up to five rows, and its 32 run slots limit it
-to four rows of eight runs. A row's run slots are freed as soon as the
+different rows. A lane holds up to nine rows, and its 64 run slots limit it
+to eight rows of eight runs. A row takes its run slots at admission, as a
+block of consecutive slots counted modulo 64, and keeps them through its
+table lookup and its data fetch. Its run slots are freed as soon as the
 leaves of its first (or only) pass are loaded, and its queue space when the
-end of its last pass leaves the merge tree.
+end of its last pass leaves the merge tree. A run slot is named by 6 bits
+on every request and returned beat.
 
 4.3 Overflow
 ------------
@@ -288,7 +291,57 @@ and its ID is freed with the last beat of its last piece. The return crossbar
 (``xbar_ret``) grants each PE's return port one beat per cycle, giving A
 data first and otherwise taking the channels in turn among those whose
 head beat's lane has a credit. An uncontended B beat reaches the PE's input
-register within six cycles of the R port.
+register within six cycles of the R port. It takes four, listed below.
+
+=====  ===============================================================
+Cycle  Register that holds the beat
+=====  ===============================================================
+1      R input register of ``chan_if``, at the port
+2      head register of the beat's partition in ``rob`` (bypass)
+3      destination register of ``xbar_ret``, at the PE's ``ret_`` pins
+4      the PE's input register
+=====  ===============================================================
+
+Every AXI input of a channel enters a register at its port with no logic
+in front of it, so that an input path is one wire and a flip-flop (or the
+enable of a clock gate). The R and B input registers take ``rvalid``,
+``bvalid`` and their payloads in every cycle. A captured beat or response
+is used only if ``rready`` or ``bready`` was high in that cycle, which a
+register copy of the ready tells. Both readies are high from the second
+cycle after reset and stay high, because every read has its space reserved
+before its AR and write responses are only counted, so no skid buffer is
+needed on R or B. ``arready``, ``awready`` and ``wready`` are taken into a
+register each.
+
+The AR, AW and W outputs therefore learn of a handshake a cycle late, and
+each ends in a port stage that allows for it. The port shows the oldest
+entry of the stage not known to be taken. In each cycle the registered
+ready and a register of the valid shown in the last cycle tell whether the
+entry shown then was taken. If it was, the port shows the next entry and
+the taken one is freed at the end of the cycle; if not, the same entry
+stays at the port. One transfer a cycle passes while the ready stays high,
+and a ready that falls holds the shown entry, as AXI requires. The select
+of the shown entry, driven by registers alone, is the only logic between
+the stage and the port. The stages are listed below.
+
+=====  =======  ====================================================
+Port   Entries  Filled from
+=====  =======  ====================================================
+AR     2        the AR arbiter, which grants only while an entry is
+                free or known taken
+AW     4        two entries written from the PE's ``aw_`` pins, then
+                two port entries, into which the C base is added as a
+                request moves on
+W      8        the PE's ``w_`` pins, one beat an entry; the port
+                shows the entry at the read pointer or the one after
+=====  =======  ====================================================
+
+A credit goes back to the PE when its AW or W entry is known taken. The W
+credit loop, from ``c_write`` sending a beat to counting its credit, is
+therefore five cycles, and eight W slots let a four-beat burst start while
+the one before it is still being sent, so a write port can take a beat in
+every cycle. An AR granted into a free entry is at the port in the next
+cycle, as before.
 
 4.8 Pass-through link
 ---------------------
@@ -468,6 +521,70 @@ returns one beat per cycle per channel, 64 to 128 cycles after the AR
 handshake, with bursts of different IDs returned out of order and
 interleaved, and a write response 32 cycles after the last W beat.
 
+A row holds its lane's run slots from admission until the leaves of its
+first pass are loaded. The hold measured on the workload run (run 25) and
+its budget with the allowances of the port registers and of the queueing
+at the target load are listed below, in cycles.
+
+=================================================  ======  ======
+Segment of the run slot hold                       Run 25  Budget
+=================================================  ======  ======
+Admission to the last B table request              28.8    29
+Last table request to its entry in the lane        153.8   154
+Last entry to the last data request granted        22.7    23
+Last data request granted to its AR                36.0    36
+Last data AR to the last data beat in the lane     153.3   153
+Last data beat to the slots freed                  37.9    38
+Registers of the AXI readies, allowance            --      4
+Queueing at the target load                        --      60
+Total                                              432.5   497
+=================================================  ======  ======
+
+The queueing allowance covers the read and return ports at about 80% busy,
+against 55% in run 25, where a data beat waited 13 cycles on average
+between the R port and the PE.
+
+Eight rows of eight runs fit in a lane's 64 run slots, so the run slots
+allow 8 x 8 x 64 / 497 = 8.24 products per cycle over the eight lanes. The
+steady limits of every shared resource are listed below in products per
+cycle, for the design of run 4 (32 run slots, four W slots) and for this
+one. A row uses 35.5 read port beats (8 B table, 24 B data, 3 A data
+and half an A table beat), 35 return port beats and 31.4 write port beats
+(run 25).
+
+================  ===============================================  =====  =====
+Resource          Capacity                                         32     64
+                                                                   slots  slots
+================  ===============================================  =====  =====
+Run slots         4 or 8 rows a lane for the hold above            4.73   8.24
+Insert and merge  one product per cycle in each lane               8.00   8.00
+Read ports        one beat per cycle in each channel               7.21   7.21
+Return ports      one beat per cycle at each PE                    7.31   7.31
+Write ports       0.55 beats per cycle with four W slots, 0.90     4.48   7.34
+                  with eight
+================  ===============================================  =====  =====
+
+The read ports are the tightest limit, so the job is budgeted on them as
+listed below. A read port carries 4,544 beats in the workload job.
+
+=================================================  ======  ==============
+Item                                               Cycles  Source
+=================================================  ======  ==============
+Start to the first R beat                          76      run 25
+4,544 beats on each read port at 90% busy          5,049
+Last R beat to the last write response             254     run 25, 222
+                                                           and 32
+Total                                              5,379
+=================================================  ======  ==============
+
+The job then runs at 32,768 / 5,379 = 6.09 products per cycle, 472 cycles
+inside the 5,851 allowed. The target itself needs the read ports 82% busy.
+At 90% the run slots carry 6.49 products per cycle, 79% of their limit,
+and the write ports 0.80 beats per cycle, 88% of theirs. The run slot
+occupancy model of run 25, driven by the measured rows, gives 6.13
+products per cycle with the queueing allowance (5.91 at the lowest of 20
+replays), and 5.75 if a write port takes only 0.8 beats per cycle.
+
 9.2 Partition port budgets
 --------------------------
 
@@ -519,6 +636,20 @@ One change followed the freeze: commit 76a7fa3 adds two assertions to
 a job starts and through the job, which the tile's SDC relies on to time
 the configuration's copies as two-cycle paths; the global routes of run 18
 called for it. It adds no logic.
+
+An RTL change follows the freeze for the workload goal. The workload run
+reaches 3.99 products per cycle against 5.6 (run 4), and run 25 shows why:
+a row holds its run slots through two memory round trips, which allows at
+most 4.73, and four W slots hold each write port near 0.5 beats per cycle,
+which allows at most 4.48. Sign-off of the top (run 24) also found
+``mem1_wready`` reaching the W slot read pointer through logic, at
+-17.9 ps. The change gives each lane 64 run slots and nine rows (section
+4.2), gives each channel eight W slots, and takes every AXI input into a
+register at its port (section 4.7). Section 9.1 gives its budget. It
+widens the PE's run ports by one bit (interface specification, section 2)
+and adds about 3,900 flip-flops to each PE, which is therefore synthesized,
+placed and signed off again. The commit of the new freeze is entered here
+when the changed RTL is frozen.
 
 At the freeze the bench passes 15 of 15 runs at the top and reaches 99.7% of
 the lines and 99.4% of the branches of the RTL; the PE's own sign-off reaches
