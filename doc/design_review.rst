@@ -114,7 +114,63 @@ S5    Gap-free burst release adds the       medium    Beats released as they arr
       return
 ====  ====================================  ========  ======================================  ==============================
 
-3 Changes made with the specification
+3 Review of the throughput change
+=================================
+
+The change of 64 run slots a lane, eight W slots and AXI inputs registered
+at the port (specification, section 10) was reviewed before its RTL by a
+reviewer who had no part in it and read only the requirements and the
+changed specification. The findings and what was done are listed below.
+Findings T4 and T10 led to no change of the design.
+
+====  ====================================  ========  ======================================  ==============================
+No.   Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ==============================
+T1    An 8-beat A buffer holds two rows of  high      A buffer of 12 beats, four rows; A      ``test=workload``, figure
+      three beats for about 107 cycles, so            buffers listed in the budget of         ``products_per_cycle``
+      a PE admits two rows per 107                    section 9.1 (9.57)
+      cycles: 4.8 products per cycle at
+      most
+T2    A row of 70 runs waits for 70 of 64   high      A row of more than 32 runs overflows    ``test=empty``, ``test=long``
+      slots and hangs its PE; one of 40               from its descriptor, takes no slot and
+      takes 40 slots for useless table                passes through a lane in row order
+      reads
+T3    An overflowing row never loads        medium    Slots freed in row order only; an       ``test=long``, ``test=fill``
+      leaves, so its slots leak, or are               overflowing row frees its slots and
+      freed out of order and given to a               place when it is the oldest row
+      row whose slots overlap a fetching              holding slots
+      row's
+T4    Reorder buffer partitions of 32       medium    None: the partitions are listed in the  ``test=workload``, figure
+      beats reach 74% mean use at 5.6 and             budget (7.53, 74% at 5.6); a shared     ``products_per_cycle``
+      turn reads away when whole bursts               pool with a floor per PE is the next
+      do not fit                                      step if the workload run misses
+T5    The budget's 60-cycle queueing is     medium    Queueing computed at the load that 5.6  ``test=workload``
+      for 80% load while the job is                   asks (77%), the job-level figures
+      budgeted at 90%; rates not marked               marked, the bench's assumptions and
+      as steady or whole-job; busiest                 the busiest port stated
+      port and bench assumptions missing
+T6    The W credit loop is said to be five  medium    Credits counted per beat with bursts    ``test=workload``,
+      cycles while the capacity table                 kept whole; the loop listed register    ``test=random``
+      gives 0.90; counted register by                 by register (seven cycles, eight
+      register it is six or seven, and                credits)
+      whole-burst credits then allow 0.80
+T7    About 3,900 more flops do not fit     medium    Outline derived again from the new      run of the new freeze,
+      the 54% outline                                 netlist (section 7.1); a miss stays     ``die_area_um2`` goal
+                                                      listed against the goal
+T8    "Leaves of its first pass loaded"     low       Slots freed after the last leaf group   ``test=long``
+      lets a 20-run row free its slots                of the first pass is loaded
+      after the first group, and a new
+      row overwrites slots 4 to 15
+T9    A port select moved on the ready      low       Select moves on when both the valid     AXI rule assertions in
+      alone skips an AR granted into an               shown last cycle and the registered     ``chan_if`` and the memory
+      empty stage under a high ready                  ready are 1 (interface specification,   model
+                                                      section 1.2)
+T10   Valids stay high in the cycle in      low       None: the reset is synchronous; stated  ``test=core_reset``
+      which ``rst_n`` first falls, while              in section 5.2, with the reset
+      AXI asks them low in ARESETn                    controller's remedy
+====  ====================================  ========  ======================================  ==============================
+
+4 Changes made with the specification
 =====================================
 
 The specification departs from the plan in the points below. Each was

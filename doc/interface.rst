@@ -68,8 +68,9 @@ with ``rst_n`` low until the end of the first cycle after ``rst_n`` rises.
 The outputs are driven from registers and the reset is synchronous, so in
 the cycle in which ``rst_n`` first falls they still hold their earlier
 values. The AR, AW and W outputs pass one select between their registers
-and the port, whose control is itself a register (specification, section
-4.7). Every memory port input goes straight into a register. Write data
+and the port, driven by registers alone: the select moves on when both the
+register of the valid shown in the last cycle and the register of the
+ready are 1 (specification, section 4.7). Every memory port input goes straight into a register. Write data
 follows the order of the AW requests, as AXI4 requires. Reads with
 different IDs may return in any order and interleaved beat by beat; the
 tile accepts any such order.
@@ -164,7 +165,7 @@ Port                         Dir    Width   Description
 ``ret_lane``                 in     2
 ``ret_run``                  in     6       run table slot of the beat
 ``ret_data``                 in     128     B table entry in bits 63 to 0
-``ret_credit_a``             out    1       8 A data beats
+``ret_credit_a``             out    1       12 A data beats
 ``ret_credit_lane``          out    LANES   9 beats per lane
 ``aw_valid``                 out    1       write burst
 ``aw_kind``                  out    1       0 C data, 1 C row table entry

@@ -193,11 +193,14 @@ returned, the core reports done, and ``STATUS.DONE`` is set, with
 --------------------
 
 A row descriptor (local row index, length, offset) enters ``a_fetch``,
-which reads the row's A elements as soon as its 8-beat A buffer has room
+which reads the row's A elements as soon as its 12-beat A buffer has room
 for them, assigns the row to the next lane with free row and run slots, and
 requests the row table entry of each B row with the lane and run slot that
-its data will carry. A data is read in pieces of at most 8 beats, the size
-of the A buffer. The returned entry
+its data will carry. A data is read in pieces of at most 8 beats. The buffer
+holds four rows of eight nonzeros (three beats each), so that a PE can
+admit a row about every 27 cycles against a read of about 107 cycles; with
+8 beats it held two, which allows 4.8 products per cycle at most. A beat
+leaves the buffer when its row is assigned to a lane. The returned entry
 (the B row's length and offset) goes to the lane, which records it in its
 run table. When the entries of all runs of a row are in, the lane checks
 the row against the overflow rule (section 4.3), reserves queue space for it
@@ -214,10 +217,11 @@ levels and passes the output elements, followed by a row-end marker, to
 different rows. A lane holds up to nine rows, and its 64 run slots limit it
 to eight rows of eight runs. A row takes its run slots at admission, as a
 block of consecutive slots counted modulo 64, and keeps them through its
-table lookup and its data fetch. Its run slots are freed as soon as the
-leaves of its first (or only) pass are loaded, and its queue space when the
-end of its last pass leaves the merge tree. A run slot is named by 6 bits
-on every request and returned beat.
+table lookup and its data fetch. Run slots are freed in row order only. A
+row's run slots are freed once the leaves of the last group of its first
+(or only) pass are loaded, and its queue space when the end of its last
+pass leaves the merge tree. A row of 0 runs takes no run slot. A run slot
+is named by 6 bits on every request and returned beat.
 
 4.3 Overflow
 ------------
@@ -228,6 +232,13 @@ above 32 or it needs more than 1,024 entries. The limit is the same for every
 lane. An overflowing row fetches no B data, counts no products, is written
 with length 0 and offset 0, and counts in ``JOB_OVERFLOWS``. The job goes on
 with the next row.
+
+A row of more than 32 runs is known to overflow from its descriptor. It
+reads no A data and no table entries and takes no run slot, and passes
+through a lane in row order as a row of no runs. A row of at most 32 runs
+that overflows on its table entries keeps its run slots until it is the
+oldest row that holds slots, and then frees them and its place in the lane
+in order, without a merge and without reserving queue space.
 
 4.4 Queues
 ----------
@@ -261,6 +272,13 @@ from the channel's allocator. Output elements are packed two to a beat and
 written in bursts of at most four beats, split at 4 KB. Bursts of the lanes
 are interleaved whole. After the last data beat of a row is sent, its C table
 entry is written as a one-beat burst with the strobes of its half.
+
+A W beat is sent when ``c_write`` holds a W credit. It holds eight, one for
+each W slot of the channel, and gets one back when the beat's W entry is
+known taken at the port (section 4.7). The beats of a burst go in order and
+a burst of the other lane waits until the last beat of the one in progress
+has gone, so W beats may have gaps but bursts never interleave. The AW of a
+burst goes ahead of its data, on a credit of its own.
 
 4.7 Fetch and return at the top
 -------------------------------
@@ -315,9 +333,9 @@ register each.
 
 The AR, AW and W outputs therefore learn of a handshake a cycle late, and
 each ends in a port stage that allows for it. The port shows the oldest
-entry of the stage not known to be taken. In each cycle the registered
-ready and a register of the valid shown in the last cycle tell whether the
-entry shown then was taken. If it was, the port shows the next entry and
+entry of the stage not known to be taken. The entry shown in the last
+cycle was taken if both the register of the valid shown then and the
+registered ready are 1. If it was, the port shows the next entry and
 the taken one is freed at the end of the cycle; if not, the same entry
 stays at the port. One transfer a cycle passes while the ready stays high,
 and a ready that falls holds the shown entry, as AXI requires. The select
@@ -337,10 +355,23 @@ W      8        the PE's ``w_`` pins, one beat an entry; the port
 =====  =======  ====================================================
 
 A credit goes back to the PE when its AW or W entry is known taken. The W
-credit loop, from ``c_write`` sending a beat to counting its credit, is
-therefore five cycles, and eight W slots let a four-beat burst start while
-the one before it is still being sent, so a write port can take a beat in
-every cycle. An AR granted into a free entry is at the port in the next
+credit loop of an uncontended beat is listed below, one register a cycle.
+
+=====  ===============================================================
+Cycle  Register that holds the beat or its credit
+=====  ===============================================================
+1      output register of ``c_write``, at the PE's ``w_`` pins
+2      the top's register of the PE's ``w_`` pins
+3      W entry of ``chan_if``, shown at the port (handshake)
+4      registered ``wready``: the entry is known taken, credit set
+5      the top's register of the PE's ``w_credit`` pin
+6      the PE's input register of ``w_credit``
+7      credit count of ``c_write``, which may send a beat on it
+=====  ===============================================================
+
+A credit thus returns seven cycles after its beat was sent, and eight
+credits let ``c_write`` send a beat in every cycle while the port takes one
+in every cycle. An AR granted into a free entry is at the port in the next
 cycle, as before.
 
 4.8 Pass-through link
@@ -387,6 +418,14 @@ both             Everything is cleared.
 ===============  ==========================================================
 
 The link registers have no reset and keep passing data through either reset.
+
+Because the reset is synchronous, the AXI valids and readies that were high
+stay high in the cycle in which ``rst_n`` first falls, until the first clock
+edge of the reset, while AXI asks them to be low during ARESETn. A transfer
+that the channel controller takes in that cycle is dropped by it with the
+rest of the open transactions. The chip's reset controller may lower
+``rst_n`` one cycle before the controllers' ARESETn to avoid the cycle
+altogether.
 
 5.3 Crossings
 -------------
@@ -514,17 +553,23 @@ the M5 span between via stacks counts in the top's share.
 --------------
 
 The sustained run has 512 x 512 operands with 8 nonzeros in each A and B
-row, 32,768 products in all. At 5.6 products per cycle it must finish in
-5,851 cycles from the start command to the last write response, so each
-lane must finish a 64-product row every 91 cycles. The testbench memory
-returns one beat per cycle per channel, 64 to 128 cycles after the AR
-handshake, with bursts of different IDs returned out of order and
-interleaved, and a write response 32 cycles after the last W beat.
+row, 32,768 products in all, 128 rows on each channel. At 5.6 products per
+cycle it must finish in 5,851 cycles from the start command to the last
+write response, so each lane must finish a 64-product row every 91 cycles.
+The testbench memory returns one beat per cycle per channel, 64 to 128
+cycles after the AR handshake (96 on average), with bursts of different IDs
+returned out of order and interleaved, and a write response 32 cycles after
+the last W beat. In the workload run its ``arready``, ``awready`` and
+``wready`` are never stalled, and the column indices of the case are drawn
+at random by the case generator.
 
 A row holds its lane's run slots from admission until the leaves of its
 first pass are loaded. The hold measured on the workload run (run 25) and
-its budget with the allowances of the port registers and of the queueing
-at the target load are listed below, in cycles.
+its budget at the target load are listed below, in cycles. The queueing
+term scales the 13 cycles that a beat waited on average between the R port
+and the PE in run 25, where the return ports were 55% busy, by
+p / (1 - p) to the 77% that 5.6 products per cycle asks of them, which
+gives 36 cycles for each of the row's two round trips.
 
 =================================================  ======  ======
 Segment of the run slot hold                       Run 25  Budget
@@ -535,55 +580,49 @@ Last entry to the last data request granted        22.7    23
 Last data request granted to its AR                36.0    36
 Last data AR to the last data beat in the lane     153.3   153
 Last data beat to the slots freed                  37.9    38
-Registers of the AXI readies, allowance            --      4
-Queueing at the target load                        --      60
-Total                                              432.5   497
+Registers of the AXI readies                       --      4
+Queueing at 77% return port load, 2 x (36 - 13)    --      46
+Total                                              432.5   483
 =================================================  ======  ======
 
-The queueing allowance covers the read and return ports at about 80% busy,
-against 55% in run 25, where a data beat waited 13 cycles on average
-between the R port and the PE.
+A row uses 35.5 read port beats (8 B table, 24 B data, 3 A data and half
+an A table beat), 35 return port beats, 32 reorder buffer beats and 31.4
+write port beats (run 25). The limit of each shared resource, in products
+per cycle, and its use at 5.6 are listed below.
 
-Eight rows of eight runs fit in a lane's 64 run slots, so the run slots
-allow 8 x 8 x 64 / 497 = 8.24 products per cycle over the eight lanes. The
-steady limits of every shared resource are listed below in products per
-cycle, for the design of run 4 (32 run slots, four W slots) and for this
-one. A row uses 35.5 read port beats (8 B table, 24 B data, 3 A data
-and half an A table beat), 35 return port beats and 31.4 write port beats
-(run 25).
+================  ============================================  =====  =====
+Resource          Capacity                                      Limit  Use at
+                                                                       5.6
+================  ============================================  =====  =====
+Run slots         8 rows of 8 runs a lane for 483 cycles        8.48   66%
+Insert and merge  one product per cycle in each lane            8.00   70%
+Read ports        one beat per cycle in each channel            7.21   78%
+Return ports      one beat per cycle at each PE                 7.31   77%
+Reorder buffers   16 partitions of 32 beats, a beat held 136    7.53   74%
+                  cycles (97 of memory, 36 queueing, 3 stages)
+A buffers         4 rows of 3 beats a PE for 107 cycles         9.57   59%
+Write ports       one beat per cycle with eight W credits       8.15   69%
+                  and the seven-cycle loop of section 4.7
+================  ============================================  =====  =====
 
-================  ===============================================  =====  =====
-Resource          Capacity                                         32     64
-                                                                   slots  slots
-================  ===============================================  =====  =====
-Run slots         4 or 8 rows a lane for the hold above            4.73   8.24
-Insert and merge  one product per cycle in each lane               8.00   8.00
-Read ports        one beat per cycle in each channel               7.21   7.21
-Return ports      one beat per cycle at each PE                    7.31   7.31
-Write ports       0.55 beats per cycle with four W slots, 0.90     4.48   7.34
-                  with eight
-================  ===============================================  =====  =====
+For comparison, the design of run 4 had 32 run slots (4.73 for the hold of
+run 25), an 8-beat A buffer (4.79) and four W slots whose credits came back
+only for whole bursts (4.48), and reached 3.99.
 
-The read ports are the tightest limit, so the job is budgeted on them as
-listed below. A read port carries 4,544 beats in the workload job.
+The read ports bind. Over the job the start (76 cycles to the first R beat)
+and the tail (254 cycles from the last R beat to the last write response,
+run 25) leave 5,521 cycles for 4,544 beats on each read port, so the target
+needs the read ports 82% busy on average, and 84% on the busiest port,
+which carries about 114 beats more with the case's random columns. The
+reorder buffers follow at 74%. They are reserved a whole burst at a time,
+so a partition can turn a read away while it is three quarters full on
+average, which adds to the queueing; the workload run measures it.
 
-=================================================  ======  ==============
-Item                                               Cycles  Source
-=================================================  ======  ==============
-Start to the first R beat                          76      run 25
-4,544 beats on each read port at 90% busy          5,049
-Last R beat to the last write response             254     run 25, 222
-                                                           and 32
-Total                                              5,379
-=================================================  ======  ==============
-
-The job then runs at 32,768 / 5,379 = 6.09 products per cycle, 472 cycles
-inside the 5,851 allowed. The target itself needs the read ports 82% busy.
-At 90% the run slots carry 6.49 products per cycle, 79% of their limit,
-and the write ports 0.80 beats per cycle, 88% of theirs. The run slot
-occupancy model of run 25, driven by the measured rows, gives 6.13
-products per cycle with the queueing allowance (5.91 at the lowest of 20
-replays), and 5.75 if a write port takes only 0.8 beats per cycle.
+The run slot occupancy model of run 25, driven by the measured rows, gives
+6.13 products per cycle over the whole job with run 25's queueing raised by
+40 and 20 cycles (5.91 at the lowest of 20 replays), and 5.75 if a write
+port takes only 0.8 beats per cycle. It has no read or return ports, whose
+queueing enters only as that allowance.
 
 9.2 Partition port budgets
 --------------------------
@@ -640,16 +679,19 @@ called for it. It adds no logic.
 An RTL change follows the freeze for the workload goal. The workload run
 reaches 3.99 products per cycle against 5.6 (run 4), and run 25 shows why:
 a row holds its run slots through two memory round trips, which allows at
-most 4.73, and four W slots hold each write port near 0.5 beats per cycle,
-which allows at most 4.48. Sign-off of the top (run 24) also found
-``mem1_wready`` reaching the W slot read pointer through logic, at
--17.9 ps. The change gives each lane 64 run slots and nine rows (section
-4.2), gives each channel eight W slots, and takes every AXI input into a
-register at its port (section 4.7). Section 9.1 gives its budget. It
-widens the PE's run ports by one bit (interface specification, section 2)
-and adds about 3,900 flip-flops to each PE, which is therefore synthesized,
-placed and signed off again. The commit of the new freeze is entered here
-when the changed RTL is frozen.
+most 4.73, and four W slots whose credits return only for whole bursts hold
+each write port near 0.5 beats per cycle, which allows at most 4.48.
+Sign-off of the top (run 24) also found ``mem1_wready`` reaching the W slot
+read pointer through logic, at -17.9 ps. The change gives each lane 64 run
+slots and nine rows (section 4.2), each PE a 12-beat A buffer, each channel
+eight W slots with a credit for each beat (section 4.6), and takes every
+AXI input into a register at its port (section 4.7). Section 9.1 gives its
+budget, and the design review table lists what the change's review found.
+It widens the PE's run ports by one bit (interface specification,
+section 2) and adds about 4,400 flip-flops to each PE, which is therefore
+synthesized, placed and signed off again, and its outline derived again
+from the new netlist (section 7.1). The commit of the new freeze is entered
+here when the changed RTL is frozen.
 
 At the freeze the bench passes 15 of 15 runs at the top and reaches 99.7% of
 the lines and 99.4% of the branches of the RTL; the PE's own sign-off reaches
