@@ -101,13 +101,43 @@ module chan_if (
   localparam logic [5:0] ID_A_DATA    = 6'd1;
   localparam logic [5:0] ID_B_TABLE   = 6'd2;
 
+  // ---- Port input registers ----
+  // Every AXI input goes straight into a register of its own, without reset
+  // or enable. R and B are taken in every cycle, and a captured beat or
+  // response counts only if the readies were high in that cycle.
+  logic         arready_q;
+  logic         awready_q;
+  logic         wready_q;
+  logic         r_seen;
+  logic [5:0]   r_id;
+  logic [127:0] r_data;
+  logic         r_error;
+  logic         r_last;
+  logic         b_seen;
+  logic         b_seen_error;
+
+  always_ff @(posedge clk) begin
+    arready_q    <= arready;
+    awready_q    <= awready;
+    wready_q     <= wready;
+    r_seen       <= rvalid;
+    r_id         <= rid;
+    r_data       <= rdata;
+    r_error      <= rresp[1];
+    r_last       <= rlast;
+    b_seen       <= bvalid;
+    b_seen_error <= bresp[1];
+  end
+
   // ---- Handshake outputs ----
-  // Every valid and ready is driven from registers that are also cleared by
+  // The readies and the valid flags of the port stages are also cleared by
   // port_rst_n, which follows the reset pin, so that they drop at its first
-  // edge while rst_n, a registered copy, arrives later. Readies
-  // rise in the second cycle after reset and then stay high: every read has
-  // its space reserved before the AR, and writes are only counted.
+  // edge while rst_n, a registered copy, arrives later. Readies rise in the
+  // second cycle after reset and then stay high: every read has its space
+  // reserved before the AR, and writes are only counted.
   logic awake;
+  logic awake_q;
+  logic r_valid;
   logic ar_valid;
   logic aw_valid;
   logic w_valid;
@@ -120,21 +150,37 @@ module chan_if (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awake_q <= 1'b0;
+    end else begin
+      awake_q <= awake;
+    end
+  end
+
   assign rready  = awake;
   assign bready  = awake;
+  assign r_valid = r_seen && awake_q;
   assign arvalid = ar_valid;
   assign awvalid = aw_valid;
   assign wvalid  = w_valid;
 
+  // ---- Port stages ----
+  // A stage learns of a handshake a cycle late, from the ready's input
+  // register, so the port shows either the entry shown in the last cycle
+  // (held) or the one after it (next), as that register selects. Both
+  // candidates and their valids are registers. An entry is known taken, and
+  // is freed, when the valid shown in the last cycle and the registered ready
+  // are both high.
+
   // ---- AR arbitration ----
+  localparam int AR_ENTRIES = 2;
+
   logic [1:0]  read_turn;
   logic        read_pick;
   logic [1:0]  read_source;
-  logic        ar_skid_valid;
-  logic [5:0]  ar_skid_id;
-  logic [35:0] ar_skid_address;
-  logic [3:0]  ar_skid_length;
-  logic        ar_pop;
+  logic [1:0]  ar_count;
+  logic        ar_taken;
 
   always_comb begin
     read_pick   = 1'b0;
@@ -145,111 +191,82 @@ module chan_if (
         read_source = 2'(read_turn + 2'(i));
       end
     end
-    read_pick = read_pick && !ar_skid_valid;
+    read_pick = read_pick && ((ar_count != 2'(AR_ENTRIES)) || ar_taken);
     for (int s = 0; s < 4; s++) begin
       read_grant[s] = read_pick && (read_source == 2'(s));
     end
   end
 
-  // ---- AR output stage ----
-  // The output register feeds the port directly. A second register takes a
-  // granted request while the port stalls, so arready never reaches the
-  // arbiter.
-  assign ar_pop = ar_valid && arready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
-      ar_valid <= 1'b0;
-    end else begin
-      if (!ar_valid || ar_pop) begin
-        ar_valid <= ar_skid_valid || read_pick;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_turn     <= 2'd0;
-      ar_skid_valid <= 1'b0;
-    end else begin
-      if (read_pick) begin
-        read_turn <= read_source + 2'd1;
-      end
-      if (!ar_valid || ar_pop) begin
-        ar_skid_valid <= 1'b0;
-      end else if (read_pick) begin
-        ar_skid_valid <= 1'b1;
-      end
+      read_turn <= 2'd0;
+    end else if (read_pick) begin
+      read_turn <= read_source + 2'd1;
     end
   end
 
-  logic ar_clock;
-  logic ar_skid_clock;
+  // ---- AR port stage ----
+  logic [45:0] ar_entry [AR_ENTRIES];
+  logic        ar_write;
+  logic        ar_read;
+  logic        ar_next;
+  logic        ar_shown;
+  logic        ar_held_valid;
+  logic        ar_next_valid;
+  logic [1:0]  ar_count_new;
+  logic        ar_show;
 
-  clock_gate u_ar_gate (
-    .clk         (clk),
-    .enable      ((!ar_valid || ar_pop) && (ar_skid_valid || read_pick)),
-    .test_enable (scan_en),
-    .gated_clk   (ar_clock)
-  );
+  for (genvar e = 0; e < AR_ENTRIES; e++) begin : g_ar_entry
+    logic        entry_clock;
+    logic [45:0] entry;
 
-  clock_gate u_ar_skid_gate (
-    .clk         (clk),
-    .enable      (ar_valid && !ar_pop && read_pick),
-    .test_enable (scan_en),
-    .gated_clk   (ar_skid_clock)
-  );
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_pick && (ar_write == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
 
-  always_ff @(posedge ar_clock) begin
-    if (ar_skid_valid) begin
-      arid         <= ar_skid_id;
-      araddr[39:4] <= ar_skid_address;
-      arlen[3:0]   <= ar_skid_length;
-    end else begin
-      arid         <= read_id[read_source];
-      araddr[39:4] <= read_address[read_source];
-      arlen[3:0]   <= read_length[read_source];
+    always_ff @(posedge entry_clock) begin
+      entry <= {read_id[read_source], read_address[read_source], read_length[read_source]};
     end
+
+    assign ar_entry[e] = entry;
   end
 
+  assign ar_taken     = ar_shown && arready_q;
+  assign ar_count_new = ar_count + {1'b0, read_pick} - {1'b0, ar_taken};
+  assign ar_show      = arready_q ? ar_next : ar_read;
+  assign ar_valid     = arready_q ? ar_next_valid : ar_held_valid;
+
+  assign {arid, araddr[39:4], arlen[3:0]} = ar_entry[ar_show];
   assign araddr[3:0] = 4'd0;
   assign arlen[7:4]  = 4'd0;
 
-  always_ff @(posedge ar_skid_clock) begin
-    ar_skid_id      <= read_id[read_source];
-    ar_skid_address <= read_address[read_source];
-    ar_skid_length  <= read_length[read_source];
-  end
-
-  // ---- R input register ----
-  logic         r_valid;
-  logic [5:0]   r_id;
-  logic [127:0] r_data;
-  logic         r_error;
-  logic         r_last;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      r_valid <= 1'b0;
+    if (!rst_n || !port_rst_n) begin
+      ar_held_valid <= 1'b0;
+      ar_next_valid <= 1'b0;
     end else begin
-      r_valid <= rvalid && rready;
+      ar_held_valid <= (ar_count_new != 2'd0);
+      ar_next_valid <= ar_valid ? (ar_count_new == 2'd2) : (ar_count_new != 2'd0);
     end
   end
 
-  logic r_clock;
-
-  clock_gate u_r_gate (
-    .clk         (clk),
-    .enable      (rvalid),
-    .test_enable (scan_en),
-    .gated_clk   (r_clock)
-  );
-
-  always_ff @(posedge r_clock) begin
-    r_id    <= rid;
-    r_data  <= rdata;
-    r_error <= rresp[1];
-    r_last  <= rlast;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_write <= 1'b0;
+      ar_read  <= 1'b0;
+      ar_next  <= 1'b0;
+      ar_count <= 2'd0;
+      ar_shown <= 1'b0;
+    end else begin
+      ar_write <= ar_write ^ read_pick;
+      ar_read  <= ar_read ^ ar_taken;
+      ar_next  <= ar_read ^ ar_taken ^ ar_valid;
+      ar_count <= ar_count_new;
+      ar_shown <= ar_valid;
+    end
   end
 
   // ---- Response routing ----
@@ -297,24 +314,24 @@ module chan_if (
   end
 
   // ---- Write address stage ----
-  // Four AW slots: three queue entries, written straight from the PE pins so
-  // that they are the top's registers of the aw_ pins, and the output
-  // register, which takes the base addition off the pin path. A table entry
-  // goes to the aligned beat that holds its half.
-  localparam int AW_QUEUE = 3;
-  localparam int W_SLOTS  = 4;
+  // Two queue entries, written straight from the PE pins so that they are the
+  // top's registers of the aw_ pins, feed two port entries. The base is
+  // added as a request moves on, which keeps the addition off both the pin
+  // and the port paths. A table entry goes to the aligned beat that holds
+  // its half.
+  localparam int AW_QUEUE   = 2;
+  localparam int AW_ENTRIES = 2;
+  localparam int W_SLOTS    = 8;
 
   logic [34:0] aw_queue [AW_QUEUE];
-  logic [1:0]  aw_write;
-  logic [1:0]  aw_read;
-  logic [1:0]  aw_count;
-  logic        aw_pop;
-  logic        aw_load;
+  logic        aw_queue_write;
+  logic        aw_queue_read;
+  logic [1:0]  aw_queue_count;
+  logic        aw_move;
   logic        aw_kind;
   logic [31:0] aw_offset;
   logic [1:0]  aw_len;
   logic [31:0] aw_beat;
-  logic        aw_clock;
 
   logic [27:0]     aw_base;
   logic [27:SPLIT] aw_base_carried;
@@ -324,13 +341,13 @@ module chan_if (
   logic [27:SPLIT] aw_high_carried;
   logic [27:0]     aw_page;
 
-  for (genvar e = 0; e < AW_QUEUE; e++) begin : g_aw_entry
+  for (genvar e = 0; e < AW_QUEUE; e++) begin : g_aw_queue
     logic        entry_clock;
     logic [34:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (pe_aw_valid && (aw_write == 2'(e))),
+      .enable      (pe_aw_valid && (aw_queue_write == 1'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -342,37 +359,19 @@ module chan_if (
     assign aw_queue[e] = entry;
   end
 
-  assign aw_pop  = aw_valid && awready;
-  assign aw_load = (!aw_valid || aw_pop) && (aw_count != 2'd0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
-      aw_valid <= 1'b0;
-    end else begin
-      if (!aw_valid || aw_pop) begin
-        aw_valid <= (aw_count != 2'd0);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_write <= 2'd0;
-      aw_read  <= 2'd0;
-      aw_count <= 2'd0;
+      aw_queue_write <= 1'b0;
+      aw_queue_read  <= 1'b0;
+      aw_queue_count <= 2'd0;
     end else begin
-      if (aw_load) begin
-        aw_read <= (aw_read == 2'(AW_QUEUE - 1)) ? 2'd0 : aw_read + 2'd1;
-      end
-      if (pe_aw_valid) begin
-        aw_write <= (aw_write == 2'(AW_QUEUE - 1)) ? 2'd0 : aw_write + 2'd1;
-      end
-      aw_count <= aw_count + {1'b0, pe_aw_valid} - {1'b0, aw_load};
+      aw_queue_write <= aw_queue_write ^ pe_aw_valid;
+      aw_queue_read  <= aw_queue_read ^ aw_move;
+      aw_queue_count <= aw_queue_count + {1'b0, pe_aw_valid} - {1'b0, aw_move};
     end
   end
 
-  assign {aw_kind, aw_offset, aw_len} = (aw_read == 2'd2) ? aw_queue[2] :
-                                        (aw_read == 2'd1) ? aw_queue[1] : aw_queue[0];
+  assign {aw_kind, aw_offset, aw_len} = aw_queue[aw_queue_read];
   assign aw_beat = aw_kind ? {1'b0, aw_offset[31:1]} : aw_offset;
 
   assign aw_base         = aw_kind ? table_base : data_base;
@@ -383,31 +382,87 @@ module chan_if (
   assign aw_high_carried = aw_base_carried + aw_offset_page[27:SPLIT];
   assign aw_page         = {aw_low[SPLIT] ? aw_high_carried : aw_high, aw_low[SPLIT-1:0]};
 
-  clock_gate u_aw_gate (
-    .clk         (clk),
-    .enable      (aw_load),
-    .test_enable (scan_en),
-    .gated_clk   (aw_clock)
-  );
+  // ---- AW port stage ----
+  logic [38:0] aw_entry [AW_ENTRIES];
+  logic        aw_write;
+  logic        aw_read;
+  logic        aw_next;
+  logic [1:0]  aw_count;
+  logic        aw_shown;
+  logic        aw_held_valid;
+  logic        aw_next_valid;
+  logic        aw_taken;
+  logic [1:0]  aw_count_new;
+  logic        aw_show;
 
-  always_ff @(posedge aw_clock) begin
-    awid[0]      <= aw_kind;
-    awaddr[39:4] <= {aw_page, aw_beat[7:0]};
-    awlen[1:0]   <= aw_len;
+  for (genvar e = 0; e < AW_ENTRIES; e++) begin : g_aw_entry
+    logic        entry_clock;
+    logic [38:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (aw_move && (aw_write == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= {aw_kind, aw_page, aw_beat[7:0], aw_len};
+    end
+
+    assign aw_entry[e] = entry;
   end
 
+  assign aw_taken     = aw_shown && awready_q;
+  assign aw_move      = (aw_queue_count != 2'd0) && ((aw_count != 2'(AW_ENTRIES)) || aw_taken);
+  assign aw_count_new = aw_count + {1'b0, aw_move} - {1'b0, aw_taken};
+  assign aw_show      = awready_q ? aw_next : aw_read;
+  assign aw_valid     = awready_q ? aw_next_valid : aw_held_valid;
+
+  assign {awid[0], awaddr[39:4], awlen[1:0]} = aw_entry[aw_show];
   assign awid[5:1]   = 5'd0;
   assign awaddr[3:0] = 4'd0;
   assign awlen[7:2]  = 6'd0;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      aw_held_valid <= 1'b0;
+      aw_next_valid <= 1'b0;
+    end else begin
+      aw_held_valid <= (aw_count_new != 2'd0);
+      aw_next_valid <= aw_valid ? (aw_count_new == 2'd2) : (aw_count_new != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_write <= 1'b0;
+      aw_read  <= 1'b0;
+      aw_next  <= 1'b0;
+      aw_count <= 2'd0;
+      aw_shown <= 1'b0;
+    end else begin
+      aw_write <= aw_write ^ aw_move;
+      aw_read  <= aw_read ^ aw_taken;
+      aw_next  <= aw_read ^ aw_taken ^ aw_valid;
+      aw_count <= aw_count_new;
+      aw_shown <= aw_valid;
+    end
+  end
+
   // ---- Write data stage ----
-  // Four W slots, written straight from the PE pins. The port is driven
-  // from the oldest slot.
+  // Eight W slots of one beat each, written straight from the PE pins.
   logic [130:0] w_slot [W_SLOTS];
-  logic [1:0]   w_write;
-  logic [1:0]   w_read;
-  logic [2:0]   w_count;
-  logic         w_pop;
+  logic [2:0]   w_write;
+  logic [2:0]   w_read;
+  logic [2:0]   w_next;
+  logic [3:0]   w_count;
+  logic         w_shown;
+  logic         w_held_valid;
+  logic         w_next_valid;
+  logic         w_taken;
+  logic [3:0]   w_count_new;
+  logic [2:0]   w_show;
   logic [1:0]   w_half;
   logic         w_slot_last;
 
@@ -417,7 +472,7 @@ module chan_if (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (pe_w_valid && (w_write == 2'(e))),
+      .enable      (pe_w_valid && (w_write == 3'(e))),
       .test_enable (scan_en),
       .gated_clk   (slot_clock)
     );
@@ -429,35 +484,46 @@ module chan_if (
     assign w_slot[e] = slot;
   end
 
-  assign w_pop   = w_valid && wready;
-  assign w_valid = (w_count != 3'd0);
-  assign {w_half, w_slot_last, wdata} = w_slot[w_read];
+  assign w_taken     = w_shown && wready_q;
+  assign w_count_new = w_count + {3'd0, pe_w_valid} - {3'd0, w_taken};
+  assign w_show      = wready_q ? w_next : w_read;
+  assign w_valid     = wready_q ? w_next_valid : w_held_valid;
+
+  assign {w_half, w_slot_last, wdata} = w_slot[w_show];
 
   // The slots have no reset, so WLAST is held low while no beat is offered;
   // after reset it would else be unknown until the first write.
-  assign wlast   = w_valid && w_slot_last;
-  assign wstrb   = {{8{w_half[1]}}, {8{w_half[0]}}};
+  assign wlast = w_valid && w_slot_last;
+  assign wstrb = {{8{w_half[1]}}, {8{w_half[0]}}};
 
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
-      w_count <= 3'd0;
+      w_held_valid <= 1'b0;
+      w_next_valid <= 1'b0;
     end else begin
-      w_count <= w_count + {2'd0, pe_w_valid} - {2'd0, w_pop};
+      w_held_valid <= (w_count_new != 4'd0);
+      w_next_valid <= w_valid ? (w_count_new >= 4'd2) : (w_count_new != 4'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_write <= 2'd0;
-      w_read  <= 2'd0;
+      w_write <= 3'd0;
+      w_read  <= 3'd0;
+      w_next  <= 3'd0;
+      w_count <= 4'd0;
+      w_shown <= 1'b0;
     end else begin
-      w_write <= w_write + {1'b0, pe_w_valid};
-      w_read  <= w_read + {1'b0, w_pop};
+      w_write <= w_write + {2'd0, pe_w_valid};
+      w_read  <= w_read + {2'd0, w_taken};
+      w_next  <= w_read + {2'd0, w_taken} + {2'd0, w_valid};
+      w_count <= w_count_new;
+      w_shown <= w_valid;
     end
   end
 
-  assign pe_aw_credit = aw_pop;
-  assign pe_w_credit  = w_pop;
+  assign pe_aw_credit = aw_taken;
+  assign pe_w_credit  = w_taken;
 
   // ---- Responses and outstanding counts ----
   logic       b_valid;
@@ -466,16 +532,8 @@ module chan_if (
   logic [7:0] reads_open;
   logic       read_done;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      b_valid <= 1'b0;
-      b_error <= 1'b0;
-    end else begin
-      b_valid <= bvalid && bready;
-      b_error <= bvalid && bready && bresp[1];
-    end
-  end
-
+  assign b_valid   = b_seen && awake_q;
+  assign b_error   = b_valid && b_seen_error;
   assign read_done = r_valid && r_last;
 
   always_ff @(posedge clk) begin
@@ -486,14 +544,15 @@ module chan_if (
       idle        <= 1'b1;
     end else begin
       writes_open <= writes_open + {9'd0, pe_aw_valid} - {9'd0, b_valid};
-      reads_open  <= reads_open + {7'd0, ar_pop} - {7'd0, read_done};
+      reads_open  <= reads_open + {7'd0, ar_taken} - {7'd0, read_done};
       if (job_start) begin
         bus_error <= 1'b0;
       end else if ((r_valid && r_error) || b_error) begin
         bus_error <= 1'b1;
       end
-      idle <= (writes_open == 10'd0) && (reads_open == 8'd0) && !ar_valid && !ar_skid_valid &&
-              (aw_count == 2'd0) && !aw_valid && !w_valid && !pe_aw_valid && !pe_w_valid;
+      idle <= (writes_open == 10'd0) && (reads_open == 8'd0) && (ar_count == 2'd0) &&
+              (aw_queue_count == 2'd0) && (aw_count == 2'd0) && (w_count == 4'd0) &&
+              !pe_aw_valid && !pe_w_valid;
     end
   end
 
@@ -506,11 +565,19 @@ module chan_if (
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
-      assert (!(pe_aw_valid && !aw_load && aw_count == 2'(AW_QUEUE)));
-      assert (!(pe_w_valid && !w_pop && w_count == 3'(W_SLOTS)));
+      assert (!(pe_aw_valid && !aw_move && aw_queue_count == 2'(AW_QUEUE)));
+      assert (!(pe_w_valid && !w_taken && w_count == 4'(W_SLOTS)));
       assert (!(b_valid && writes_open == 10'd0));
-      assert (!(read_done && reads_open == 8'd0 && !ar_pop));
+      assert (!(read_done && reads_open == 8'd0 && !ar_taken));
     end
   end
+
+  // AXI: a valid, once shown, stays with its payload until the handshake
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n || !checks_on)
+                   arvalid && !arready |=> arvalid && $stable({arid, araddr, arlen}));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n || !checks_on)
+                   awvalid && !awready |=> awvalid && $stable({awid, awaddr, awlen}));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n || !checks_on)
+                   wvalid && !wready |=> wvalid && $stable({wdata, wstrb, wlast}));
 
 endmodule
