@@ -466,6 +466,135 @@ def ids_case():
     return case
 
 
+# ---- Run slot cases ----
+
+def sensitive_runs(case, rng, channels, lengths, columns=96, shared=1, note=""):
+    """One A row with a run on each given channel; the B rows share order-sensitive columns."""
+    a_values = [moderate(rng) for _ in channels]
+    shared_columns = sorted(rng.sample(range(columns, columns + 16), shared))
+    values = {}
+    for column in shared_columns:
+        present = list(range(len(channels)))
+        # a pairwise tree over whole groups of 8 equals the two-pass order, so drop runs of group 0
+        if len(channels) > model.TREE_LEAVES:
+            for run in rng.sample(range(model.TREE_LEAVES), rng.choice((1, 3))):
+                present.remove(run)
+        values[column] = sensitive_column(rng, a_values, present)
+    runs = []
+    for run, channel in enumerate(channels):
+        elements = random_row(rng, rng.randint(*lengths), columns)
+        elements += [(column, values[column][run]) for column in shared_columns if run in values[column]]
+        runs.append((channel, a_values[run], elements))
+    add_runs(case, runs, note)
+
+
+def interleave_pes(case, sequences):
+    """Rows of PE p follow sequences[p]; each item adds one A row."""
+    for items in zip(*sequences):
+        for item in items:
+            item()
+
+
+def lane_full_case():
+    rng = random.Random(12)
+    case = Case("lane_full", "Eight 8-run rows a lane, a ninth held, rows with no runs while slots are full")
+
+    def eight(pe, index):
+        return lambda: sensitive_runs(case, rng, [(run + index + pe) % 4 for run in range(8)], (3, 9),
+                                      note="8 runs")
+
+    def empty():
+        return lambda: case.add_a_row([], "no runs")
+
+    def single(pe):
+        return lambda: sensitive_runs(case, rng, [pe], (4, 12), shared=0, note="1 run")
+
+    sequences = []
+    for pe in range(4):
+        sequence = [eight(pe, i) for i in range(16)] + [empty(), empty()]
+        sequence += [eight(pe, i) for i in range(4)] + [empty() for _ in range(4)]
+        sequence += [eight(pe, i) for i in range(4)] + [single(pe), single(pe)]
+        sequences.append(sequence)
+    interleave_pes(case, sequences)
+    case.remarks.append("Each PE gets 16 rows of 8 runs, enough for 64 run slots in both lanes, then 2 rows "
+                        "with no runs, 4 rows of 8 runs, 4 rows with no runs, 4 rows of 8 runs and 2 rows of "
+                        "one run. With B data slowed every lane is full and the ninth row of 8 runs waits.")
+    case.remarks.append("Every row of 8 runs has one column in all its runs whose sum differs in any other "
+                        "order of additions.")
+    return case
+
+
+def wrap_case():
+    rng = random.Random(13)
+    case = Case("wrap", "Rows of 7, 9 and 32 runs past slot 63, 33-run rows between 32-run rows, long rows")
+    long_rows = [[case.add_b_row(channel, random_row(rng, length, 1024)) for length in (300, 400)]
+                 for channel in range(4)]
+    pattern = [7, 9, 32, 33, 32, 7, 9, 9, "long", 32, 7, 33, 32, 9, "long", 7, 9, 32, 32, 7, "long", 9, 33, 32]
+
+    def item(pe, kind):
+        if kind == "long":
+            def add():
+                channel = rng.randrange(4)
+                runs = [(long_rows[channel][0], moderate(rng)), (long_rows[(channel + 1) % 4][1], moderate(rng))]
+                runs.append((case.add_b_row((channel + 2) % 4, random_row(rng, 24, 1024)), moderate(rng)))
+                case.add_a_row(sorted(runs), "3 runs, B rows of 300, 400 and 24 elements")
+            return add
+        if kind == 33:
+            return lambda: add_runs(case, [(run % 4, moderate(rng), random_row(rng, 2, 96)) for run in range(33)],
+                                    "33 runs, overflow")
+        return lambda: sensitive_runs(case, rng, [(run + pe) % 4 for run in range(kind)],
+                                      (2, 6) if kind == 32 else (3, 8), note=f"{kind} runs")
+
+    sequences = [[item(pe, pattern[(i + 5 * pe) % len(pattern)]) for i in range(len(pattern))] for pe in range(4)]
+    interleave_pes(case, sequences)
+    case.remarks.append("Each PE gets the same 24 rows in a turned order, so the slot blocks of the lanes pass "
+                        "slot 63 at different rows and two-pass rows of 9 and 32 runs straddle it. Rows of 32, "
+                        "33 and 32 runs follow each other, so two 32-run rows can hold slots s and s + 32 of "
+                        "one lane at once.")
+    case.remarks.append("The rows of three runs read B rows of 300 and 400 elements in 16-beat pieces behind "
+                        "rows that have taken the low slots.")
+    return case
+
+
+def late_case():
+    rng = random.Random(14)
+    case = Case("late", "First rows of every PE with their B rows on channel 3, later rows on channels 0 to 2")
+    sequences = []
+    for pe in range(4):
+        sequence = [lambda: sensitive_runs(case, rng, [3] * 8, (3, 9), shared=2, note="8 runs on channel 3")]
+        for i in range(19):
+            runs = 8 if i % 3 else 5
+            sequence.append(lambda runs=runs: sensitive_runs(case, rng, [rng.randrange(3) for _ in range(runs)],
+                                                             (3, 9), note=f"{runs} runs on channels 0 to 2"))
+        sequences.append(sequence)
+    interleave_pes(case, sequences)
+    case.remarks.append("Rows 0 to 3 read every B row table entry from channel 3, and no later row reads "
+                        "channel 3, so a slow B table on channel 3 brings their entries in after later rows "
+                        "have taken run slots and received their data.")
+    return case
+
+
+def pressure_case():
+    rng = random.Random(15)
+    case = Case("pressure", "PE 0 fed from four channels at once, 16-beat B rows")
+    sequences = [[] for _ in range(4)]
+    for i in range(16):
+        sequences[0].append(lambda i=i: sensitive_runs(case, rng, [(run + i) % 4 for run in range(8)], (47, 47),
+                                                       columns=960, note="8 runs of 48 elements"))
+        for pe in range(1, 4):
+            if i % 4 == pe:
+                sequences[pe].append(lambda pe=pe: sensitive_runs(case, rng, [pe, (pe + 1) % 4], (1, 4),
+                                                                  shared=0, note="2 short runs"))
+            else:
+                sequences[pe].append(lambda: case.add_a_row([], "no runs"))
+    interleave_pes(case, sequences)
+    case.remarks.append("PE 0 gets 16 rows of 8 runs of 48 elements (16 beats, 47 random columns and one "
+                        "shared one), spread over the four channels, and the other PEs almost nothing, so at "
+                        "a short read latency four channels feed one return port, which fills the reorder "
+                        "buffer partitions of PE 0 and uses up the credits of its lanes.")
+    return case
+
+
 # ---- Layout ----
 
 def page_round(size):
@@ -635,7 +764,8 @@ def write_case(case):
 def main():
     cases = [workload_case(), order_case(), long_case(), empty_case(), special_case(), fill_case(),
              small_case("small", 7, 0x01000), small_case("small2", 8, 0x40000),
-             stall_case(), ids_case()]
+             stall_case(), ids_case(), lane_full_case(), wrap_case(), late_case(),
+             pressure_case()]
     jobs = {}
     configs = {}
     for case in cases:
