@@ -45,6 +45,7 @@ module axi_memory (
   localparam int FIRST_ID  = 3;
   localparam int ID_RECENT = 8;
   localparam int ID_MARGIN = 16;
+  localparam int ROB_BEATS = 128;
 
   localparam int ID_FREE   = 0;
   localparam int ID_OPEN   = 1;
@@ -53,8 +54,10 @@ module axi_memory (
   logic [127:0] mem [0:WORDS-1];
 
   // ---- Knobs ----
-  // data_delay is added to the latency of B data bursts (IDs 3 to 63) only;
-  // write_stall holds awready and wready low in that percentage of cycles on top of stall_percent.
+  // data_delay is added to the latency of B data bursts (IDs 3 to 63) only, table_delay to that of B table
+  // bursts (ID 2). write_stall holds awready and wready low in that percentage of cycles on top of
+  // stall_percent. toggle_ready turns arready, awready and wready over every cycle and holds all three low
+  // for 100 to 299 cycles at random starts, about one in 500 cycles.
   int unsigned latency_min    = 64;
   int unsigned latency_max    = 128;
   bit          younger_first  = 1'b0;
@@ -65,6 +68,9 @@ module axi_memory (
   int unsigned random_state   = 32'h1234_5678;
   int unsigned data_delay     = 0;
   int unsigned write_stall    = 0;
+  int unsigned table_delay    = 0;
+  bit          toggle_ready   = 1'b0;
+  bit          hold_ready     = 1'b0;
 
   // ---- Write window of the current job ----
   bit          window_valid  = 1'b0;
@@ -85,6 +91,11 @@ module axi_memory (
   int unsigned     open_writes     = 0;
   int unsigned     outstanding     = 0;
   int unsigned     max_outstanding = 0;
+  int unsigned     aw_count        = 0;
+  int unsigned     rob_beats       = 0;
+  int unsigned     max_rob_beats   = 0;
+  int unsigned     w_streak        = 0;
+  int unsigned     max_w_streak    = 0;
   bit              w_partial       = 1'b0;
   longint unsigned last_b_cycle    = 0;
 
@@ -126,6 +137,24 @@ module axi_memory (
   bit reset_seen     = 1'b0;
   bit previous_rst_n = 1'b0;
 
+  // ---- Ready pattern ----
+  bit          ready_phase  = 1'b0;
+  int unsigned stretch_left = 0;
+
+  // ---- Requests shown without a handshake ----
+  bit           ar_waiting = 1'b0;
+  logic [5:0]   ar_id_held;
+  logic [39:0]  ar_address_held;
+  logic [7:0]   ar_length_held;
+  bit           aw_waiting = 1'b0;
+  logic [5:0]   aw_id_held;
+  logic [39:0]  aw_address_held;
+  logic [7:0]   aw_length_held;
+  bit           w_waiting  = 1'b0;
+  logic [127:0] w_data_held;
+  logic [15:0]  w_strobe_held;
+  logic         w_last_held;
+
   // ---- Outputs ----
   // Valids and readies are held low while rst_n is low, as AXI4 asks of a subordinate in reset.
   logic awready_register;
@@ -151,6 +180,10 @@ module axi_memory (
     random_state  = (seed == 0) ? 32'h9E37_79B9 : seed;
     data_delay    = 0;
     write_stall   = 0;
+    table_delay   = 0;
+    toggle_ready  = 1'b0;
+    hold_ready    = 1'b0;
+    stretch_left  = 0;
   endtask
 
   task automatic set_window(int unsigned table_base, int unsigned entries, int unsigned data_base,
@@ -171,6 +204,9 @@ module axi_memory (
     last_b_cycle    = 0;
     max_outstanding = 0;
     max_ids_open    = 0;
+    aw_count        = 0;
+    max_rob_beats   = 0;
+    max_w_streak    = 0;
     bresp_error_at  = 0;
     rresp_error_at  = 0;
     w_partial       = 1'b0;
@@ -326,7 +362,12 @@ module axi_memory (
     presented   = -1;
     streaming   = -1;
     outstanding = 0;
+    rob_beats   = 0;
     open_writes = 0;
+    w_streak    = 0;
+    ar_waiting  = 1'b0;
+    aw_waiting  = 1'b0;
+    w_waiting   = 1'b0;
     w_beat      = 0;
     aw_id_queue.delete();
     aw_word_queue.delete();
@@ -373,6 +414,29 @@ module axi_memory (
                          arvalid, awvalid, wvalid, rready, bready));
       previous_rst_n = 1'b1;
 
+      // Valid held until its handshake
+      if (ar_waiting && !(arvalid && arid == ar_id_held && araddr == ar_address_held && arlen == ar_length_held))
+        report($sformatf("AR id %0d address 0x%010h length %0d shown without arready, then arvalid %0b id %0d address 0x%010h length %0d",
+                         ar_id_held, ar_address_held, ar_length_held + 1, arvalid, arid, araddr, arlen + 1));
+      if (aw_waiting && !(awvalid && awid == aw_id_held && awaddr == aw_address_held && awlen == aw_length_held))
+        report($sformatf("AW id %0d address 0x%010h length %0d shown without awready, then awvalid %0b id %0d address 0x%010h length %0d",
+                         aw_id_held, aw_address_held, aw_length_held + 1, awvalid, awid, awaddr, awlen + 1));
+      if (w_waiting && !(wvalid && wdata == w_data_held && wstrb == w_strobe_held && wlast == w_last_held))
+        report($sformatf("W beat strobe 0x%04h last %0b shown without wready, then wvalid %0b strobe 0x%04h last %0b%s",
+                         w_strobe_held, w_last_held, wvalid, wstrb, wlast, (wdata != w_data_held) ? ", data changed" : ""));
+      ar_waiting      = arvalid && !arready_register;
+      ar_id_held      = arid;
+      ar_address_held = araddr;
+      ar_length_held  = arlen;
+      aw_waiting      = awvalid && !awready_register;
+      aw_id_held      = awid;
+      aw_address_held = awaddr;
+      aw_length_held  = awlen;
+      w_waiting       = wvalid && !wready_register;
+      w_data_held     = wdata;
+      w_strobe_held   = wstrb;
+      w_last_held     = wlast;
+
       // R handshake
       if (rvalid_register) begin
         if (!rready) begin
@@ -381,6 +445,8 @@ module axi_memory (
           burst_sent[presented]++;
           r_beats++;
           outstanding--;
+          if (burst_id[presented] >= 6'd2)
+            rob_beats--;
           if (burst_sent[presented] > burst_len[presented]) begin
             burst_valid[presented] = 1'b0;
             id_served[burst_id[presented]]++;
@@ -421,13 +487,21 @@ module axi_memory (
           burst_len[slot]   = arlen;
           burst_sent[slot]  = 0;
           burst_ready[slot] = cycle + latency_min + (next_random() % (latency_max - latency_min + 1)) +
-                              ((arid >= 6'(FIRST_ID)) ? data_delay : 0);
+                              ((arid >= 6'(FIRST_ID)) ? data_delay : 0) + ((arid == 6'd2) ? table_delay : 0);
           burst_age[slot]   = age_counter++;
           burst_order[slot] = id_issued[arid]++;
           ar_count++;
           outstanding += arlen + 1;
           if (outstanding > max_outstanding)
             max_outstanding = outstanding;
+          if (arid >= 6'd2) begin
+            rob_beats += arlen + 1;
+            if (rob_beats > max_rob_beats)
+              max_rob_beats = rob_beats;
+            if (rob_beats > ROB_BEATS)
+              report($sformatf("%0d read beats of IDs 2 to 63 outstanding, more than the %0d of the reorder buffer",
+                               rob_beats, ROB_BEATS));
+          end
         end
       end
 
@@ -442,12 +516,16 @@ module axi_memory (
         aw_word_queue.push_back({12'h0, awaddr[19:4]});
         aw_len_queue.push_back(awlen);
         open_writes++;
+        aw_count++;
       end
 
       // W handshake
       if (wvalid && wready_register) begin
         int unsigned word;
         bit          last_beat;
+        w_streak++;
+        if (w_streak > max_w_streak)
+          max_w_streak = w_streak;
         word      = aw_word_queue[0] + w_beat;
         last_beat = (w_beat == aw_len_queue[0]);
         check_write(aw_id_queue[0], word, wstrb, last_beat);
@@ -474,6 +552,8 @@ module axi_memory (
         end else begin
           w_beat++;
         end
+      end else begin
+        w_streak = 0;
       end
 
       // B handshake
@@ -519,9 +599,15 @@ module axi_memory (
       end
 
       // Address and data readies
-      arready_register <= !stall();
-      awready_register <= !write_stalled();
-      wready_register  <= (aw_len_queue.size() != 0) && !write_stalled();
+      ready_phase = !ready_phase;
+      if (stretch_left != 0)
+        stretch_left--;
+      else if (toggle_ready && (next_random() % 500) == 0)
+        stretch_left = 100 + next_random() % 200;
+      arready_register <= !stall() && !hold_ready && stretch_left == 0 && (!toggle_ready || ready_phase);
+      awready_register <= !write_stalled() && !hold_ready && stretch_left == 0 && (!toggle_ready || ready_phase);
+      wready_register  <= (aw_len_queue.size() != 0) && !write_stalled() && !hold_ready && stretch_left == 0 &&
+                          (!toggle_ready || !ready_phase);
     end
   end
 
