@@ -480,6 +480,63 @@ module spgemm_tile_tb;
     endcase
   endtask
 
+  task automatic memory_set_table_delay(int c, int unsigned delay);
+    case (c)
+      0:       g_memory[0].u_memory.table_delay = delay;
+      1:       g_memory[1].u_memory.table_delay = delay;
+      2:       g_memory[2].u_memory.table_delay = delay;
+      default: g_memory[3].u_memory.table_delay = delay;
+    endcase
+  endtask
+
+  task automatic memory_set_toggle(int c, bit toggle);
+    case (c)
+      0:       g_memory[0].u_memory.toggle_ready = toggle;
+      1:       g_memory[1].u_memory.toggle_ready = toggle;
+      2:       g_memory[2].u_memory.toggle_ready = toggle;
+      default: g_memory[3].u_memory.toggle_ready = toggle;
+    endcase
+  endtask
+
+  task automatic memory_hold_all(bit hold);
+    g_memory[0].u_memory.hold_ready = hold;
+    g_memory[1].u_memory.hold_ready = hold;
+    g_memory[2].u_memory.hold_ready = hold;
+    g_memory[3].u_memory.hold_ready = hold;
+  endtask
+
+  function automatic int unsigned memory_max_rob_beats(int c);
+    case (c)
+      0:       return g_memory[0].u_memory.max_rob_beats;
+      1:       return g_memory[1].u_memory.max_rob_beats;
+      2:       return g_memory[2].u_memory.max_rob_beats;
+      default: return g_memory[3].u_memory.max_rob_beats;
+    endcase
+  endfunction
+
+  function automatic int unsigned memory_max_w_streak(int c);
+    case (c)
+      0:       return g_memory[0].u_memory.max_w_streak;
+      1:       return g_memory[1].u_memory.max_w_streak;
+      2:       return g_memory[2].u_memory.max_w_streak;
+      default: return g_memory[3].u_memory.max_w_streak;
+    endcase
+  endfunction
+
+  function automatic int unsigned total_aw_count();
+    return g_memory[0].u_memory.aw_count + g_memory[1].u_memory.aw_count +
+           g_memory[2].u_memory.aw_count + g_memory[3].u_memory.aw_count;
+  endfunction
+
+  // Valids shown at the ports, to tell that requests wait behind held readies
+  function automatic int unsigned valids_shown();
+    int unsigned shown;
+    shown = 0;
+    for (int c = 0; c < 4; c++)
+      shown += int'(arvalid[c]) + int'(awvalid[c]) + int'(wvalid[c]);
+    return shown;
+  endfunction
+
   function automatic int unsigned memory_max_ids(int c);
     case (c)
       0:       return g_memory[0].u_memory.max_ids_open;
@@ -1637,6 +1694,54 @@ module spgemm_tile_tb;
     if (total_ar_count() != reads_before)
       fail("reads issued after both resets without a new START");
 
+    // Both resets, then rst_n alone, while requests wait behind held readies
+    load_case("lane_full");
+    memory_configure_all(64, 128, 1'b0, 1'b1, 0, 31);
+    for (int pass = 0; pass < 2; pass++) begin
+      int unsigned writes_before;
+      poison_results();
+      program_job();
+      start_job(1'b1);
+      deadline = core_cycle + 20000;
+      while (total_w_beats() == 0 && core_cycle < deadline)
+        hclk_wait(1);
+      memory_hold_all(1'b1);
+      clk_wait(60);
+      if (valids_shown() == 0)
+        fail("no AR, AW or W shown after 60 cycles of held readies in mid-job");
+      if (pass == 1)
+        $display("%s: %0d valids shown behind held readies before a one-cycle rst_n pulse", test_name,
+                 valids_shown());
+      else
+        $display("%s: %0d valids shown behind held readies before both resets", test_name, valids_shown());
+      reads_before  = total_ar_count();
+      writes_before = total_aw_count();
+      if (pass == 1) begin
+        core_reset_pulse(1);
+      end else begin
+        fork
+          core_reset_pulse(3);
+          begin
+            hresetn = 1'b0;
+            ahb_drive_idle();
+            hclk_wait(3);
+            hresetn = 1'b1;
+          end
+        join
+      end
+      clk_wait(20);
+      memory_hold_all(1'b0);
+      hclk_wait(20);
+      wait_core_reset_seen(1'b0, 40);
+      clk_wait(400);
+      ahb_read(STATUS, status);
+      if (status != 0)
+        fail($sformatf("STATUS 0x%08h after a reset behind held readies, expected 0", status));
+      if (total_ar_count() != reads_before || total_aw_count() != writes_before)
+        fail($sformatf("%0d reads and %0d writes issued after a reset behind held readies, with no START",
+                       total_ar_count() - reads_before, total_aw_count() - writes_before));
+    end
+
     // A new job after the resets
     run_job(20000);
   endtask
@@ -1712,6 +1817,28 @@ module spgemm_tile_tb;
     ahb_reset_pulse(1);
     ahb_check(A_TABLE_LO, 32'h0001_2000, 32'hFFFF_FFFF, "written in the first cycle after hresetn");
     wait_irq(20000);
+    check_job(1'b1);
+    clear_status();
+
+    // hresetn in mid-traffic while requests wait behind held readies
+    load_case("lane_full");
+    memory_configure_all(64, 128, 1'b0, 1'b1, 0, 32);
+    poison_results();
+    program_job();
+    start_job(1'b1);
+    deadline = core_cycle + 20000;
+    while (total_w_beats() == 0 && core_cycle < deadline)
+      hclk_wait(1);
+    memory_hold_all(1'b1);
+    clk_wait(60);
+    if (valids_shown() == 0)
+      fail("no AR, AW or W shown after 60 cycles of held readies in mid-job");
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, CTRL, 32'h2, OKAY));
+    ahb_reset_pulse(3);
+    clk_wait(200);
+    memory_hold_all(1'b0);
+    wait_irq(30000);
     check_job(1'b1);
     clear_status();
   endtask
@@ -1910,8 +2037,12 @@ module spgemm_tile_tb;
     for (int c = 0; c < 4; c++)
       memory_set_data_delay(c, 300);
     run_job(60000);
-    for (int c = 0; c < 4; c++)
+    for (int c = 0; c < 4; c++) begin
       $display("%s: channel %0d, at most %0d B data IDs in use", test_name, c, memory_max_ids(c));
+      if (memory_max_ids(c) != 61)
+        fail($sformatf("channel %0d: at most %0d B data IDs in use, all 61 expected with rows waiting", c,
+                       memory_max_ids(c)));
+    end
   endtask
 
   task automatic test_random();
@@ -1963,6 +2094,56 @@ module spgemm_tile_tb;
     clear_status();
   endtask
 
+  // Run slots, port stages and buffers at their limits
+  task automatic test_slots();
+    watchdog_ns = 250000.0;
+
+    // Eight rows a lane held by slow B data, then a slow channel
+    load_case("lane_full");
+    memory_configure_all(64, 128, 1'b0, 1'b1, 0, 41);
+    for (int c = 0; c < 4; c++)
+      memory_set_data_delay(c, 300);
+    run_job(40000);
+    $display("%s: job of case %s took %0d cycles", test_name, case_name, last_write_response() - start_cycle);
+    for (int c = 0; c < 4; c++)
+      $display("%s: channel %0d, at most %0d B data IDs in use", test_name, c, memory_max_ids(c));
+    memory_configure_all(64, 128, 1'b1, 1'b1, 0, 42);
+    memory_configure(2, 400, 500, 1'b1, 1'b1, 0, 43);
+    run_job(40000);
+    $display("%s: job of case %s took %0d cycles", test_name, case_name, last_write_response() - start_cycle);
+
+    // Slot blocks past slot 63
+    load_case("wrap");
+    memory_configure_all(64, 128, 1'b0, 1'b1, 0, 44);
+    run_job(40000);
+    $display("%s: job of case %s took %0d cycles", test_name, case_name, last_write_response() - start_cycle);
+    for (int c = 0; c < 4; c++)
+      $display("%s: channel %0d, at most %0d W beats in consecutive cycles", test_name, c,
+               memory_max_w_streak(c));
+
+    // B table entries of the first rows late on channel 3, then readies turned over every cycle and held for
+    // long stretches
+    load_case("late");
+    memory_configure_all(64, 128, 1'b0, 1'b1, 0, 46);
+    memory_set_table_delay(3, 600);
+    run_job(40000);
+    $display("%s: job of case %s took %0d cycles", test_name, case_name, last_write_response() - start_cycle);
+    memory_configure_all(64, 128, 1'b0, 1'b1, 0, 45);
+    for (int c = 0; c < 4; c++)
+      memory_set_toggle(c, 1'b1);
+    run_job(60000);
+    $display("%s: job of case %s took %0d cycles", test_name, case_name, last_write_response() - start_cycle);
+
+    // Four channels feeding PE 0 at a short latency
+    load_case("pressure");
+    memory_configure_all(2, 6, 1'b0, 1'b1, 0, 47);
+    run_job(40000);
+    $display("%s: job of case %s took %0d cycles", test_name, case_name, last_write_response() - start_cycle);
+    for (int c = 0; c < 4; c++)
+      $display("%s: channel %0d, at most %0d read beats of B tables and data outstanding", test_name, c,
+               memory_max_rob_beats(c));
+  endtask
+
   // ---- Main ----
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1981,6 +2162,7 @@ module spgemm_tile_tb;
       "regs":       test_regs();
       "latency":    test_latency();
       "random":     test_random();
+      "slots":      test_slots();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     clk_wait(20);
