@@ -14,17 +14,17 @@ module lane (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         adm_last,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [4:0]   adm_slot,
+  output logic [5:0]   adm_slot,
 
   input  logic         run_valid,
-  input  logic [4:0]   run_slot,
+  input  logic [5:0]   run_slot,
   input  logic [15:0]  run_value,
   input  logic [1:0]   run_channel,
 
   input  logic         lbeat_valid,
   output logic         lbeat_ready,
   input  logic         lbeat_desc,
-  input  logic [4:0]   lbeat_slot,
+  input  logic [5:0]   lbeat_slot,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] lbeat_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -34,7 +34,7 @@ module lane (
   output logic [1:0]   dreq_channel,
   output logic [31:0]  dreq_offset,
   output logic [10:0]  dreq_length,
-  output logic [4:0]   dreq_slot,
+  output logic [5:0]   dreq_slot,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -63,7 +63,8 @@ module lane (
   end
   /* verilator lint_on PROCASSINIT */
 
-  localparam int          ROWS          = 5;
+  localparam int          ROWS          = 9;
+  localparam int          SLOTS         = 64;
   localparam int          PASS_DEPTH    = 4;
   localparam logic [1:0]  KIND_START    = 2'd0;
   localparam logic [1:0]  KIND_ELEMENT  = 2'd1;
@@ -79,8 +80,8 @@ module lane (
   localparam logic [1:0]  SCHEDULE_NEXT = 2'd2;
   localparam logic [1:0]  SCHEDULE_WAIT = 2'd3;
 
-  function automatic logic [2:0] next_row(input logic [2:0] row);
-    next_row = (row == 3'(ROWS - 1)) ? 3'd0 : row + 3'd1;
+  function automatic logic [3:0] next_row(input logic [3:0] row);
+    next_row = (row == 4'(ROWS - 1)) ? 4'd0 : row + 4'd1;
   endfunction
 
   // ---- Row ring ----
@@ -91,17 +92,17 @@ module lane (
   logic        row_overflow [ROWS];
   logic        row_reserved [ROWS];
 
-  logic [2:0]  admit_row;
-  logic [2:0]  row_count;
-  logic [5:0]  slot_used;
-  logic [4:0]  slot_head;
+  logic [3:0]  admit_row;
+  logic [3:0]  row_count;
+  logic [6:0]  slot_used;
+  logic [5:0]  slot_head;
   logic [5:0]  admit_slots;
   logic        admit;
 
   // admission
   always_comb begin
     admit_slots = (adm_runs > 6'd32) ? 6'd0 : adm_runs;
-    adm_ready   = (row_count != 3'(ROWS)) && ({1'b0, slot_used} + {1'b0, admit_slots} <= 7'd32);
+    adm_ready   = (row_count != 4'(ROWS)) && ({1'b0, slot_used} + {2'b0, admit_slots} <= 8'(SLOTS));
     adm_slot    = slot_head;
     admit       = adm_valid && adm_ready;
   end
@@ -111,30 +112,21 @@ module lane (
   // The word of a slot holds the B row offset until the data request is
   // issued, then the next queue position (bits 9:0) and the elements still
   // to arrive (bits 20:10).
-  logic [15:0] run_table_value   [32];
-  logic [1:0]  run_table_channel [32];
-  logic [10:0] run_table_length  [32];
-  logic [31:0] run_table_word    [32];
-  logic [31:0] run_table_desc;
-  logic [31:0] run_table_done;
+  logic [15:0]      run_table_value   [SLOTS];
+  logic [1:0]       run_table_channel [SLOTS];
+  logic [10:0]      run_table_length  [SLOTS];
+  logic [31:0]      run_table_word    [SLOTS];
+  logic [SLOTS-1:0] run_table_desc;
+  logic [SLOTS-1:0] run_table_done;
 
-  // Reservation and leaf start-up share one read port for the lengths. A
-  // leaf start-up takes it only in the cycle it loads the leaf, and the
-  // reservation step waits that cycle.
-  logic        table_schedule;
-  logic [4:0]  table_slot;
+  // Each reader of the table has its own read port, selected by a register
+  // or by the beat buffer's head alone: a 64-to-1 read behind a shared
+  // select would be the longest path of the lane.
   logic [10:0] table_length;
-
-  // The words, values and channels have one read port: a data beat reads
-  // its run in the cycle it is taken, a data request step in any other cycle.
-  // The beat claims the port whenever it could be taken, so that the address
-  // does not wait for the insert stall. A request step leaves its word write
-  // in a register, so that it waits only for the read port.
-  logic        port_claim;
-  logic [4:0]  port_slot;
-  logic [31:0] port_word;
-  logic [15:0] port_value;
-  logic [1:0]  port_channel;
+  logic [10:0] schedule_length;
+  logic [31:0] request_word;
+  logic [1:0]  request_channel;
+  logic [15:0] beat_value;
 
   logic [10:0] desc_length;
   logic        desc_take;
@@ -147,14 +139,14 @@ module lane (
   // ---- Reservation ----
 
   logic [2:0]  reserve_state;
-  logic [4:0]  reserve_first;
-  logic [2:0]  reserve_row;
-  logic [2:0]  reserve_pending;
+  logic [5:0]  reserve_first;
+  logic [3:0]  reserve_row;
+  logic [3:0]  reserve_pending;
   logic [5:0]  reserve_run;
   logic [10:0] reserve_sum;
   logic        reserve_over;
   logic [9:0]  reserve_position;
-  logic [4:0]  reserve_slot;
+  logic [5:0]  reserve_slot;
   logic [5:0]  reserve_runs;
   logic [11:0] reserve_next_sum;
   logic        reserve_scan_end;
@@ -168,9 +160,9 @@ module lane (
   logic        reserve_desc_take;
   logic        reserve_issue_step;
   logic        dreq_load;
-  logic        issue_port_free;
+  logic        issue_write_free;
   logic        issue_write_valid;
-  logic [4:0]  issue_write_slot;
+  logic [5:0]  issue_write_slot;
   logic [20:0] issue_write_word;
   logic [10:0] issue_length;
 
@@ -182,13 +174,12 @@ module lane (
     reserve_need       = (reserve_runs > 6'd8) ? {reserve_sum[9:0], 1'b0} : reserve_sum;
     queue_used         = queue_alloc - queue_free;
     reserve_room       = ({1'b0, queue_used} + {1'b0, reserve_need}) <= 12'd1024;
-    reserve_desc_take  = (reserve_state == RESERVE_SCAN) && !reserve_scan_end && run_table_desc[reserve_slot] &&
-                         !table_schedule;
+    reserve_desc_take  = (reserve_state == RESERVE_SCAN) && !reserve_scan_end && run_table_desc[reserve_slot];
     issue_length       = table_length;
-    issue_port_free    = !port_claim && !table_schedule && (!issue_write_valid || !beat_fresh);
-    dreq_load          = (reserve_state == RESERVE_ISSUE) && (reserve_run != reserve_runs) && issue_port_free &&
+    issue_write_free   = !issue_write_valid || !beat_fresh;
+    dreq_load          = (reserve_state == RESERVE_ISSUE) && (reserve_run != reserve_runs) && issue_write_free &&
                          (issue_length != 11'd0) && (!dreq_valid || dreq_ready);
-    reserve_issue_step = (reserve_state == RESERVE_ISSUE) && (reserve_run != reserve_runs) && issue_port_free &&
+    reserve_issue_step = (reserve_state == RESERVE_ISSUE) && (reserve_run != reserve_runs) && issue_write_free &&
                          ((issue_length == 11'd0) || dreq_load);
     reserve_done       = ((reserve_state == RESERVE_ROOM) && reserve_overflow) ||
                          ((reserve_state == RESERVE_ISSUE) && (reserve_run == reserve_runs) && !issue_write_valid);
@@ -198,11 +189,11 @@ module lane (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve_state <= RESERVE_IDLE;
-      reserve_row   <= 3'd0;
+      reserve_row   <= 4'd0;
     end else begin
       case (reserve_state)
         RESERVE_IDLE: begin
-          if (reserve_pending != 3'd0)
+          if (reserve_pending != 4'd0)
             reserve_state <= RESERVE_SCAN;
         end
         RESERVE_SCAN: begin
@@ -237,7 +228,7 @@ module lane (
       RESERVE_SCAN: begin
         if (reserve_desc_take) begin
           reserve_run  <= reserve_run + 6'd1;
-          reserve_slot <= reserve_slot + 5'd1;
+          reserve_slot <= reserve_slot + 6'd1;
           if (reserve_next_sum > 12'd1024)
             reserve_over <= 1'b1;
           else
@@ -252,7 +243,7 @@ module lane (
       default: begin
         if (reserve_issue_step) begin
           reserve_run      <= reserve_run + 6'd1;
-          reserve_slot     <= reserve_slot + 5'd1;
+          reserve_slot     <= reserve_slot + 6'd1;
           reserve_position <= reserve_position + issue_length[9:0];
         end
       end
@@ -272,8 +263,8 @@ module lane (
 
   always_ff @(posedge clk) begin
     if (dreq_load) begin
-      dreq_channel <= port_channel;
-      dreq_offset  <= port_word;
+      dreq_channel <= request_channel;
+      dreq_offset  <= request_word;
       dreq_length  <= issue_length;
       dreq_slot    <= reserve_slot;
     end
@@ -282,7 +273,7 @@ module lane (
   // ---- Insert: beat register ----
 
   logic         beat_valid;
-  logic [4:0]   beat_slot;
+  logic [5:0]   beat_slot;
   logic [119:0] beat_data;
   logic [15:0]  beat_a;
   logic [9:0]   beat_position;
@@ -311,12 +302,10 @@ module lane (
     beat_take         = lbeat_valid && !lbeat_desc && lbeat_ready;
     desc_take         = lbeat_valid && lbeat_desc && lbeat_ready;
     beat_update       = {beat_remaining - {9'd0, beat_count}, beat_position + {8'd0, beat_count}};
-    port_claim        = lbeat_valid && !lbeat_desc && (!beat_valid || beat_last_element);
-    port_slot         = port_claim ? lbeat_slot : reserve_slot;
-    port_word         = run_table_word[port_slot];
-    port_value        = run_table_value[port_slot];
-    port_channel      = run_table_channel[port_slot];
-    beat_word         = port_word[20:0];
+    beat_word         = run_table_word[lbeat_slot][20:0];
+    beat_value        = run_table_value[lbeat_slot];
+    request_word      = run_table_word[reserve_slot];
+    request_channel   = run_table_channel[reserve_slot];
     beat_new_count    = (beat_word[20:10] > 11'd3) ? 2'd3 : beat_word[11:10];
   end
 
@@ -351,7 +340,7 @@ module lane (
     if (beat_take) begin
       beat_slot     <= lbeat_slot;
       beat_data     <= lbeat_data[119:0];
-      beat_a        <= port_value;
+      beat_a        <= beat_value;
       beat_position  <= beat_word[9:0];
       beat_remaining <= beat_word[20:10];
       beat_count     <= beat_new_count;
@@ -372,7 +361,7 @@ module lane (
   logic [23:0] write_column;
   logic [63:0] write_entry;
   logic [9:0]  write_position;
-  logic [4:0]  write_slot;
+  logic [5:0]  write_slot;
   logic        write_last;
   logic        write_granted;
 
@@ -418,7 +407,7 @@ module lane (
   // The word has one write port. A beat's write-back goes first, then a
   // held request step, then a table entry, which waits while a step is held.
   logic        word_write;
-  logic [4:0]  word_slot;
+  logic [5:0]  word_slot;
   logic [31:0] word_data;
 
   always_comb begin
@@ -467,17 +456,17 @@ module lane (
   // entry and completion flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_table_desc <= 32'd0;
-      run_table_done <= 32'd0;
+      run_table_desc <= '0;
+      run_table_done <= '0;
     end else begin
-      for (int s = 0; s < 32; s++) begin
-        if (desc_take && (lbeat_slot == 5'(s))) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (desc_take && (lbeat_slot == 6'(s))) begin
           run_table_desc[s] <= 1'b1;
           run_table_done[s] <= (desc_length == 11'd0);
         end else begin
-          if (reserve_desc_take && (reserve_slot == 5'(s)))
+          if (reserve_desc_take && (reserve_slot == 6'(s)))
             run_table_desc[s] <= 1'b0;
-          if (write_granted && write_last && (write_slot == 5'(s)))
+          if (write_granted && write_last && (write_slot == 6'(s)))
             run_table_done[s] <= 1'b1;
         end
       end
@@ -722,7 +711,7 @@ module lane (
   // or a first-pass group written back, with the group and the row.
   logic [PASS_DEPTH-1:0] pass_last;
   logic [1:0]            pass_group [PASS_DEPTH];
-  logic [2:0]            pass_row   [PASS_DEPTH];
+  logic [3:0]            pass_row   [PASS_DEPTH];
   logic [1:0]            pass_write;
   logic [1:0]            pass_root;
   logic [1:0]            pass_read;
@@ -733,7 +722,7 @@ module lane (
   logic                  pass_pop;
   logic                  pass_space;
   logic                  root_end;
-  logic [2:0]            root_row;
+  logic [3:0]            root_row;
   logic                  queue_release;
   logic [10:0]           release_need;
 
@@ -768,17 +757,17 @@ module lane (
   // ---- Pass scheduler ----
 
   logic [1:0]  schedule_state;
-  logic [4:0]  schedule_first;
+  logic [5:0]  schedule_first;
   logic [9:0]  schedule_base;
   logic [9:0]  schedule_need;
-  logic [2:0]  schedule_row;
-  logic [2:0]  schedule_pending;
+  logic [3:0]  schedule_row;
+  logic [3:0]  schedule_pending;
   logic [1:0]  schedule_group;
   logic [3:0]  schedule_leaf;
   logic [3:0]  schedule_runs;
   logic        schedule_second;
   logic [9:0]  schedule_start;
-  logic [4:0]  schedule_slot;
+  logic [5:0]  schedule_slot;
   logic [5:0]  schedule_row_runs;
   logic        schedule_two_pass;
   logic        schedule_begin;
@@ -799,8 +788,7 @@ module lane (
     schedule_row_runs    = row_runs[schedule_row];
     schedule_two_pass    = !row_overflow[schedule_row] && (schedule_row_runs > 6'd8);
     schedule_need        = (schedule_row_runs > 6'd8) ? {row_size[schedule_row][8:0], 1'b0} : row_size[schedule_row][9:0];
-    schedule_slot        = schedule_first + {schedule_group, schedule_leaf[2:0]};
-    schedule_begin       = (schedule_state == SCHEDULE_IDLE) && (schedule_pending != 3'd0) &&
+    schedule_begin       = (schedule_state == SCHEDULE_IDLE) && (schedule_pending != 4'd0) &&
                            row_reserved[schedule_row] && pass_space;
     schedule_left_runs   = schedule_row_runs - {1'b0, schedule_group + 2'd1, 3'd0};
     schedule_more_groups = ({1'b0, schedule_group + 2'd1, 3'd0} < schedule_row_runs) && (schedule_group != 2'd3);
@@ -814,14 +802,12 @@ module lane (
     end
 
     schedule_leaf_ready = leaf_idle[schedule_leaf[2:0]] && (schedule_second || run_table_done[schedule_slot]);
-    table_schedule      = (schedule_state == SCHEDULE_LOAD) && !schedule_second && (schedule_leaf < schedule_runs) &&
-                          schedule_leaf_ready;
-    table_slot          = table_schedule ? schedule_slot : reserve_slot;
-    table_length        = run_table_length[table_slot];
+    table_length        = run_table_length[reserve_slot];
+    schedule_length     = run_table_length[schedule_slot];
 
     leaf_load        = 8'd0;
     leaf_load_start  = schedule_start;
-    leaf_load_length = schedule_second ? intermediate_length[schedule_leaf[1:0]] : table_length;
+    leaf_load_length = schedule_second ? intermediate_length[schedule_leaf[1:0]] : schedule_length;
     if (schedule_state == SCHEDULE_LOAD) begin
       if (schedule_leaf < schedule_runs) begin
         if (schedule_leaf_ready)
@@ -854,7 +840,7 @@ module lane (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       schedule_state <= SCHEDULE_IDLE;
-      schedule_row   <= 3'd0;
+      schedule_row   <= 4'd0;
     end else begin
       case (schedule_state)
         SCHEDULE_IDLE: begin
@@ -885,11 +871,14 @@ module lane (
     end
   end
 
-  // group, leaf and start
+  // group, leaf, slot and start
+  // The slot steps with the leaf, so a group of eight leaves the slot at the
+  // first of the next group.
   always_ff @(posedge clk) begin
     if (schedule_begin) begin
       schedule_group  <= 2'd0;
       schedule_leaf   <= 4'd0;
+      schedule_slot   <= schedule_first;
       schedule_second <= 1'b0;
       schedule_start  <= schedule_base;
       if (row_overflow[schedule_row])
@@ -910,6 +899,7 @@ module lane (
       schedule_start  <= schedule_base + row_size[schedule_row][9:0];
     end else if ((schedule_state == SCHEDULE_LOAD) && (schedule_leaf < schedule_runs) && schedule_leaf_ready) begin
       schedule_leaf  <= schedule_leaf + 4'd1;
+      schedule_slot  <= schedule_slot + 6'd1;
       schedule_start <= schedule_start + leaf_load_length[9:0];
     end
   end
@@ -918,7 +908,7 @@ module lane (
 
   logic        start_sent;
   logic        tail_last;
-  logic [2:0]  tail_row;
+  logic [3:0]  tail_row;
   logic [1:0]  tail_group;
   logic        tail_pending;
   logic        out_free;
@@ -1024,16 +1014,16 @@ module lane (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      admit_row        <= 3'd0;
-      row_count        <= 3'd0;
-      slot_used        <= 6'd0;
-      slot_head        <= 5'd0;
-      reserve_pending  <= 3'd0;
-      schedule_pending <= 3'd0;
+      admit_row        <= 4'd0;
+      row_count        <= 4'd0;
+      slot_used        <= 7'd0;
+      slot_head        <= 6'd0;
+      reserve_pending  <= 4'd0;
+      schedule_pending <= 4'd0;
       queue_alloc      <= 11'd0;
       queue_free       <= 11'd0;
-      reserve_first    <= 5'd0;
-      schedule_first   <= 5'd0;
+      reserve_first    <= 6'd0;
+      schedule_first   <= 6'd0;
       schedule_base    <= 10'd0;
       overflow_pulse   <= 1'b0;
       for (int r = 0; r < ROWS; r++)
@@ -1041,13 +1031,13 @@ module lane (
     end else begin
       if (admit) begin
         admit_row               <= next_row(admit_row);
-        slot_head               <= slot_head + admit_slots[4:0];
+        slot_head               <= slot_head + admit_slots;
         row_reserved[admit_row] <= 1'b0;
       end
-      row_count        <= row_count + {2'd0, admit} - {2'd0, row_free};
-      slot_used        <= slot_used + (admit ? admit_slots : 6'd0) - (slot_release ? release_runs : 6'd0);
-      reserve_pending  <= reserve_pending + {2'd0, admit} - {2'd0, reserve_done};
-      schedule_pending <= schedule_pending + {2'd0, admit} - {2'd0, schedule_finish};
+      row_count        <= row_count + {3'd0, admit} - {3'd0, row_free};
+      slot_used        <= slot_used + (admit ? {1'b0, admit_slots} : 7'd0) - (slot_release ? {1'b0, release_runs} : 7'd0);
+      reserve_pending  <= reserve_pending + {3'd0, admit} - {3'd0, reserve_done};
+      schedule_pending <= schedule_pending + {3'd0, admit} - {3'd0, schedule_finish};
 
       // A row is marked only once its last data request step is done, since
       // that step still uses the run slots that the merge frees.
@@ -1060,9 +1050,9 @@ module lane (
 
       // first slot and queue base of the rows under reservation and merge
       if (reserve_done)
-        reserve_first <= reserve_first + ((reserve_runs > 6'd32) ? 5'd0 : reserve_runs[4:0]);
+        reserve_first <= reserve_first + ((reserve_runs > 6'd32) ? 6'd0 : reserve_runs);
       if (schedule_finish) begin
-        schedule_first <= schedule_first + ((schedule_row_runs > 6'd32) ? 5'd0 : schedule_row_runs[4:0]);
+        schedule_first <= schedule_first + ((schedule_row_runs > 6'd32) ? 6'd0 : schedule_row_runs);
         schedule_base  <= schedule_base + schedule_need;
       end
 

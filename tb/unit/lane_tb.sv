@@ -38,22 +38,22 @@ module lane_tb;
   logic         adm_ready;
   logic [21:0]  adm_index;
   logic [5:0]   adm_runs;
-  logic [4:0]   adm_slot;
+  logic [5:0]   adm_slot;
   logic         run_valid;
-  logic [4:0]   run_slot;
+  logic [5:0]   run_slot;
   logic [15:0]  run_value;
   logic [1:0]   run_channel;
   logic         lbeat_valid;
   logic         lbeat_ready;
   logic         lbeat_desc;
-  logic [4:0]   lbeat_slot;
+  logic [5:0]   lbeat_slot;
   logic [127:0] lbeat_data;
   logic         dreq_valid;
   logic         dreq_ready;
   logic [1:0]   dreq_channel;
   logic [31:0]  dreq_offset;
   logic [10:0]  dreq_length;
-  logic [4:0]   dreq_slot;
+  logic [5:0]   dreq_slot;
   logic         out_valid;
   logic         out_ready;
   logic [1:0]   out_kind;
@@ -129,13 +129,13 @@ module lane_tb;
   // ---- Handshakes seen at the clock edge ----
 
   logic        adm_fire;
-  logic [4:0]  adm_fire_slot;
+  logic [5:0]  adm_fire_slot;
   logic        lbeat_fire;
   logic        dreq_fire;
   logic [1:0]  dreq_fire_channel;
   logic [31:0] dreq_fire_offset;
   logic [10:0] dreq_fire_length;
-  logic [4:0]  dreq_fire_slot;
+  logic [5:0]  dreq_fire_slot;
   logic        out_fire;
   logic [95:0] out_fire_word;
   int          products;
@@ -165,7 +165,7 @@ module lane_tb;
   // ---- Stimulus state ----
 
   int next_row;
-  int slot_run       [32];
+  int slot_run       [64];
   int run_slot_table [512];
   int run_value_sent [512];
   int run_desc_sent  [512];
@@ -210,7 +210,7 @@ module lane_tb;
     held_desc = choice % 2;
     lbeat_valid = 1'b1;
     lbeat_desc  = held_desc[0];
-    lbeat_slot  = 5'(run_slot_table[held_run]);
+    lbeat_slot  = 6'(run_slot_table[held_run]);
     if (held_desc != 0)
       lbeat_data = {64'd0, run_word[held_run][63:0]};
     else
@@ -230,8 +230,8 @@ module lane_tb;
         count     = int'(row_word[next_row][21:16]);
         if (count <= 32) begin
           for (int j = 0; j < count; j++) begin
-            slot_run[(int'(adm_fire_slot) + j) % 32] = first_run + j;
-            run_slot_table[first_run + j]            = (int'(adm_fire_slot) + j) % 32;
+            slot_run[(int'(adm_fire_slot) + j) % 64] = first_run + j;
+            run_slot_table[first_run + j]            = (int'(adm_fire_slot) + j) % 64;
             value_queue.push_back(first_run + j);
           end
         end
@@ -282,7 +282,7 @@ module lane_tb;
         int k;
         k = value_queue.pop_front();
         run_valid        = 1'b1;
-        run_slot         = 5'(run_slot_table[k]);
+        run_slot         = 6'(run_slot_table[k]);
         run_value        = run_word[k][111:96];
         run_channel      = run_word[k][89:88];
         run_value_sent[k] = 1;
