@@ -21,10 +21,10 @@ module a_fetch #(
   output logic [21:0]            adm_index,
   output logic [5:0]             adm_runs,
   output logic                   adm_last,
-  input  logic [LANES-1:0][4:0]  adm_slot,
+  input  logic [LANES-1:0][5:0]  adm_slot,
 
   output logic [LANES-1:0]       run_valid,
-  output logic [4:0]             run_slot,
+  output logic [5:0]             run_slot,
   output logic [15:0]            run_value,
   output logic [1:0]             run_channel,
 
@@ -38,7 +38,7 @@ module a_fetch #(
   output logic [1:0]             treq_channel,
   output logic [31:0]            treq_index,
   output logic [1:0]             treq_lane,
-  output logic [4:0]             treq_slot,
+  output logic [5:0]             treq_slot,
 
   input  logic                   abeat_valid,
   input  logic [119:0]           abeat_data,
@@ -66,12 +66,12 @@ module a_fetch #(
   localparam int         DESC_DEPTH  = 3;
   localparam int         ROW_DEPTH   = 6;
   localparam logic [1:0] ROW_ADMITS  = 2'd2;
-  localparam int         ABUF_DEPTH  = 8;
+  localparam int         ABUF_DEPTH  = 12;
   localparam logic [5:0] RUNS_OVER   = 6'd33;
 
   // A piece takes A buffer credit for all its beats at once, so it is held
-  // to the buffer's 8 beats rather than to the 16 of a burst, and to the
-  // credit in hand, so that no credit waits for a whole row.
+  // to 8 beats rather than to the 16 of a burst, and to the credit in hand,
+  // so that no credit waits for a whole row.
   localparam logic [3:0] PIECE_LIMIT = 4'd8;
 
   // ---- Descriptor buffer ----
@@ -197,7 +197,7 @@ module a_fetch #(
   logic [31:0]          row_offset_entry [ROW_DEPTH];
   logic [5:0]           row_runs_entry   [ROW_DEPTH];
   logic [LANE_BITS-1:0] row_lane_entry   [ROW_DEPTH];
-  logic [4:0]           row_slot_entry   [ROW_DEPTH];
+  logic [5:0]           row_slot_entry   [ROW_DEPTH];
   logic [2:0]           rows_write;
   logic [2:0]           rows_admit;
   logic [2:0]           rows_issue;
@@ -218,7 +218,7 @@ module a_fetch #(
     logic [31:0]          offset_q;
     logic [5:0]           runs_q;
     logic [LANE_BITS-1:0] lane_q;
-    logic [4:0]           slot_q;
+    logic [5:0]           slot_q;
 
     clock_gate u_arrive_gate (
       .clk         (clk),
@@ -356,8 +356,8 @@ module a_fetch #(
 
   // ---- A buffer ----
   logic [119:0] abuf_data [ABUF_DEPTH];
-  logic [2:0]   abuf_write;
-  logic [2:0]   abuf_read;
+  logic [3:0]   abuf_write;
+  logic [3:0]   abuf_read;
   logic [3:0]   abuf_count;
 
   for (genvar e = 0; e < ABUF_DEPTH; e++) begin : g_abuf
@@ -366,7 +366,7 @@ module a_fetch #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (abeat_valid && (abuf_write == 3'(e))),
+      .enable      (abeat_valid && (abuf_write == 4'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -385,10 +385,10 @@ module a_fetch #(
       abuf_count <= '0;
     end else begin
       if (abeat_valid) begin
-        abuf_write <= abuf_write + 3'd1;
+        abuf_write <= (abuf_write == 4'(ABUF_DEPTH - 1)) ? 4'd0 : abuf_write + 4'd1;
       end
       if (abuf_pop) begin
-        abuf_read <= abuf_read + 3'd1;
+        abuf_read <= (abuf_read == 4'(ABUF_DEPTH - 1)) ? 4'd0 : abuf_read + 4'd1;
       end
       abuf_count <= abuf_count + {3'd0, abeat_valid} - {3'd0, abuf_pop};
     end
@@ -401,7 +401,7 @@ module a_fetch #(
   logic [1:0]           element_position;
   logic [5:0]           process_runs;
   logic [LANE_BITS-1:0] process_lane;
-  logic [4:0]           process_slot;
+  logic [5:0]           process_slot;
   logic [119:0]         head_beat;
   logic [39:0]          element;
   logic                 step;
@@ -455,8 +455,8 @@ module a_fetch #(
       treq_channel <= element[17:16];
       treq_index   <= {10'd0, element[39:18]};
       treq_lane    <= 2'(process_lane);
-      treq_slot    <= process_slot + element_run;
-      run_slot     <= process_slot + element_run;
+      treq_slot    <= process_slot + {1'b0, element_run};
+      run_slot     <= process_slot + {1'b0, element_run};
       run_value    <= element[15:0];
       run_channel  <= element[17:16];
     end

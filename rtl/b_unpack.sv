@@ -12,7 +12,7 @@ module b_unpack #(
   input  logic                   ret_valid,
   input  logic [1:0]             ret_kind,
   input  logic [1:0]             ret_lane,
-  input  logic [4:0]             ret_run,
+  input  logic [5:0]             ret_run,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0]           ret_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -23,7 +23,7 @@ module b_unpack #(
   output logic [LANES-1:0]       lbeat_valid,
   input  logic [LANES-1:0]       lbeat_ready,
   output logic [LANES-1:0]       lbeat_desc,
-  output logic [LANES-1:0][4:0]  lbeat_slot,
+  output logic [LANES-1:0][5:0]  lbeat_slot,
   output logic [LANES-1:0][127:0] lbeat_data,
 
   output logic [LANES-1:0]       credit_lane
@@ -57,8 +57,8 @@ module b_unpack #(
   // Bits 127 to 120 of a beat are zero by format, so only 120 data bits are
   // kept. Each entry has its own clock gate in place of a load multiplexer.
   for (genvar l = 0; l < LANES; l++) begin : g_buffer
-    logic [125:0] entry [DEPTH];
-    logic [125:0] head;
+    logic [126:0] entry [DEPTH];
+    logic [126:0] head;
     logic [3:0]   write_pointer;
     logic [3:0]   read_pointer;
     logic [3:0]   count;
@@ -71,7 +71,7 @@ module b_unpack #(
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       logic         entry_clk;
-      logic [125:0] entry_q;
+      logic [126:0] entry_q;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -105,8 +105,8 @@ module b_unpack #(
 
     assign head           = entry[read_pointer];
     assign lbeat_valid[l] = (count != 4'd0);
-    assign lbeat_desc[l]  = head[125];
-    assign lbeat_slot[l]  = head[124:120];
+    assign lbeat_desc[l]  = head[126];
+    assign lbeat_slot[l]  = head[125:120];
     assign lbeat_data[l]  = {8'd0, head[119:0]};
     assign credit_lane[l] = pop;
 

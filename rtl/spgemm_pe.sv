@@ -28,7 +28,7 @@ module spgemm_pe #(
   output logic [1:0]        req_kind,
   output logic [1:0]        req_channel,
   output logic [1:0]        req_lane,
-  output logic [4:0]        req_run,
+  output logic [5:0]        req_run,
   output logic [31:0]       req_index,
   output logic [10:0]       req_length,
   input  logic              req_credit,
@@ -36,7 +36,7 @@ module spgemm_pe #(
   input  logic              ret_valid,
   input  logic [1:0]        ret_kind,
   input  logic [1:0]        ret_lane,
-  input  logic [4:0]        ret_run,
+  input  logic [5:0]        ret_run,
   input  logic [127:0]      ret_data,
   output logic              ret_credit_a,
   output logic [LANES-1:0]  ret_credit_lane,
@@ -93,7 +93,7 @@ module spgemm_pe #(
   logic         ret_valid_q;
   logic [1:0]   ret_kind_q;
   logic [1:0]   ret_lane_q;
-  logic [4:0]   ret_run_q;
+  logic [5:0]   ret_run_q;
   logic [127:0] ret_data_q;
   logic         aw_credit_q;
   logic         w_credit_q;
@@ -133,10 +133,10 @@ module spgemm_pe #(
   logic [21:0]             adm_index;
   logic [5:0]              adm_runs;
   logic                    adm_last;
-  logic [LANES-1:0][4:0]   adm_slot;
+  logic [LANES-1:0][5:0]   adm_slot;
 
   logic [LANES-1:0]        run_valid;
-  logic [4:0]              run_slot;
+  logic [5:0]              run_slot;
   logic [15:0]             run_value;
   logic [1:0]              run_channel;
 
@@ -149,14 +149,14 @@ module spgemm_pe #(
   logic [1:0]              treq_channel;
   logic [31:0]             treq_index;
   logic [1:0]              treq_lane;
-  logic [4:0]              treq_slot;
+  logic [5:0]              treq_slot;
 
   logic                    abeat_valid;
   logic [119:0]            abeat_data;
   logic [LANES-1:0]        lbeat_valid;
   logic [LANES-1:0]        lbeat_ready;
   logic [LANES-1:0]        lbeat_desc;
-  logic [LANES-1:0][4:0]   lbeat_slot;
+  logic [LANES-1:0][5:0]   lbeat_slot;
   logic [LANES-1:0][127:0] lbeat_data;
 
   logic [LANES-1:0]        dreq_valid;
@@ -164,7 +164,7 @@ module spgemm_pe #(
   logic [LANES-1:0][1:0]   dreq_channel;
   logic [LANES-1:0][31:0]  dreq_offset;
   logic [LANES-1:0][10:0]  dreq_length;
-  logic [LANES-1:0][4:0]   dreq_slot;
+  logic [LANES-1:0][5:0]   dreq_slot;
 
   logic [LANES-1:0]        out_valid;
   logic [LANES-1:0]        out_ready;
@@ -331,7 +331,7 @@ module spgemm_pe #(
   logic [1:0]             source_kind    [SOURCES];
   logic [1:0]             source_channel [SOURCES];
   logic [1:0]             source_lane    [SOURCES];
-  logic [4:0]             source_run     [SOURCES];
+  logic [5:0]             source_run     [SOURCES];
   logic [31:0]            source_index   [SOURCES];
   logic [10:0]            source_length  [SOURCES];
   logic [SOURCES-1:0]     source_grant;
@@ -345,7 +345,7 @@ module spgemm_pe #(
     source_kind[SOURCE_A]    = KIND_A_DATA;
     source_channel[SOURCE_A] = 2'd0;
     source_lane[SOURCE_A]    = 2'd0;
-    source_run[SOURCE_A]     = 5'd0;
+    source_run[SOURCE_A]     = 6'd0;
     source_index[SOURCE_A]   = areq_offset;
     source_length[SOURCE_A]  = areq_length;
 
