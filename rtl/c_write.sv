@@ -53,7 +53,7 @@ module c_write #(
   localparam int         RING_DEPTH  = 4;
   localparam int         QUEUE_DEPTH = 2;
   localparam logic [2:0] AW_SLOTS    = 3'd4;
-  localparam logic [2:0] W_SLOTS     = 3'd4;
+  localparam logic [3:0] W_SLOTS     = 4'd8;
 
   localparam logic [1:0] TOKEN_START   = 2'd0;
   localparam logic [1:0] TOKEN_ELEMENT = 2'd1;
@@ -212,11 +212,9 @@ module c_write #(
   // ---- Write sequencer ----
   // The AW of a queued burst goes out as soon as there is an AW slot, ahead
   // of its data, so that the memory holds the address when the beats arrive.
-  // The W beats follow in AW order. A burst's beats are started only when
-  // the top has W slots for all of them, so they follow back to back, and
-  // the next burst starts in the cycle after the last beat. The top has only
-  // four W slots, so the credit loop is kept short: a W credit counts in the
-  // cycle it arrives, and a slot is reserved in the cycle its beat is sent.
+  // The W beats follow in AW order, each sent once a W slot is free, and the
+  // sequencer stays on one burst until its last beat, so the bursts of the
+  // two lanes never interleave. A W credit counts in the cycle it arrives.
   localparam int ORDER_DEPTH = LANES * QUEUE_DEPTH;
   localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
 
@@ -225,8 +223,8 @@ module c_write #(
   logic [2:0]           sequencer_left;
   logic [LANE_BITS-1:0] last_lane;
   logic [2:0]           aw_slots;
-  logic [2:0]           w_slots;
-  logic [2:0]           w_free;
+  logic [3:0]           w_slots;
+  logic                 w_free;
   logic                 aw_send;
   logic [LANE_BITS-1:0] aw_lane;
   logic                 start_burst;
@@ -242,7 +240,7 @@ module c_write #(
   logic [ORDER_BITS-1:0] order_read;
   logic [ORDER_BITS:0]   order_count;
 
-  assign w_free = w_slots + {2'd0, w_credit};
+  assign w_free = (w_slots != 4'd0) || w_credit;
 
   // AW: the lanes take turns among those with a burst whose AW is not out.
   always_comb begin
@@ -270,7 +268,7 @@ module c_write #(
   always_comb begin
     start_lane  = order_lane[order_read];
     start_len   = queue_len[start_lane][queue_read[start_lane]];
-    start_burst = (order_count != '0) && !sequencer_busy && (w_free >= {1'b0, start_len} + 3'd1);
+    start_burst = (order_count != '0) && !sequencer_busy && w_free;
   end
 
   always_comb begin
@@ -278,7 +276,7 @@ module c_write #(
     beat_lane = sequencer_busy ? sequencer_lane : start_lane;
     beat_left = sequencer_busy ? sequencer_left : {1'b0, start_len} + 3'd1;
     head      = ring_read[beat_lane];
-    w_valid   = sequencer_busy || start_burst;
+    w_valid   = (sequencer_busy && w_free) || start_burst;
     w_data    = {8'd0, ring_high[beat_lane][head], 8'd0, ring_low[beat_lane][head]};
     w_half    = ring_half[beat_lane][head];
     w_last    = (beat_left == 3'd1);
@@ -462,7 +460,7 @@ module c_write #(
       order_count <= order_count + {{ORDER_BITS{1'b0}}, aw_send} - {{ORDER_BITS{1'b0}}, start_burst};
 
       aw_slots <= aw_slots + {2'd0, aw_credit} - {2'd0, aw_send};
-      w_slots  <= w_slots + {2'd0, w_credit} - (start_burst ? {1'b0, start_len} + 3'd1 : 3'd0);
+      w_slots  <= w_slots + {3'd0, w_credit} - {3'd0, w_valid};
     end
   end
 

@@ -9,7 +9,7 @@ module pe_tb;
   localparam int LANES      = 2;
   localparam int ROWS       = 48;
   localparam int B_ROWS     = 256;
-  localparam int RESPONSES  = 64;
+  localparam int RESPONSES  = 192;
   localparam int TIMEOUT    = 400000;
 
   // ---- Clock and reset ----
@@ -33,14 +33,14 @@ module pe_tb;
   logic [1:0]        req_kind;
   logic [1:0]        req_channel;
   logic [1:0]        req_lane;
-  logic [4:0]        req_run;
+  logic [5:0]        req_run;
   logic [31:0]       req_index;
   logic [10:0]       req_length;
   logic              req_credit;
   logic              ret_valid;
   logic [1:0]        ret_kind;
   logic [1:0]        ret_lane;
-  logic [4:0]        ret_run;
+  logic [5:0]        ret_run;
   logic [127:0]      ret_data;
   logic              ret_credit_a;
   logic [LANES-1:0]  ret_credit_lane;
@@ -296,7 +296,7 @@ module pe_tb;
   int          response_order [RESPONSES];
   logic [1:0]  response_kind  [RESPONSES];
   logic [1:0]  response_lane  [RESPONSES];
-  logic [4:0]  response_run   [RESPONSES];
+  logic [5:0]  response_run   [RESPONSES];
   int          response_beats [RESPONSES];
   int          response_next  [RESPONSES];
   logic [127:0] response_data [RESPONSES][16];
@@ -306,7 +306,7 @@ module pe_tb;
   int          burst_offset [$];
   int          burst_beats  [$];
   int          burst_sent;
-  int          last_w_cycle;
+  int          w_released [5];
   logic [127:0] c_memory  [int];
   logic [63:0]  c_table   [int];
   int           tables_written;
@@ -473,8 +473,6 @@ module pe_tb;
       fail("W beat without AW");
       return;
     end
-    if (burst_sent != 0 && last_w_cycle != cycle - 1) fail("gap inside a W burst");
-    last_w_cycle = cycle;
     if (w_data[127:120] != 8'd0) fail("W data bits 127 to 120 not zero");
     if (burst_kind[0] == 1) begin
       index = burst_offset[0];
@@ -559,7 +557,7 @@ module pe_tb;
       end
       if (ret_credit_a) begin
         credit_a_count++;
-        if (credit_a_count > 8) fail("A data credit above 8");
+        if (credit_a_count > 12) fail("A data credit above 12");
       end
       for (int l = 0; l < LANES; l++) begin
         if (ret_credit_lane[l]) begin
@@ -603,8 +601,13 @@ module pe_tb;
       end
 
       // Writes
+      // A W credit takes three cycles to reach c_write and its beat one more
+      // to come back, so a burst under way may pause only while every credit
+      // returned four cycles ago is spent.
       if (aw_valid) take_aw();
       if (w_valid) take_w();
+      else if (burst_sent != 0 && 8 + w_released[4] - w_count > 0) fail("gap inside a W burst with a W credit held");
+      for (int k = 4; k > 0; k--) w_released[k] = w_released[k - 1];
       aw_credit <= 1'b0;
       if (aw_release.size() != 0 && aw_release[0] <= cycle) begin
         void'(aw_release.pop_front());
@@ -615,6 +618,7 @@ module pe_tb;
       if (w_release.size() != 0 && w_release[0] <= cycle) begin
         void'(w_release.pop_front());
         w_slots++;
+        w_released[0]++;
         w_credit <= 1'b1;
       end
 
@@ -668,10 +672,11 @@ module pe_tb;
     job_start       = 1'b0;
     row_slots       = 4;
     request_slots   = 8;
-    credit_a_count  = 8;
+    credit_a_count  = 12;
     aw_slots        = 4;
-    w_slots         = 4;
+    w_slots         = 8;
     burst_sent      = 0;
+    w_released      = '{default: 0};
     a_requests_open = 0;
     response_serial = 0;
     job_running     = 1'b0;
