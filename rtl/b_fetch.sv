@@ -15,7 +15,7 @@ module b_fetch (
   input  logic [1:0]   request_pe,
   input  logic [1:0]   request_kind,
   input  logic [1:0]   request_lane,
-  input  logic [4:0]   request_run,
+  input  logic [5:0]   request_run,
   input  logic [31:0]  request_index,
   input  logic [10:0]  request_length,
   output logic [3:0]   request_ready,
@@ -42,8 +42,8 @@ module b_fetch (
   input  logic [5:0]   response_id,
   input  logic         response_last,
   output logic [1:0]   tag_pe,
-  output logic [1:0]   tag_lane,
-  output logic [4:0]   tag_slot,
+  output logic         tag_lane,
+  output logic [5:0]   tag_slot,
   output logic         tag_half,
 
   output logic         idle
@@ -70,7 +70,7 @@ module b_fetch (
   localparam logic [5:0] ID_TABLE    = 6'd2;
   localparam int         FIRST_ID    = 3;
   localparam logic [5:0] DATA_IDS    = 6'd61;
-  localparam logic [3:0] A_BUFFER    = 4'd8;
+  localparam logic [3:0] A_BUFFER    = 4'd12;
   localparam logic [5:0] PARTITION   = 6'd32;
   localparam int         PENDING     = 32;
   localparam int         TABLE_DEPTH = 2;
@@ -84,7 +84,7 @@ module b_fetch (
   logic [1:0]  in_kind;
   logic [1:0]  in_pe;
   logic        in_lane;
-  logic [4:0]  in_run;
+  logic [5:0]  in_run;
   logic [31:0] in_index;
   logic [10:0] in_length;
   logic        in_clock;
@@ -171,8 +171,8 @@ module b_fetch (
   logic [5:0] space [4];
 
   // ---- A data ----
-  // Pieces of at most eight beats, the size of the PE's A buffer, issued
-  // against its credits.
+  // Pieces of at most eight beats, issued against the credits of the PE's
+  // 12-beat A buffer.
   logic        a_busy;
   logic [27:0] a_page;
   logic [7:0]  a_beat;
@@ -222,15 +222,15 @@ module b_fetch (
   // Two entries share a beat, so the read is of the aligned beat and the
   // entry's half is kept for the return. Queue entry: PE, lane, run, half,
   // beat address.
-  logic [44:0] table_entry [TABLE_DEPTH];
-  logic [44:0] table_head;
+  logic [45:0] table_entry [TABLE_DEPTH];
+  logic [45:0] table_head;
   logic        table_write;
   logic        table_read;
   logic [2:0]  table_count;
   logic [1:0]  table_pe;
-  logic [6:0]  table_tag;
+  logic [7:0]  table_tag;
 
-  logic [8:0]  pending_entry [PENDING];
+  logic [9:0]  pending_entry [PENDING];
   logic [4:0]  pending_write;
   logic [4:0]  pending_read;
   logic [5:0]  pending_count;
@@ -238,7 +238,7 @@ module b_fetch (
 
   for (genvar e = 0; e < TABLE_DEPTH; e++) begin : g_table
     logic        entry_clock;
-    logic [44:0] entry;
+    logic [45:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -255,8 +255,8 @@ module b_fetch (
   end
 
   assign table_head         = table_entry[table_read];
-  assign table_pe           = table_head[44:43];
-  assign table_tag          = table_head[42:36];
+  assign table_pe           = table_head[45:44];
+  assign table_tag          = table_head[43:36];
   assign table_read_address = table_head[35:0];
   assign table_read_valid   = (table_count != 3'd0) && (space[table_pe] != 6'd0) &&
                               (pending_count != 6'(PENDING));
@@ -276,7 +276,7 @@ module b_fetch (
   // Entries return in order on their one ID.
   for (genvar e = 0; e < PENDING; e++) begin : g_pending
     logic       entry_clock;
-    logic [8:0] entry;
+    logic [9:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -446,7 +446,7 @@ module b_fetch (
   logic [63:FIRST_ID] free_next;
   logic [63:FIRST_ID] free_onehot;
   logic [5:0]         free_count;
-  logic [7:0]         id_entry [FIRST_ID:63];
+  logic [8:0]         id_entry [FIRST_ID:63];
 
   always_comb begin
     logic below;
@@ -483,7 +483,7 @@ module b_fetch (
 
   for (genvar i = FIRST_ID; i < 64; i++) begin : g_id
     logic       entry_clock;
-    logic [7:0] entry;
+    logic [8:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -560,15 +560,15 @@ module b_fetch (
   // ---- Response tags ----
   always_comb begin
     tag_pe   = 2'd0;
-    tag_lane = 2'd0;
-    tag_slot = 5'd0;
+    tag_lane = 1'b0;
+    tag_slot = 6'd0;
     tag_half = 1'b0;
     if (response_id == ID_TABLE) begin
-      {tag_pe, tag_lane[0], tag_slot, tag_half} = pending_entry[pending_read];
+      {tag_pe, tag_lane, tag_slot, tag_half} = pending_entry[pending_read];
     end else begin
       for (int i = FIRST_ID; i < 64; i++) begin
         if (response_id == 6'(i)) begin
-          {tag_pe, tag_lane[0], tag_slot} = id_entry[i];
+          {tag_pe, tag_lane, tag_slot} = id_entry[i];
         end
       end
     end

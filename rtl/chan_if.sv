@@ -55,8 +55,8 @@ module chan_if (
   output logic [5:0]   response_id,
   output logic         response_last,
   input  logic [1:0]   tag_pe,
-  input  logic [1:0]   tag_lane,
-  input  logic [4:0]   tag_slot,
+  input  logic         tag_lane,
+  input  logic [5:0]   tag_slot,
   input  logic         tag_half,
 
   output logic         table_valid,

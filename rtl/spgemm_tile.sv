@@ -445,14 +445,14 @@ module spgemm_tile (
   logic [1:0]    pe_req_kind         [4];
   logic [1:0]    pe_req_channel      [4];
   logic [1:0]    pe_req_lane         [4];
-  logic [4:0]    pe_req_run          [4];
+  logic [5:0]    pe_req_run          [4];
   logic [31:0]   pe_req_index        [4];
   logic [10:0]   pe_req_length       [4];
   logic          pe_req_credit       [4];
   logic [3:0]    pe_ret_valid;
   logic [1:0]    pe_ret_kind         [4];
   logic [1:0]    pe_ret_lane         [4];
-  logic [4:0]    pe_ret_run          [4];
+  logic [5:0]    pe_ret_run          [4];
   logic [127:0]  pe_ret_data         [4];
   logic          pe_ret_credit_a     [4];
   logic [1:0]    pe_ret_credit_lane  [4];
@@ -773,7 +773,7 @@ module spgemm_tile (
   logic [1:0]    fetch_pe     [4];
   logic [1:0]    fetch_kind   [4];
   logic [1:0]    fetch_lane   [4];
-  logic [4:0]    fetch_run    [4];
+  logic [5:0]    fetch_run    [4];
   logic [31:0]   fetch_index  [4];
   logic [10:0]   fetch_length [4];
   logic [3:0]    fetch_ready  [4];
@@ -834,8 +834,8 @@ module spgemm_tile (
     logic [5:0]    response_id;
     logic          response_last;
     logic [1:0]    tag_pe;
-    logic [1:0]    tag_lane;
-    logic [4:0]    tag_slot;
+    logic          tag_lane;
+    logic [5:0]    tag_slot;
     logic          tag_half;
     logic [3:0]    release_beat;
 
@@ -1128,7 +1128,7 @@ module spgemm_tile (
       end
 
       assign arrival[p] = rob_valid[c] && (rob_pe[c] == 2'(p)) && !others &&
-                          !rob_beat[c][126] && lane_ready[p][rob_beat[c][125]];
+                          lane_ready[p][rob_beat[c][126]];
     end
 
     always_ff @(posedge clk) begin
@@ -1154,7 +1154,7 @@ module spgemm_tile (
           if (arrival_seen[RETURN_CYCLES-1][p]) begin
             assert (pe_ret_valid[p] &&
                     ((pe_ret_kind[p] == KIND_A_DATA) ||
-                     ({pe_ret_lane[p], pe_ret_run[p]} == arrival_tag[RETURN_CYCLES-1])));
+                     ({pe_ret_lane[p], pe_ret_run[p]} == {1'b0, arrival_tag[RETURN_CYCLES-1]})));
           end
         end
       end

@@ -11,7 +11,7 @@ module xbar_req (
   input  logic [1:0]  pe_kind    [4],
   input  logic [1:0]  pe_channel [4],
   input  logic [1:0]  pe_lane    [4],
-  input  logic [4:0]  pe_run     [4],
+  input  logic [5:0]  pe_run     [4],
   input  logic [31:0] pe_index   [4],
   input  logic [10:0] pe_length  [4],
   output logic [3:0]  pe_credit,
@@ -20,7 +20,7 @@ module xbar_req (
   output logic [1:0]  channel_pe     [4],
   output logic [1:0]  channel_kind   [4],
   output logic [1:0]  channel_lane   [4],
-  output logic [4:0]  channel_run    [4],
+  output logic [5:0]  channel_run    [4],
   output logic [31:0] channel_index  [4],
   output logic [10:0] channel_length [4],
   input  logic [3:0]  channel_ready  [4]
@@ -43,7 +43,7 @@ module xbar_req (
   localparam logic [1:0] KIND_A_DATA = 2'd0;
 
   // Request word: kind, lane, run, index, length.
-  localparam int WORD  = 52;
+  localparam int WORD  = 53;
   localparam int SLOTS = 8;
 
   // ---- PE side: request slots ----

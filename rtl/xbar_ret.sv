@@ -17,7 +17,7 @@ module xbar_ret (
   output logic [3:0]   ret_valid,
   output logic [1:0]   ret_kind    [4],
   output logic [1:0]   ret_lane    [4],
-  output logic [4:0]   ret_run     [4],
+  output logic [5:0]   ret_run     [4],
   output logic [127:0] ret_data    [4],
   output logic [1:0]   lane_ready  [4]
 );
@@ -63,12 +63,12 @@ module xbar_ret (
     logic [1:0]   winner;
     logic [1:0]   turn;
     logic [127:0] beat;
-    logic [1:0]   beat_lane;
+    logic         beat_lane;
     logic [3:0]   popped;
     logic         port_clock;
     logic [1:0]   kind;
     logic [1:0]   lane;
-    logic [4:0]   run;
+    logic [5:0]   run;
     logic [127:0] data;
 
     // Arbitration
@@ -82,8 +82,7 @@ module xbar_ret (
         credit_spent[l]  = lane_credit[p][l] ? credit[l] : credit[l] - 4'd1;
       end
       for (int c = 0; c < 4; c++) begin
-        eligible[c] = head_valid[c][p] && !popped[c] && (head_beat[c][p][126] == 1'b0) &&
-                      lane_ready[p][head_beat[c][p][125]];
+        eligible[c] = head_valid[c][p] && !popped[c] && lane_ready[p][head_beat[c][p][126]];
       end
       grant  = 1'b0;
       winner = turn;
@@ -95,7 +94,7 @@ module xbar_ret (
       end
       grant     = grant && !a_valid[p];
       beat      = head_beat[winner][p];
-      beat_lane = beat[126:125];
+      beat_lane = beat[126];
     end
 
     // Pop, turn and lane credits
@@ -114,7 +113,7 @@ module xbar_ret (
           turn <= winner + 2'd1;
         end
         for (int l = 0; l < LANES; l++) begin
-          credit[l] <= (grant && (beat_lane == 2'(l))) ? credit_spent[l] : credit_kept[l];
+          credit[l] <= (grant && (beat_lane == 1'(l))) ? credit_spent[l] : credit_kept[l];
         end
       end
     end
@@ -139,12 +138,12 @@ module xbar_ret (
       if (a_valid[p]) begin
         kind <= KIND_A_DATA;
         lane <= 2'd0;
-        run  <= 5'd0;
+        run  <= 6'd0;
         data <= a_data[p];
       end else begin
         kind <= beat[127] ? KIND_B_TABLE : KIND_B_DATA;
-        lane <= beat_lane;
-        run  <= beat[124:120];
+        lane <= {1'b0, beat_lane};
+        run  <= beat[125:120];
         data <= {8'd0, beat[119:0]};
       end
     end

@@ -47,7 +47,7 @@ module scan_pe_tb;
     .ret_valid       (1'b0),
     .ret_kind        (2'd0),
     .ret_lane        (2'd0),
-    .ret_run         (5'd0),
+    .ret_run         (6'd0),
     .ret_data        (128'd0),
     .ret_credit_a    (),
     .ret_credit_lane (),

@@ -28,14 +28,14 @@ module spgemm_pe #(
   output logic [1:0]        req_kind,
   output logic [1:0]        req_channel,
   output logic [1:0]        req_lane,
-  output logic [4:0]        req_run,
+  output logic [5:0]        req_run,
   output logic [31:0]       req_index,
   output logic [10:0]       req_length,
   input  logic              req_credit,
   input  logic              ret_valid,
   input  logic [1:0]        ret_kind,
   input  logic [1:0]        ret_lane,
-  input  logic [4:0]        ret_run,
+  input  logic [5:0]        ret_run,
   input  logic [127:0]      ret_data,
   output logic              ret_credit_a,
   output logic [LANES-1:0]  ret_credit_lane,
@@ -90,8 +90,8 @@ module spgemm_pe #(
   int          a_held;
   int          lane_owed [LANES];
   int          lane_held [LANES];
-  slot_t       slots [64];
-  bit          slot_busy [64];
+  slot_t       slots [128];
+  bit          slot_busy [128];
   a_read_t     a_reads [$];
   write_t      write_queue [$];
   int          w_beat;
@@ -114,9 +114,9 @@ module spgemm_pe #(
 
   function automatic int free_slot();
     int start;
-    start = $urandom_range(63, 0);
-    for (int i = 0; i < 64; i++) begin
-      if (!slot_busy[(start + i) % 64] && ((start + i) % 64) / 32 < LANES) return (start + i) % 64;
+    start = $urandom_range(127, 0);
+    for (int i = 0; i < 128; i++) begin
+      if (!slot_busy[(start + i) % 128] && ((start + i) % 128) / 64 < LANES) return (start + i) % 128;
     end
     return -1;
   endfunction
@@ -124,7 +124,7 @@ module spgemm_pe #(
   function automatic int busy_slots();
     int n;
     n = 0;
-    for (int i = 0; i < 64; i++) n += int'(slot_busy[i]);
+    for (int i = 0; i < 128; i++) n += int'(slot_busy[i]);
     return n;
   endfunction
 
@@ -150,7 +150,7 @@ module spgemm_pe #(
         lane_owed[l] = 0;
         lane_held[l] = 0;
       end
-      for (int i = 0; i < 64; i++) slot_busy[i] = 1'b0;
+      for (int i = 0; i < 128; i++) slot_busy[i] = 1'b0;
       a_reads.delete();
       write_queue.delete();
       write_open       = 1'b0;
@@ -230,7 +230,7 @@ module spgemm_pe #(
             if (a_reads[0].beats == 0) void'(a_reads.pop_front());
           end
           a_held++;
-          if (a_held > 8) fail($sformatf("PE %0d: more than 8 A beats held", pe));
+          if (a_held > 12) fail($sformatf("PE %0d: more than 12 A beats held", pe));
         end else begin
           int slot;
           slot = {ret_lane[0], ret_run};
@@ -321,8 +321,8 @@ module spgemm_pe #(
           req_valid   <= 1'b1;
           req_kind    <= 2'(kind);
           req_channel <= 2'(channel);
-          req_lane    <= 2'(slot / 32);
-          req_run     <= 5'(slot % 32);
+          req_lane    <= 2'(slot / 64);
+          req_run     <= 6'(slot % 64);
           req_index   <= index;
           req_length  <= 11'(length);
           req_credits--;
