@@ -29,7 +29,7 @@ module lifetime_monitor;
   localparam int B_LANE     = 5;
   localparam int B_STAGES   = 6;
 
-  localparam int KEYS       = 512;
+  localparam int KEYS       = 1024;
   localparam int ROWS       = 4096;
 
   localparam int L_ADMIT    = 0;
@@ -98,7 +98,7 @@ module lifetime_monitor;
   int     inflight     [4];
 
   function automatic int key_of(int kind, int pe, int lane, int slot);
-    return kind * 256 + pe * 64 + lane * 32 + slot;
+    return kind * 512 + pe * 128 + lane * 64 + slot;
   endfunction
 
   // Channel side: AR order and ID owners
@@ -110,7 +110,7 @@ module lifetime_monitor;
   bit     first_seen [KEYS];
 
   // ---- Rows ----
-  int     row_of     [4][2][32];
+  int     row_of     [4][2][64];
   int     row_pe     [ROWS];
   int     row_lane   [ROWS];
   int     row_runs   [ROWS];
@@ -168,17 +168,17 @@ module lifetime_monitor;
     previous = beat_time[key][stage - 1][beat_read[key][stage - 1] % RING];
     beat_read[key][stage - 1]++;
     if (stage != B_LANE) beat_push(key, stage, t);
-    add($sformatf("%s %s", (key >= 256) ? "D" : "T", name), t - previous);
+    add($sformatf("%s %s", (key >= 512) ? "D" : "T", name), t - previous);
     if (stage == B_INPUT && port_read[key] != port_write[key]) begin
       longint port;
       bit     quiet;
       port  = beat_port[key][port_read[key] % RING];
       quiet = beat_quiet[key][port_read[key] % RING];
       port_read[key]++;
-      inflight[(key % 256) / 64]--;
-      add($sformatf("%s R port to PE input register", (key >= 256) ? "D" : "T"), t - port);
+      inflight[(key % 512) / 128]--;
+      add($sformatf("%s R port to PE input register", (key >= 512) ? "D" : "T"), t - port);
       if (quiet)
-        add($sformatf("%s R port to PE input register, uncontended", (key >= 256) ? "D" : "T"), t - port);
+        add($sformatf("%s R port to PE input register, uncontended", (key >= 512) ? "D" : "T"), t - port);
     end
   endfunction
 
@@ -239,13 +239,17 @@ module lifetime_monitor;
     lane_tap[P][L].dreq_load      = spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.dreq_load; \
     lane_tap[P][L].dreq_slot      = int'(spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.dreq_slot); \
     lane_tap[P][L].reserve_slot   = int'(spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.reserve_slot); \
-    lane_tap[P][L].leaf_table     = spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.table_schedule; \
+    lane_tap[P][L].leaf_table     = (spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.schedule_state == 2'd1) && \
+                                    !spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.schedule_second && \
+                                    (spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.schedule_leaf < \
+                                     spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.schedule_runs) && \
+                                    spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.schedule_leaf_ready; \
     lane_tap[P][L].leaf_slot      = int'(spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.schedule_slot); \
     lane_tap[P][L].slot_release   = spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.slot_release; \
     lane_tap[P][L].schedule_first = int'(spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.schedule_first); \
     lane_tap[P][L].schedule_begin = spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.schedule_begin; \
     lane_tap[P][L].reserve_start  = (spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.reserve_state == 3'd0) && \
-                                    (spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.reserve_pending != 3'd0); \
+                                    (spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.reserve_pending != 4'd0); \
     lane_tap[P][L].reserve_done   = spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.reserve_done; \
     lane_tap[P][L].reserve_first  = int'(spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.reserve_first); \
     lane_tap[P][L].out_stall      = spgemm_tile_tb.dut.u_pe``P.g_lane[L].u_lane.out_valid && \
@@ -286,7 +290,7 @@ module lifetime_monitor;
     int         load_id;
     bit         table_grant, data_grant;
     int         table_pe;
-    logic [6:0] table_tag;
+    logic [7:0] table_tag;
     int         data_id;
     bit [3:0]   read_grant;
     bit         arvalid, arready;
@@ -357,7 +361,7 @@ module lifetime_monitor;
           request_time[k][n][s] = -1;
     for (int p = 0; p < 4; p++)
       for (int l = 0; l < 2; l++)
-        for (int s = 0; s < 32; s++)
+        for (int s = 0; s < 64; s++)
           row_of[p][l][s] = -1;
     for (int c = 0; c < 4; c++)
       for (int i = 0; i < 64; i++) begin
@@ -430,7 +434,7 @@ module lifetime_monitor;
             row_event[row][L_ADMIT] = t;
             if (first_admit < 0) first_admit = t;
             for (int j = 0; j < lane_tap[p][l].admit_runs; j++)
-              row_of[p][l][(lane_tap[p][l].admit_slot + j) % 32] = row;
+              row_of[p][l][(lane_tap[p][l].admit_slot + j) % 64] = row;
           end
 
           if (counting) begin
@@ -488,8 +492,8 @@ module lifetime_monitor;
 
         // Return crossbar grant, PE pin and PE input register
         if (pe_tap[p].xbar_grant)
-          beat_step(key_of(pe_tap[p].xbar_tag[7] ? 0 : 1, p, int'(pe_tap[p].xbar_tag[6:5]),
-                           int'(pe_tap[p].xbar_tag[4:0])), B_GRANT, t, "13 ROB head to return grant");
+          beat_step(key_of(pe_tap[p].xbar_tag[7] ? 0 : 1, p, int'(pe_tap[p].xbar_tag[6]),
+                           int'(pe_tap[p].xbar_tag[5:0])), B_GRANT, t, "13 ROB head to return grant");
         if (pe_tap[p].ret_pin && pe_tap[p].ret_pin_kind != 0)
           beat_step(key_of(pe_tap[p].ret_pin_kind == 1 ? 0 : 1, p, pe_tap[p].ret_pin_lane, pe_tap[p].ret_pin_run),
                     B_PIN, t, "14 return grant to PE pin");
@@ -524,8 +528,8 @@ module lifetime_monitor;
           request_step(1, queue_id[c][channel_tap[c].load_id], R_ISSUE, t, "05 b_fetch queue to issue stage");
         if (channel_tap[c].table_grant) begin
           int key;
-          key = key_of(0, channel_tap[c].table_pe, int'(channel_tap[c].table_tag[6]),
-                       int'(channel_tap[c].table_tag[5:1]));
+          key = key_of(0, channel_tap[c].table_pe, int'(channel_tap[c].table_tag[7]),
+                       int'(channel_tap[c].table_tag[6:1]));
           request_step(0, key, R_READ, t, "06 b_fetch queue to AR grant");
           ar_order[c].push_back(key);
         end
@@ -547,7 +551,7 @@ module lifetime_monitor;
         if (channel_tap[c].arvalid && !ar_shown[c] && ar_order[c].size() != 0) begin
           int key;
           key = ar_order[c][0];
-          if (key >= 0) request_step(key / 256, key, R_PRESENT, t, "07 AR grant to AR valid");
+          if (key >= 0) request_step(key / 512, key, R_PRESENT, t, "07 AR grant to AR valid");
           ar_shown[c] = 1'b1;
         end
         if (channel_tap[c].arvalid && channel_tap[c].arready && ar_order[c].size() != 0) begin
@@ -555,9 +559,9 @@ module lifetime_monitor;
           key = ar_order[c].pop_front();
           ar_shown[c] = 1'b0;
           if (key >= 0) begin
-            request_step(key / 256, key, R_AR, t, "08 AR valid to handshake");
+            request_step(key / 512, key, R_AR, t, "08 AR valid to handshake");
             first_seen[key] = 1'b0;
-            if (key < 256)
+            if (key < 512)
               table_open[c].push_back(key);
             else
               id_owner[c][channel_tap[c].arid] = key;
@@ -576,21 +580,21 @@ module lifetime_monitor;
           if (key >= 0) begin
             if (!first_seen[key]) begin
               first_seen[key] = 1'b1;
-              request_step(key / 256, key, R_FIRST, t, "09 AR handshake to first R beat (memory)");
+              request_step(key / 512, key, R_FIRST, t, "09 AR handshake to first R beat (memory)");
             end
-            if (channel_tap[c].rlast || key < 256) begin
-              request_time[key / 256][key][R_LAST] = t;
-              if (key >= 256) begin
+            if (channel_tap[c].rlast || key < 512) begin
+              request_time[key / 512][key][R_LAST] = t;
+              if (key >= 512) begin
                 add("D first to last R beat", t - request_time[1][key][R_FIRST]);
-                row_mark(row_of[(key % 256) / 64][(key % 64) / 32][key % 32], L_AR,
+                row_mark(row_of[(key % 512) / 128][(key % 128) / 64][key % 64], L_AR,
                          request_time[1][key][R_AR]);
               end
             end
             beat_push(key, B_PORT, t);
             beat_port[key][port_write[key] % RING]  = t;
-            beat_quiet[key][port_write[key] % RING] = (inflight[(key % 256) / 64] == 0);
+            beat_quiet[key][port_write[key] % RING] = (inflight[(key % 512) / 128] == 0);
             port_write[key]++;
-            inflight[(key % 256) / 64]++;
+            inflight[(key % 512) / 128]++;
           end
         end
 
@@ -599,8 +603,8 @@ module lifetime_monitor;
         for (int q = 0; q < 4; q++) begin
           if (channel_tap[c].head_fill[q]) begin
             int key;
-            key = key_of(channel_tap[c].fill_tag[7] ? 0 : 1, q, int'(channel_tap[c].fill_tag[6:5]),
-                         int'(channel_tap[c].fill_tag[4:0]));
+            key = key_of(channel_tap[c].fill_tag[7] ? 0 : 1, q, int'(channel_tap[c].fill_tag[6]),
+                         int'(channel_tap[c].fill_tag[5:0]));
             beat_step(key, B_HEAD, t + 1, "11 R port to ROB head");
           end
         end
