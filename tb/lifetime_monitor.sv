@@ -274,9 +274,9 @@ module lifetime_monitor;
     pe_tap[P].ret_in_run   = int'(spgemm_tile_tb.dut.u_pe``P.ret_run_q); \
     pe_tap[P].xbar_grant   = spgemm_tile_tb.dut.u_xbar_ret.g_port[P].grant; \
     pe_tap[P].xbar_tag     = spgemm_tile_tb.dut.u_xbar_ret.g_port[P].beat[127:120]; \
-    pe_tap[P].w_wait       = (spgemm_tile_tb.dut.u_pe``P.u_c_write.order_count != '0) && \
-                             !spgemm_tile_tb.dut.u_pe``P.u_c_write.sequencer_busy && \
-                             !spgemm_tile_tb.dut.u_pe``P.u_c_write.start_burst; \
+    pe_tap[P].w_wait       = ((spgemm_tile_tb.dut.u_pe``P.u_c_write.order_count != '0) || \
+                              spgemm_tile_tb.dut.u_pe``P.u_c_write.sequencer_busy) && \
+                             !spgemm_tile_tb.dut.u_pe``P.u_c_write.w_valid; \
     pe_tap[P].return_busy  = spgemm_tile_tb.dut.pe_ret_valid[P]; \
     `LIFETIME_LANE(P, 0) \
     `LIFETIME_LANE(P, 1)
@@ -658,7 +658,7 @@ module lifetime_monitor;
                    p, l, lane_refused[p][l], real'(lane_slots[p][l]) / real'(lane_cycles),
                    real'(lane_rows[p][l]) / real'(lane_cycles), lane_out_stall[p][l]);
       for (int p = 0; p < 4; p++)
-        $display("LIFETIME channel %0d: R port busy %0.2f, W port busy %0.2f, PE return port busy %0.2f, W burst waiting for W credit %0.2f",
+        $display("LIFETIME channel %0d: R port busy %0.2f, W port busy %0.2f, PE return port busy %0.2f, W beat waiting for W credit %0.2f",
                  p, real'(port_r_beats[p]) / real'(lane_cycles), real'(port_w_beats[p]) / real'(lane_cycles),
                  real'(pe_return_busy[p]) / real'(lane_cycles), real'(pe_w_wait[p]) / real'(lane_cycles));
       // A beat seen at a stage that its key never reached before means that a
