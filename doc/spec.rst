@@ -419,6 +419,11 @@ both             Everything is cleared.
 
 The link registers have no reset and keep passing data through either reset.
 
+Each PE registers ``rst_n`` once more, so its logic leaves reset a cycle
+after the top's. The top drops the PEs' valids and credits in the first
+cycle after its own reset, which still carry the work of the cycle before
+it.
+
 Because the reset is synchronous, the AXI valids and readies that were high
 stay high in the cycle in which ``rst_n`` first falls, until the first clock
 edge of the reset, while AXI asks them to be low during ARESETn. A transfer

@@ -298,6 +298,17 @@ module spgemm_tile (
 
   assign port_rst_n = rst_n && reset_pin_q;
 
+  // The PEs register their reset once more, so in the first cycle after
+  // the top's reset their outputs still carry the work of the cycle before
+  // it. The valids and credits of that cycle are dropped.
+  logic [3:0] pe_live;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      pe_live[p] <= core_rst_n[p];
+    end
+  end
+
   // Checks start once the domain's reset has been low at three edges in a
   // row: after a random start one copy of the reset can be low at the first
   // edges alone, before the pin's reset has reached the other copies. The
@@ -663,10 +674,10 @@ module spgemm_tile (
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        done_q[p]            <= pe_done[p];
-        row_credit_q[p]      <= pe_row_credit[p];
-        ret_credit_a_q[p]    <= pe_ret_credit_a[p];
-        ret_credit_lane_q[p] <= pe_ret_credit_lane[p];
+        done_q[p]            <= pe_done[p] && pe_live[p];
+        row_credit_q[p]      <= pe_row_credit[p] && pe_live[p];
+        ret_credit_a_q[p]    <= pe_ret_credit_a[p] && pe_live[p];
+        ret_credit_lane_q[p] <= pe_ret_credit_lane[p] & {2{pe_live[p]}};
       end
     end
   end
@@ -782,7 +793,7 @@ module spgemm_tile (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      req_valid[p] = pe_req_valid[p];
+      req_valid[p] = pe_req_valid[p] && pe_live[p];
     end
   end
 
@@ -902,12 +913,12 @@ module spgemm_tile (
       .rob_valid         (rob_valid[c]),
       .rob_pe            (rob_pe[c]),
       .rob_beat          (rob_beat[c]),
-      .pe_aw_valid       (pe_aw_valid[c]),
+      .pe_aw_valid       (pe_aw_valid[c] && pe_live[c]),
       .pe_aw_kind        (pe_aw_kind[c]),
       .pe_aw_offset      (pe_aw_offset[c]),
       .pe_aw_len         (pe_aw_len[c]),
       .pe_aw_credit      (aw_credit[c]),
-      .pe_w_valid        (pe_w_valid[c]),
+      .pe_w_valid        (pe_w_valid[c] && pe_live[c]),
       .pe_w_data         (pe_w_data[c]),
       .pe_w_half         (pe_w_half[c]),
       .pe_w_last         (pe_w_last[c]),
