@@ -22,10 +22,10 @@ set tolerance 0.1
 set targets {
   spgemm_tile {
     die {512.0 358.4} bump_pitch 25.6 route_top M7 supply_layers {M8 M9} chains 17
-    pe_y 106.32 channels {4.0 12.0 4.0} north_strip 8.0 side_strip 5.2 pe_count 4
+    pe_y 63.93 channels {4.0 12.0 4.0} north_strip 8.0 side_strip 5.2 pe_count 4
   }
   spgemm_pe {
-    die {120.4 244.08} route_top M5 chains 4 utilization 54.0 utilization_band 6.0
+    die {120.4 286.47} route_top M5 chains 4 utilization 54.0 utilization_band 6.0
     side_pin_height 30.0
   }
 }

@@ -6,7 +6,7 @@
 
 # ---- Outline ----
 set die_width     120.4
-set die_height    244.08
+set die_height    286.47
 set core_margin   1.08
 set site          asap7sc7p5t
 set tracks_script $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

@@ -18,7 +18,7 @@ set tracks_script   $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ---- Regions ----
 # The south band sets the partitions' height above the die's edge; the
 # north strip and the side strips take what the partitions leave.
-set south_band      106.32
+set south_band      63.93
 set channels        {4.0 12.0 4.0}
 
 # ---- Partitions ----
