@@ -84,7 +84,7 @@ reset-sim-tile:
 # Each simulation runs once more on a netlist copy with one fault and must
 # fail on it: two neighbouring SI pins of PE chain 1 swapped (one flop
 # short, polarity flipped), the SI pins of two top flops swapped, and the D
-# pin of the channel 0 arvalid register left undriven.
+# pin of the channel 0 register of the held arvalid left undriven.
 GATE_FAULTS      := $(GATE_BUILD)/faults
 GATE_FAULT_MAKER := tests/cases/gate_faults/netlist_fault.py
 
@@ -95,11 +95,11 @@ gatesim-faults:
 	! $(MAKE) --no-print-directory scan-sim-pe SCAN_PE_NETLIST=$(GATE_FAULTS)/pe_swap.v SCAN_PE_OUT=$(GATE_FAULTS)/scan_pe
 	grep -q '^scan: chain 1 FAIL' $(GATE_FAULTS)/scan_pe/sim.log
 	python3 $(GATE_FAULT_MAKER) $(SCAN_TILE_NETLIST) $(GATE_FAULTS)/tile_swap.v \
-	  --swap-si '~g_channel[0].u_chan_if.ar_valid' '~g_channel[1].u_chan_if.ar_valid'
+	  --swap-si '~g_channel[0].u_chan_if.ar_held_valid' '~g_channel[1].u_chan_if.ar_held_valid'
 	! $(MAKE) --no-print-directory scan-sim-tile SCAN_TILE_NETLIST=$(GATE_FAULTS)/tile_swap.v SCAN_TILE_OUT=$(GATE_FAULTS)/scan_tile
 	grep -q '^SCAN FAIL' $(GATE_FAULTS)/scan_tile/sim.log
 	python3 $(GATE_FAULT_MAKER) $(RESET_TILE_NETLIST) $(GATE_FAULTS)/tile_undriven.v \
-	  --undrive-d '~g_channel[0].u_chan_if.ar_valid'
+	  --undrive-d '~g_channel[0].u_chan_if.ar_held_valid'
 	! $(MAKE) --no-print-directory reset-sim-tile RESET_TILE_NETLIST=$(GATE_FAULTS)/tile_undriven.v RESET_TILE_OUT=$(GATE_FAULTS)/reset_tile
 	grep -q 'mem0_arvalid' $(GATE_FAULTS)/reset_tile/sim.log
 	@echo 'gate simulation faults: every fault failed its simulation'
