@@ -487,52 +487,51 @@ listed below.
 ====================  ==============  ======================================
 Region                Size (um)       Contents
 ====================  ==============  ======================================
-``spgemm_pe``         120.4 x 244.08  8 queue macros in two columns of four,
+``spgemm_pe``         120.4 x 286.47  8 queue macros in two columns of four,
                                       logic between and below them
-south band            512.0 x 106.32  ``chan_if``, ``b_fetch``, ``rob``
+south band            512.0 x 63.93   ``chan_if``, ``b_fetch``, ``rob``
                                       macros, crossbars, ``row_dispatch``,
                                       channel p under PE p
-middle channel        12 x 244.08     ``link_pipe`` registers, clock trunk
-other PE channels     4 x 244.08      routing only
+middle channel        12 x 286.47     ``link_pipe`` registers, clock trunk
+other PE channels     4 x 286.47      routing only
 north strip           512.0 x 8       ``ahb_regs``, ``cfg_sync``, clock,
                                       reset and scan entry
-west and east strips  5.2 x 244.08    link port buffers
+west and east strips  5.2 x 286.47    link port buffers
 ====================  ==============  ======================================
 
 The widths add up as 2 x 5.2 + 4 x 120.4 + 2 x 4 + 12 = 512.0 um, and the
-heights as 106.32 + 244.08 + 8 = 358.4 um.
+heights as 63.93 + 286.47 + 8 = 358.4 um.
 
 7.1 Outlines at RTL freeze
 --------------------------
 
-The outlines are derived from the synthesized netlists of the frozen RTL
-(section 10) at the planned utilization of 54%, as listed below. Areas are
-in um2; the PE's eight queue macros take 5,618 um2 of its outline.
+The outlines are derived from the netlists of the frozen RTL (section 10)
+at the planned utilization of 54%. Areas are in um2; the PE's eight queue
+macros take 5,618 um2 of its outline. The figures of the PE before and
+after the throughput change are listed below.
 
-==========================================  ==============  =================
-Figure                                      ``spgemm_pe``   Source
-==========================================  ==============  =================
-Synthesized cells, of them registers        49,125, 18,104  synthesis
-Synthesized standard-cell area              8,590           synthesis
-Placed standard-cell area, scan included    10,257          run 12, placement
-Routed standard-cell area, fillers aside    10,671          run 12, route
-Outline at 54%, from the synthesized area   26,311          (8,590 + 5,618)
-                                                            / 0.54
-Outline at 54%, from the placed area        29,398          (10,257 + 5,618)
-                                                            / 0.54
-Outline at 54%, from the routed area        30,165          (10,671 + 5,618)
-                                                            / 0.54
-==========================================  ==============  =================
+==========================================  ==============  ==============  ==============
+Figure                                      Before the      After the       Source
+                                            change          change
+==========================================  ==============  ==============  ==============
+Synthesized cells, of them registers        49,125, 18,104  60,362, 23,025  synthesis
+Placed standard-cell area, scan included    10,257          13,007          placement
+Routed standard-cell area, fillers aside    10,671          13,549          route
+Outline at 54%, from the placed area        29,398          34,491          (placed +
+                                                                            5,618) / 0.54
+==========================================  ==============  ==============  ==============
 
 The partition starts at 54% of its outline with its placed area, scan flops
-included, so its outline is at most 29,398 um2, and sign-off holds it to
-29,400 um2 as a goal. The PE's width is fixed at 120.4 um by the die's 20
-bump pitches, so its height is at most 244.2 um. It is 244.08 um, 896 rows
-of 0.27 um between core margins of 1.08 um, for an outline of 29,387 um2.
-The routed area of run 12 fills 55.4% of it. The die stays at 14 rows of
-bumps (358.4 um), and the 27.92 um that the partition gives up go to the
-south band, where the crossbars and the reorder buffers route. The top's
-outline is the die, 512.0 x 358.4 um, which sign-off holds to 183,501 um2.
+included. The PE's width is fixed at 120.4 um by the die's 20 bump pitches,
+so its height follows from the area. Before the throughput change the
+outline was 120.4 x 244.08 um (29,387 um2), within the 29,400 um2 that
+sign-off holds as a goal. The change adds about 4,900 registers to each PE
+(64 run slots and nine rows a lane, a 12-beat A buffer), and its outline is
+120.4 x 286.47 um (34,491 um2), 1,053 rows of 0.27 um between core margins
+of 1.08 um. That misses the goal by 5,091 um2, which stays open. The die
+stays at 14 rows of bumps (358.4 um), because the top's outline is held to
+the 20 x 14 bump die (183,501 um2), so the south band, where the crossbars
+and the reorder buffers stand, is 63.93 um high.
 
 In a PE the west macro column is mirrored so that both columns face the
 logic between them. Lane 0 uses the west column and lane 1 the east column.

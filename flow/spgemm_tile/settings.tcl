@@ -43,7 +43,7 @@ set pe_macro_columns {{0.0 18.0} {102.4 120.4}}
 set rob_master      fakeregfile_128x64
 set rob_pattern     {g_channel\\?\[(\d)\\?\][./]u_rob[./]u_sram_(low|high)[./]u_macro$}
 set rob_gap         21.6
-set rob_bottom      22.4
+set rob_bottom      6.0
 
 # ---- Rows and taps ----
 # One keep-out for every macro, since rows are cut around all of them alike.
@@ -129,7 +129,7 @@ set place_density   0.40
 # and the crossbar ports by name as well crowded the fences' top edges:
 # the trial global route was then short of tracks on 9,800 gcell edges,
 # against none with these two.
-set channel_fence_top 60.0
+set channel_fence_top 45.0
 set channel_patterns {{^g_channel\[(\d)\]\.u_(?:chan_if|rob)\.}}
 set north_pattern   {^u_(ahb_regs|cfg_sync)\.}
 set label_fanout    16
