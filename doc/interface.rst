@@ -275,9 +275,14 @@ Resource                                       Order
 AR channel of a port                           round robin among the row
                                                dispatcher, A data, B table
                                                entries and B data
-B data IDs                                     lowest free ID of 3 to 63; an
-                                               ID is reused only after the last
-                                               beat of its row has arrived
+B data of a channel                            one queue per destination PE,
+                                               in request order; the PEs'
+                                               issue stages in turn
+B data IDs                                     lowest free ID of 3 to 63, taken
+                                               with the AR of the row's first
+                                               piece; an ID is reused only
+                                               after the last beat of its row
+                                               has arrived
 Reorder buffer slots                           reserved per burst at AR issue,
                                                in the destination PE's
                                                partition; released in arrival

@@ -305,7 +305,13 @@ destination PE. A beat is written into the partition of its PE and released
 in arrival order, so a beat never waits for a beat to another PE. A beat
 that arrives at an empty partition bypasses the macros into the
 partition's head register. One piece of a B row is in flight at a time,
-and its ID is freed with the last beat of its last piece. The return crossbar
+and its ID is freed with the last beat of its last piece. ``b_fetch`` keeps
+a B data queue of two rows and an issue stage for each destination PE, and
+shows the AR arbiter one ready stage at a time, taking the stages in turn.
+A row that waits for space in its PE's partition, or for the last beat of
+its earlier piece, therefore holds back no row for another PE. The request
+crossbar sees the B data readiness of each PE's queue. A row takes its ID,
+the lowest free one, with the AR of its first piece. The return crossbar
 (``xbar_ret``) grants each PE's return port one beat per cycle, giving A
 data first and otherwise taking the channels in turn among those whose
 head beat's lane has a credit. An uncontended B beat reaches the PE's input

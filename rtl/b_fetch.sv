@@ -18,7 +18,7 @@ module b_fetch (
   input  logic [5:0]   request_run,
   input  logic [31:0]  request_index,
   input  logic [10:0]  request_length,
-  output logic [3:0]   request_ready,
+  output logic [3:0]   request_ready [4],
 
   input  logic         credit_a,
   input  logic [3:0]   release_beat,
@@ -124,8 +124,6 @@ module b_fetch (
   // ---- Next state of the queues ----
   logic       a_busy_next;
   logic [2:0] table_count_next;
-  logic [2:0] data_count_next;
-  logic [5:0] free_count_next;
 
   // ---- Base addresses ----
   // The bases come from the configuration registers at the far edge of the
@@ -322,143 +320,217 @@ module b_fetch (
   assign first_piece  = (first_needed < first_room) ? first_needed : first_room;
   assign first_final  = (in_length <= 11'd48) && (first_needed <= first_room);
 
-  // ---- B data queue ----
-  // A row takes its ID in the request register and waits here for the issue
-  // stage. Queue entry: ID, PE, page, beat, length, first piece, final flag.
-  localparam int DATA_WORD = 61;
+  // ---- B data queues and issue stages ----
+  // Each destination PE has a queue and an issue stage of its own, so a row
+  // that waits for its PE's partition, or for its earlier piece, holds back
+  // only the rows for that PE. A row takes its ID with the AR of its first
+  // piece. One piece of a row is in flight at a time, so the ID table needs
+  // no piece counts. Queue entry: lane, run, page, beat, length, first piece,
+  // final flag.
+  localparam int DATA_WORD = 60;
 
-  logic [DATA_WORD-1:0] data_entry [DATA_DEPTH];
-  logic [DATA_WORD-1:0] data_head;
-  logic                 data_write;
-  logic                 data_read;
-  logic [2:0]           data_count;
-  logic                 data_load;
+  logic [DATA_WORD-1:0] data_head      [4];
+  logic [2:0]           data_count     [4];
+  logic [2:0]           data_count_next[4];
+  logic [3:0]           data_push;
+  logic [3:0]           data_load;
+  logic [3:0]           data_busy;
+  logic [3:0]           data_open;
+  logic [3:0]           stage_ready;
+  logic [3:0]           stage_first;
+  logic [3:0]           stage_lane;
+  logic [5:0]           stage_run      [4];
+  logic [5:0]           stage_id       [4];
+  logic [35:0]          stage_address  [4];
+  logic [4:0]           stage_piece    [4];
+  logic [3:0]           retire_current;
+  logic [1:0]           data_pick;
+  logic                 retire;
   logic [5:0]           free_id;
-
-  for (genvar e = 0; e < DATA_DEPTH; e++) begin : g_data
-    logic                 entry_clock;
-    logic [DATA_WORD-1:0] entry;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (in_data && (data_write == 1'(e))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entry <= {free_id, in_pe, page_start[2], in_index[7:0], in_length,
-                first_piece, first_final};
-    end
-
-    assign data_entry[e] = entry;
-  end
-
-  assign data_head = data_entry[data_read];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data_write <= 1'd0;
-      data_read  <= 1'd0;
-      data_count <= 3'd0;
-    end else begin
-      data_write <= data_write + in_data;
-      data_read  <= data_read + data_load;
-      data_count <= data_count_next;
-    end
-  end
-
-  // ---- B data issue ----
-  // The stage loads the next row in the cycle its last piece is granted.
-  // One piece of a row is in flight at a time, so the ID table needs no
-  // piece counts.
-  logic        data_busy;
-  logic        data_open;
-  logic [5:0]  data_id;
-  logic [1:0]  data_pe;
-  logic [27:0] data_page;
-  logic [7:0]  data_beat;
-  logic [10:0] data_remaining;
-  logic [4:0]  data_piece;
-  logic        data_final;
-  logic [5:0]  next_chunk;
-  logic [4:0]  next_needed;
-  logic [4:0]  next_room;
-  logic        retire;
-  logic        retire_current;
-
-  assign next_chunk  = (data_remaining > 11'd48) ? 6'd48 : data_remaining[5:0];
-  assign next_needed = 5'(((12'(next_chunk) + 12'd2) * 12'd43) >> 7);
-  assign next_room   = (data_beat[7:4] == 4'hf) ? (5'd16 - {1'b0, data_beat[3:0]}) : 5'd16;
-
-  assign data_load         = (data_count != 3'd0) && (!data_busy || (data_read_grant && data_final));
-  assign data_read_valid   = data_busy && !data_open && (space[data_pe] >= {1'b0, data_piece});
-  assign data_read_id      = data_id;
-  assign data_read_address = {data_page, data_beat};
-  assign data_read_length  = 4'(data_piece - 5'd1);
+  logic [63:FIRST_ID]   free_onehot;
 
   // An ID is free again after the last beat of its row: the last beat of a
   // piece when no piece of the row is left to issue.
-  assign retire         = response_valid && response_last && (response_id >= 6'(FIRST_ID));
-  assign retire_current = retire && data_busy && (response_id == data_id);
+  assign retire = response_valid && response_last && (response_id >= 6'(FIRST_ID));
+
+  for (genvar q = 0; q < 4; q++) begin : g_data
+    logic [DATA_WORD-1:0] entry [DATA_DEPTH];
+    logic                 write;
+    logic                 read;
+    logic                 grant;
+    logic                 first;
+    logic                 lane;
+    logic [5:0]           run;
+    logic [5:0]           id;
+    logic [27:0]          page;
+    logic [7:0]           beat;
+    logic [10:0]          remaining;
+    logic [4:0]           piece;
+    logic                 final_piece;
+    logic [5:0]           next_chunk;
+    logic [4:0]           next_needed;
+    logic [4:0]           next_room;
+
+    assign data_push[q] = in_data && (in_pe == 2'(q));
+    assign grant        = data_read_grant && (data_pick == 2'(q));
+
+    // Queue
+    for (genvar e = 0; e < DATA_DEPTH; e++) begin : g_entry
+      logic                 entry_clock;
+      logic [DATA_WORD-1:0] word;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (data_push[q] && (write == 1'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        word <= {in_lane, in_run, page_start[2], in_index[7:0], in_length, first_piece, first_final};
+      end
+
+      assign entry[e] = word;
+    end
+
+    assign data_head[q] = entry[read];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write         <= 1'd0;
+        read          <= 1'd0;
+        data_count[q] <= 3'd0;
+      end else begin
+        write         <= write + data_push[q];
+        read          <= read + data_load[q];
+        data_count[q] <= data_count_next[q];
+      end
+    end
+
+    assign data_count_next[q] = data_count[q] + {2'd0, data_push[q]} - {2'd0, data_load[q]};
+
+    // Issue stage
+    // The stage loads the next row in the cycle its last piece is granted.
+    assign next_chunk  = (remaining > 11'd48) ? 6'd48 : remaining[5:0];
+    assign next_needed = 5'(((12'(next_chunk) + 12'd2) * 12'd43) >> 7);
+    assign next_room   = (beat[7:4] == 4'hf) ? (5'd16 - {1'b0, beat[3:0]}) : 5'd16;
+
+    assign data_load[q]      = (data_count[q] != 3'd0) && (!data_busy[q] || (grant && final_piece));
+    assign stage_ready[q]    = data_busy[q] && !data_open[q] && (space[q] >= {1'b0, piece}) &&
+                               (!first || (free_onehot != '0));
+    assign retire_current[q] = retire && data_open[q] && (response_id == id);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        data_busy[q] <= 1'b0;
+        data_open[q] <= 1'b0;
+      end else begin
+        if (data_load[q]) begin
+          data_busy[q] <= 1'b1;
+        end else if (grant && final_piece) begin
+          data_busy[q] <= 1'b0;
+        end
+        if (grant && !final_piece) begin
+          data_open[q] <= 1'b1;
+        end else if (retire_current[q]) begin
+          data_open[q] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (data_load[q]) begin
+        first <= 1'b1;
+      end else if (grant) begin
+        first <= 1'b0;
+      end
+      if (grant && first) begin
+        id <= free_id;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (data_load[q]) begin
+        {lane, run, page, beat, remaining, piece, final_piece} <= data_head[q];
+      end else if (grant) begin
+        page      <= page + {27'd0, 9'(9'(beat) + 9'(piece)) >= 9'd256};
+        beat      <= beat + 8'(piece);
+        remaining <= remaining - 11'(piece * 5'd3);
+      end else begin
+        piece       <= (next_needed < next_room) ? next_needed : next_room;
+        final_piece <= (remaining <= 11'd48) && (next_needed <= next_room);
+      end
+    end
+
+    assign stage_first[q]   = first;
+    assign stage_lane[q]    = lane;
+    assign stage_run[q]     = run;
+    assign stage_id[q]      = id;
+    assign stage_address[q] = {page, beat};
+    assign stage_piece[q]   = piece;
+  end
+
+  // ---- B data issue ----
+  // The AR arbiter sees one stage at a time. The pick is a register, so the
+  // AR path holds only a four-way select behind it. It stays on a stage that
+  // is ready and not granted, and otherwise moves on to the next ready stage
+  // round robin.
+  logic       pick_stay;
+  logic [1:0] pick_next;
+
+  always_comb begin
+    logic found;
+    found     = 1'b0;
+    pick_next = data_pick;
+    for (int i = 1; i < 4; i++) begin
+      if (!found && stage_ready[2'(data_pick + 2'(i))]) begin
+        found     = 1'b1;
+        pick_next = 2'(data_pick + 2'(i));
+      end
+    end
+  end
+
+  assign pick_stay = stage_ready[data_pick] && !data_read_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_busy <= 1'b0;
-      data_open <= 1'b0;
-    end else begin
-      if (data_load) begin
-        data_busy <= 1'b1;
-      end else if (data_read_grant && data_final) begin
-        data_busy <= 1'b0;
-      end
-      if (data_load) begin
-        data_open <= 1'b0;
-      end else if (data_read_grant) begin
-        data_open <= 1'b1;
-      end else if (retire_current) begin
-        data_open <= 1'b0;
-      end
+      data_pick <= 2'd0;
+    end else if (!pick_stay) begin
+      data_pick <= pick_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_load) begin
-      {data_id, data_pe, data_page, data_beat, data_remaining, data_piece, data_final} <= data_head;
-    end else if (data_read_grant) begin
-      data_page      <= data_page + {27'd0, 9'(9'(data_beat) + 9'(data_piece)) >= 9'd256};
-      data_beat      <= data_beat + 8'(data_piece);
-      data_remaining <= data_remaining - 11'(data_piece * 5'd3);
-    end else begin
-      data_piece     <= (next_needed < next_room) ? next_needed : next_room;
-      data_final     <= (data_remaining <= 11'd48) && (next_needed <= next_room);
-    end
-  end
+  assign data_read_valid   = stage_ready[data_pick];
+  assign data_read_id      = stage_first[data_pick] ? free_id : stage_id[data_pick];
+  assign data_read_address = stage_address[data_pick];
+  assign data_read_length  = 4'(stage_piece[data_pick] - 5'd1);
 
   // ---- ID table ----
-  // The next free ID is found a cycle ahead from the registered busy flags,
-  // with the ID taken in this cycle masked, so the allocation is a register
-  // read. An ID retired in this cycle is seen free a cycle later.
+  // The lowest free ID is kept in a register, found a cycle ahead from the
+  // registered busy flags both with and without the ID shown now, so the
+  // late grant only selects between them. An ID retired in this cycle is
+  // seen free a cycle later.
   logic [63:FIRST_ID] id_busy;
   logic [63:FIRST_ID] id_taken;
-  logic [63:FIRST_ID] id_available;
   logic [63:FIRST_ID] id_retired;
-  logic [63:FIRST_ID] free_next;
-  logic [63:FIRST_ID] free_onehot;
-  logic [5:0]         free_count;
+  logic [63:FIRST_ID] free_lowest;
+  logic [63:FIRST_ID] free_after;
   logic [8:0]         id_entry [FIRST_ID:63];
 
   always_comb begin
     logic below;
-    id_taken     = in_data ? free_onehot : '0;
-    id_available = ~id_busy & ~id_taken;
-    below        = 1'b0;
+    logic below_after;
+    id_taken    = (data_read_grant && stage_first[data_pick]) ? free_onehot : '0;
+    below       = 1'b0;
+    below_after = 1'b0;
     for (int i = FIRST_ID; i < 64; i++) begin
-      free_next[i] = id_available[i] && !below;
-      below        = below || id_available[i];
+      free_lowest[i] = !id_busy[i] && !below;
+      free_after[i]  = !id_busy[i] && !free_onehot[i] && !below_after;
+      below          = below || !id_busy[i];
+      below_after    = below_after || (!id_busy[i] && !free_onehot[i]);
     end
     for (int i = FIRST_ID; i < 64; i++) begin
-      id_retired[i] = retire && !retire_current && (response_id == 6'(i));
+      id_retired[i] = retire && (retire_current == 4'd0) && (response_id == 6'(i));
     end
   end
 
@@ -473,11 +545,9 @@ module b_fetch (
     if (!rst_n) begin
       id_busy     <= '0;
       free_onehot <= {{(63 - FIRST_ID){1'b0}}, 1'b1};
-      free_count  <= DATA_IDS;
     end else begin
       id_busy     <= (id_busy | id_taken) & ~id_retired;
-      free_onehot <= free_next;
-      free_count  <= free_count_next;
+      free_onehot <= (id_taken != '0) ? free_after : free_lowest;
     end
   end
 
@@ -493,7 +563,7 @@ module b_fetch (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= {in_pe, in_lane, in_run};
+      entry <= {data_pick, stage_lane[data_pick], stage_run[data_pick]};
     end
 
     assign id_entry[i] = entry;
@@ -509,7 +579,7 @@ module b_fetch (
       for (int q = 0; q < 4; q++) begin
         space[q] <= space[q]
                     - ((table_read_grant && (table_pe == 2'(q))) ? 6'd1 : 6'd0)
-                    - ((data_read_grant && (data_pe == 2'(q))) ? {1'b0, data_piece} : 6'd0)
+                    - ((data_read_grant && (data_pick == 2'(q))) ? {1'b0, stage_piece[q]} : 6'd0)
                     + {5'd0, release_beat[q]};
       end
     end
@@ -517,26 +587,28 @@ module b_fetch (
 
   // ---- Request acceptance ----
   // A request offered now lands in the queues two cycles on, so the readies
-  // leave room for the one in the request register. A B data request also
-  // needs an ID for itself and one for that request. Kind 3 is not defined
-  // and is taken and dropped. The readies are registers, set from the next
-  // state of the queues and the request taken in this cycle, because the
-  // crossbar's arbiter reads them in the cycle that it fills the request
-  // register.
-  logic taken_a;
-  logic taken_table;
-  logic taken_data;
-  logic ready_a;
-  logic ready_table;
-  logic ready_data;
+  // leave room for the one in the request register. B data readiness is
+  // given for each PE's queue. Kind 3 is not defined and is taken and
+  // dropped. The readies are registers, set from the next state of the
+  // queues and the request taken in this cycle, because the crossbar's
+  // arbiter reads them in the cycle that it fills the request register.
+  logic       taken_a;
+  logic       taken_table;
+  logic [3:0] taken_data;
+  logic       ready_a;
+  logic       ready_table;
+  logic [3:0] ready_data;
 
   assign taken_a          = request_valid && (request_kind == KIND_A_DATA);
   assign taken_table      = request_valid && (request_kind == KIND_B_TABLE);
-  assign taken_data       = request_valid && (request_kind == KIND_B_DATA);
   assign a_busy_next      = in_a ? (in_length != 11'd0) : (a_busy && !(a_read_grant && a_final));
   assign table_count_next = table_count + {2'd0, in_table} - {2'd0, table_read_grant};
-  assign data_count_next  = data_count + {2'd0, in_data} - {2'd0, data_load};
-  assign free_count_next  = free_count - {5'd0, in_data} + {5'd0, id_retired != '0};
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      taken_data[q] = request_valid && (request_kind == KIND_B_DATA) && (request_pe == 2'(q));
+    end
+  end
 
   // The request taken now comes late from across the die, so it only
   // selects between readies formed from the queues' next state. A B data
@@ -546,16 +618,22 @@ module b_fetch (
     if (!rst_n) begin
       ready_a     <= 1'b1;
       ready_table <= 1'b1;
-      ready_data  <= 1'b1;
+      ready_data  <= 4'hf;
     end else begin
       ready_a     <= taken_a ? 1'b0 : !a_busy_next;
       ready_table <= taken_table ? (table_count_next < 3'(TABLE_DEPTH - 1)) : (table_count_next < 3'(TABLE_DEPTH));
-      ready_data  <= (free_count_next >= 6'd2) &&
-                     (taken_data ? (data_count_next < 3'(DATA_DEPTH - 1)) : (data_count_next < 3'(DATA_DEPTH)));
+      for (int q = 0; q < 4; q++) begin
+        ready_data[q] <= taken_data[q] ? (data_count_next[q] < 3'(DATA_DEPTH - 1)) :
+                                         (data_count_next[q] < 3'(DATA_DEPTH));
+      end
     end
   end
 
-  assign request_ready = {1'b1, ready_data, ready_table, ready_a};
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      request_ready[q] = {1'b1, ready_data[q], ready_table, ready_a};
+    end
+  end
 
   // ---- Response tags ----
   always_comb begin
@@ -574,27 +652,31 @@ module b_fetch (
     end
   end
 
-  assign idle = !in_valid && !a_busy && (table_count == 3'd0) && (data_count == 3'd0) && !data_busy &&
-                (id_busy == '0) && (pending_count == 6'd0);
+  assign idle = !in_valid && !a_busy && (table_count == 3'd0) && (data_count[0] == 3'd0) &&
+                (data_count[1] == 3'd0) && (data_count[2] == 3'd0) && (data_count[3] == 3'd0) &&
+                (data_busy == 4'd0) && (id_busy == '0) && (pending_count == 6'd0);
 
   // ---- Checks ----
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
       assert (!(pending_pop && pending_count == 6'd0));
       assert (!(request_valid && request_lane[1]));
-      assert (!(retire && !retire_current && !id_busy[response_id]));
+      assert (!(retire && (retire_current == 4'd0) && !id_busy[response_id]));
+      assert ((retire_current & (retire_current - 4'd1)) == 4'd0);
       assert (!(in_a && a_busy));
       assert (!(in_table && table_count == 3'(TABLE_DEPTH)));
-      assert (!(in_data && (data_count == 3'(DATA_DEPTH) || free_onehot == '0)));
+      assert (!(in_data && data_count[in_pe] == 3'(DATA_DEPTH)));
       assert (!(a_read_grant && !a_read_valid));
       assert (!(table_read_grant && !table_read_valid));
       assert (!(data_read_grant && !data_read_valid));
       assert (!(credit_a && a_credit == A_BUFFER));
       assert (ready_a == (!a_busy && !in_a));
       assert (ready_table == ((table_count + {2'd0, in_table}) < 3'(TABLE_DEPTH)));
-      assert (!ready_data || (((data_count + {2'd0, in_data}) < 3'(DATA_DEPTH)) && (free_count >= 6'd2)));
+      assert (!(data_read_grant && stage_first[data_pick] && id_busy[data_read_id]));
       for (int q = 0; q < 4; q++) begin
         assert (!(release_beat[q] && space[q] == PARTITION));
+        assert (!ready_data[q] || ((data_count[q] + {2'd0, data_push[q]}) < 3'(DATA_DEPTH)));
+        assert (!(data_load[q] && data_open[q]));
       end
     end
   end

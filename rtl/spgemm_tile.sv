@@ -787,7 +787,7 @@ module spgemm_tile (
   logic [5:0]    fetch_run    [4];
   logic [31:0]   fetch_index  [4];
   logic [10:0]   fetch_length [4];
-  logic [3:0]    fetch_ready  [4];
+  logic [3:0]    fetch_ready  [4][4];
 
   logic [3:0]    req_valid;
 

@@ -23,7 +23,7 @@ module xbar_req (
   output logic [5:0]  channel_run    [4],
   output logic [31:0] channel_index  [4],
   output logic [10:0] channel_length [4],
-  input  logic [3:0]  channel_ready  [4]
+  input  logic [3:0]  channel_ready  [4][4]
 );
 
   // Checks start once the domain's reset has been low at three edges in a
@@ -114,26 +114,27 @@ module xbar_req (
   end
 
   // ---- Readiness hints ----
-  // Each channel's readies are registered at the channel and again beside
-  // every PE, so the wire across the die runs from register to register.
+  // Each channel gives readies for each PE, registered at the channel and
+  // again beside that PE, so the wire across the die runs from register to
+  // register.
   // A PE only uses them to choose what to offer; the channel checks its live
   // readies before it takes an offer.
-  logic [3:0] ready_sent [4];
+  logic [3:0] ready_sent [4][4];
   logic [3:0] ready_seen [4][4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) begin
-        ready_sent[c] <= 4'd0;
         for (int p = 0; p < 4; p++) begin
+          ready_sent[c][p] <= 4'd0;
           ready_seen[p][c] <= 4'd0;
         end
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
-        ready_sent[c] <= channel_ready[c];
         for (int p = 0; p < 4; p++) begin
-          ready_seen[p][c] <= ready_sent[c];
+          ready_sent[c][p] <= channel_ready[c][p];
+          ready_seen[p][c] <= ready_sent[c][p];
         end
       end
     end
@@ -254,7 +255,7 @@ module xbar_req (
     always_comb begin
       for (int p = 0; p < 4; p++) begin
         eligible[p] = offer_valid[p] && (offer_target[p] == 2'(c)) &&
-                      channel_ready[c][offer_word[p][WORD-1 -: 2]];
+                      channel_ready[c][p][offer_word[p][WORD-1 -: 2]];
       end
 
       take    = 1'b0;

@@ -106,7 +106,6 @@ module lifetime_monitor;
   bit     ar_shown   [4];
   int     table_open [4][$];
   int     id_owner   [4][64];
-  int     queue_id   [4][64];
   bit     first_seen [KEYS];
 
   // ---- Rows ----
@@ -285,13 +284,15 @@ module lifetime_monitor;
     bit         take;
     int         take_pe, take_kind, take_lane, take_run;
     bit         in_valid;
-    int         in_kind, in_pe, in_lane, in_run, in_length, free_id;
-    bit         data_load;
-    int         load_id;
+    int         in_kind, in_pe, in_lane, in_run, in_length;
+    bit [3:0]   data_load;
+    int         load_lane [4];
+    int         load_run  [4];
     bit         table_grant, data_grant;
     int         table_pe;
     logic [7:0] table_tag;
-    int         data_id;
+    int         data_pe, data_lane, data_run;
+    bit         data_first;
     bit [3:0]   read_grant;
     bit         arvalid, arready;
     int         arid;
@@ -317,14 +318,22 @@ module lifetime_monitor;
     channel_tap[C].in_lane     = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.in_lane); \
     channel_tap[C].in_run      = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.in_run); \
     channel_tap[C].in_length   = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.in_length); \
-    channel_tap[C].free_id     = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.free_id); \
     channel_tap[C].data_load   = spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_load; \
-    channel_tap[C].load_id     = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_head[60:55]); \
+    for (int q = 0; q < 4; q++) begin \
+      channel_tap[C].load_lane[q] = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_head[q][59]); \
+      channel_tap[C].load_run[q]  = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_head[q][58:53]); \
+    end \
     channel_tap[C].table_grant = spgemm_tile_tb.dut.g_channel[C].u_b_fetch.table_read_grant; \
     channel_tap[C].data_grant  = spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_read_grant; \
     channel_tap[C].table_pe    = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.table_pe); \
     channel_tap[C].table_tag   = spgemm_tile_tb.dut.g_channel[C].u_b_fetch.table_tag; \
-    channel_tap[C].data_id     = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_id); \
+    channel_tap[C].data_pe     = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_pick); \
+    channel_tap[C].data_lane   = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.stage_lane[ \
+                                   spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_pick]); \
+    channel_tap[C].data_run    = int'(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.stage_run[ \
+                                   spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_pick]); \
+    channel_tap[C].data_first  = spgemm_tile_tb.dut.g_channel[C].u_b_fetch.stage_first[ \
+                                   spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_pick]; \
     channel_tap[C].read_grant  = spgemm_tile_tb.dut.g_channel[C].read_grant; \
     channel_tap[C].arvalid     = spgemm_tile_tb.arvalid[C]; \
     channel_tap[C].arready     = spgemm_tile_tb.arready[C]; \
@@ -366,7 +375,6 @@ module lifetime_monitor;
     for (int c = 0; c < 4; c++)
       for (int i = 0; i < 64; i++) begin
         id_owner[c][i] = -1;
-        queue_id[c][i] = -1;
       end
   end
 
@@ -519,13 +527,14 @@ module lifetime_monitor;
           kind = (channel_tap[c].in_kind == 1) ? 0 : 1;
           key  = key_of(kind, channel_tap[c].in_pe, channel_tap[c].in_lane, channel_tap[c].in_run);
           request_step(kind, key, R_QUEUE, t, "04 take to b_fetch register");
-          if (kind == 1 && channel_tap[c].in_length != 0)
-            queue_id[c][channel_tap[c].free_id] = key;
         end
 
         // B data issue stage and read grants
-        if (channel_tap[c].data_load && queue_id[c][channel_tap[c].load_id] >= 0)
-          request_step(1, queue_id[c][channel_tap[c].load_id], R_ISSUE, t, "05 b_fetch queue to issue stage");
+        for (int q = 0; q < 4; q++) begin
+          if (channel_tap[c].data_load[q])
+            request_step(1, key_of(1, q, channel_tap[c].load_lane[q], channel_tap[c].load_run[q]), R_ISSUE, t,
+                         "05 b_fetch queue to issue stage");
+        end
         if (channel_tap[c].table_grant) begin
           int key;
           key = key_of(0, channel_tap[c].table_pe, int'(channel_tap[c].table_tag[7]),
@@ -535,13 +544,11 @@ module lifetime_monitor;
         end
         if (channel_tap[c].data_grant) begin
           int key;
-          key = queue_id[c][channel_tap[c].data_id];
-          if (key >= 0) begin
-            if (request_time[1][key][R_READ] < 0)
-              request_step(1, key, R_READ, t, "06 issue stage to AR grant");
-            else
-              add("D pieces after the first", 1);
-          end
+          key = key_of(1, channel_tap[c].data_pe, channel_tap[c].data_lane, channel_tap[c].data_run);
+          if (channel_tap[c].data_first)
+            request_step(1, key, R_READ, t, "06 issue stage to AR grant");
+          else
+            add("D pieces after the first", 1);
           ar_order[c].push_back(key);
         end
         if (channel_tap[c].read_grant[0] || channel_tap[c].read_grant[1])
