@@ -45,4 +45,7 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 26   spgemm_tile  census     --      --      --      --        --      --          26_tile_census.rst
 27   spgemm_pe    sign-off   +0.044  0       +0.009  --        0       10,681      27_pe_outline_54.rst
 27   spgemm_tile  route      -0.009  -0.024  -0.001  --        107     16,966      27_pe_outline_54.rst
+28   spgemm_tile  bench      --      --      --      --        --      --          28_throughput_attempt_1.rst
+29   spgemm_tile  bench      --      --      --      --        --      --          29_throughput_attempt_2.rst
+30   spgemm_tile  bench      --      --      --      --        --      --          30_throughput_attempt_3.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================

@@ -1,5 +1,5 @@
 ===============================================
-Run 50: B data issue stage for each PE
+Run 29: B data issue stage for each PE
 ===============================================
 
 1 Measurement
