@@ -36,8 +36,10 @@ foreach {slow fast} $clock_gates {
 # south band, and the trial routes spread the registers by 220 ps.
 estimate_parasitics -placement
 set_dont_use $clock_barred
+set fences [tile::lift_fences]
 clock_tree_synthesis -max_skew $clock_skew_limit -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
   -apply_ndr half
+tile::set_fences $fences
 unset_dont_use $clock_barred
 
 # ---- Port budgets on the tree ----
@@ -57,7 +59,9 @@ estimate_parasitics -global_routing
 
 # The tree was balanced on estimated wires, which put its latest registers
 # 100 ps later on the trial routes; it is evened out on them before repair.
+set fences [tile::lift_fences]
 repair_clock_tree -max_skew $clock_skew_limit
+tile::set_fences $fences
 global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion

@@ -49,6 +49,40 @@ proc tile::join_regions {} {
   puts "tile: $joined new cells joined their fence"
 }
 
+# The tree builder keeps its cells out of every region, so that a fenced
+# register was clocked from a leaf buffer outside its fence: in the north
+# strip from the side strips, 124 um away. The fences are lifted while the
+# tree is built and set again after it, each with its own cells; the new
+# clock cells that stand in one then join it.
+proc tile::lift_fences {} {
+  set fences {}
+  foreach region [[ord::get_db_block] getRegions] {
+    set boxes [lmap box [$region getBoundaries] {
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set members [lmap inst [$region getRegionInsts] { $inst getName }]
+    lappend fences [list [$region getName] $boxes $members]
+    odb::dbRegion_destroy $region
+  }
+  return $fences
+}
+
+proc tile::set_fences {fences} {
+  set block [ord::get_db_block]
+  foreach fence $fences {
+    lassign $fence name boxes members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    foreach member $members {
+      $region addInst [$block findInst $member]
+    }
+  }
+  join_regions
+}
+
 # ---- Clock report ----
 # Rising clock arrival midway between early and late, in ps.
 proc tile::arrival {pin corner} {
