@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_LEVEL_DIR)/views.tcl
+source $::env(FLOW_LEVEL_DIR)/controls.tcl
+source $::env(FLOW_SCRIPTS)/scan_chains.tcl
+source $::env(FLOW_LEVEL_DIR)/scan.tcl
 tile::read_clocked_views
 
 set_dont_use $dont_use
@@ -47,13 +50,31 @@ flow::read_built_tree $::env(FLOW_SDC)
 estimate_parasitics -placement
 tile::report_clocks $::flow::build/reports/6_cts.clock_built.txt
 
+# ---- Scan control trees ----
+# scan_en and scan_mode are held by case analysis in both modes, so the port
+# buffers leave them and the repairs never see them switch: after placement
+# the scan_en tree was what setup repair had made of it, and in run 24 the
+# repairs behind the tree had shrunk it until 488 pins broke the slew limit.
+# Each port gets a tree of its own from its pin, with a trunk down the
+# middle channel and a branch for each channel, the middle channel and each
+# half of the north strip. The repair buffers each branch down to its pins,
+# and the trees are then held as they stand.
+set control_cell [get_lib_cells */$constant_driver]
+foreach port $control_ports {
+  tile::control_tree $port $control_cell
+}
+
 # ---- Repairs ----
 # Setup repair works from a trial global route, as at placement, since the
 # wires over the partitions run on M6 and M7 alone. Hold gets 10 ps in hand.
 # The clock gates stay as the tree left them.
 set cts_hold_margin 10
 set_dont_use ICG*
-repair_design
+repair_design -case_ports
+foreach port $control_ports {
+  tile::split_control_nets $port $scan_enable_fanout
+  tile::hold_control_tree $port $control_leaf_driver
+}
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
@@ -76,3 +97,8 @@ set gap [tile::report_clocks $::flow::build/reports/6_cts.clock_tree.txt]
 if {abs($gap) > $clock_balance_margin} {
   flow::fault [format "the top's registers lie %.1f ps from the partitions' at SS, over %s ps" $gap $clock_balance_margin]
 }
+
+# ---- Scan control check ----
+scan::check_enable $scan_enable_port [list $scan_flop_pattern $scan_gate_pattern] $scan_enable_exempt \
+  $scan_enable_fanout $::flow::build/reports/6_cts.scan_enable.txt
+tile::check_control_trees $control_ports $::flow::build/reports/6_cts.controls.txt

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_LEVEL_DIR)/views.tcl
+source $::env(FLOW_LEVEL_DIR)/controls.tcl
 tile::read_clocked_views
 
 set_dont_use [concat $dont_use ICG*]
@@ -57,3 +58,6 @@ with_output_to_variable lengths { report_wire_length -summary -global_route }
 set file [open $::flow::build/reports/7_grt.wire_length.txt w]
 puts $file $lengths
 close $file
+
+# ---- Scan control check ----
+tile::check_control_trees $control_ports $::flow::build/reports/7_grt.controls.txt

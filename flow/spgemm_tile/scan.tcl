@@ -24,6 +24,14 @@ set scan_gate_pattern ICG*
 set scan_inverter     INVx2_ASAP7_75t_R
 set scan_lockup       DLLx1_ASAP7_75t_R
 
+# ---- Enable tree ----
+# Spare flops hang on their cluster's tie cell. Nets of the scan_en tree
+# drive at most this many pins, half the partition's figure: with 64, pins
+# at the ends of the widest leaf nets broke the slew limit on the trial
+# routes (run 41).
+set scan_enable_exempt {spare_*}
+set scan_enable_fanout 32
+
 # ---- Chains ----
 # Chain i, for i below 16, runs through a segment of top core flops, a
 # lockup latch and then chain i mod 4 of PE i/4; chain 16 holds the

@@ -61,7 +61,7 @@ spgemm_tile_ROUTED_FAST_LIBS ?= $(BUILD)/spgemm_pe/final/spgemm_pe_FF.lib
 tile_routed_stages := 6_cts 7_grt 8_drt
 
 $(foreach stage,$(tile_routed_stages),$(BUILD)/spgemm_tile/$(stage).hash): \
-  flow/spgemm_tile/views.tcl $(spgemm_tile_ROUTED_SLOW_LIBS) $(spgemm_tile_ROUTED_FAST_LIBS)
+  flow/spgemm_tile/views.tcl flow/spgemm_tile/controls.tcl flow/spgemm_tile/scan.tcl flow/scripts/scan_chains.tcl $(spgemm_tile_ROUTED_SLOW_LIBS) $(spgemm_tile_ROUTED_FAST_LIBS)
 $(foreach stage,$(tile_routed_stages),$(BUILD)/spgemm_tile/$(stage).odb): \
   export SLOW_BLOCK_LIBS := $(spgemm_tile_ROUTED_SLOW_LIBS)
 $(foreach stage,$(tile_routed_stages),$(BUILD)/spgemm_tile/$(stage).odb): \
