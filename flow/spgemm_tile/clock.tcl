@@ -4,9 +4,10 @@
 
 # Times in ps, at the SS corner. The top's core_clk registers are balanced
 # to the partitions' internal registers, whose arrival is the clock at a
-# partition's pin plus the partition's insertion delay: 579 ps on the tree
-# as built, which sets the target.
-set clock_insertion_target  580
+# partition's pin plus the partition's insertion delay: 275 ps from the port
+# to the pins, down the middle channel and along the crossbar strip, and
+# 277 ps inside, on the tree of run 40.
+set clock_insertion_target  552
 set clock_insertion_margin  25
 set clock_skew_limit        50
 set clock_balance_margin    25
