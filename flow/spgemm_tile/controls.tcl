@@ -230,7 +230,7 @@ proc tile::split_control_nets {port limit} {
 # Later repairs do not time a net under case analysis, and in run 24 they
 # shrank and rebuffered the scan_en tree until it broke the slew limit.
 # The repair sizes the leaf buffers for placement estimates, and on the
-# trial routes 110 scan enable pins of run 41 were then over the slew
+# trial routes 110 scan enable pins of a trial in run 40 were then over the slew
 # limit: no tree cell is weaker than the leaf cell.
 proc tile::hold_control_tree {port leaf_cell} {
   lassign [control_walk $port] nets cells
@@ -250,12 +250,11 @@ proc tile::hold_control_tree {port leaf_cell} {
   puts "tile: $port tree held, [llength $nets] nets and [llength $cells] cells"
 }
 
-# ---- Check ----
-# Slew, load and fanout along each tree with its port's case analysis
-# lifted, since the net switches when a test starts and ends: the largest
-# figures go to the report, and each pin of a tree that the timer finds
-# over a limit is a fault. The ports take their case values again after.
-proc tile::check_control_trees {ports file_name} {
+# ---- Case analysis ----
+# The ports switch when a test starts and ends, so their trees are repaired
+# and checked with the case analysis lifted; the ports then take their
+# case values again.
+proc tile::lift_cases {ports} {
   set held {}
   foreach port $ports {
     set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
@@ -264,6 +263,21 @@ proc tile::check_control_trees {ports file_name} {
       unset_case_analysis [get_ports $port]
     }
   }
+  return $held
+}
+
+proc tile::restore_cases {held} {
+  dict for {port value} $held {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+# ---- Check ----
+# Slew, load and fanout along each tree: the largest figures go to the
+# report, and each pin of a tree that the timer finds over a limit is a
+# fault.
+proc tile::check_control_trees {ports file_name} {
+  set held [lift_cases $ports]
   with_output_to_variable violators { report_check_types -max_slew -max_capacitance -max_fanout -violators }
   set over {}
   foreach line [split $violators \n] {
@@ -300,7 +314,5 @@ proc tile::check_control_trees {ports file_name} {
       $worst_slew $worst_load $failing]
   }
   close $file
-  dict for {port value} $held {
-    set_case_analysis $value [get_ports $port]
-  }
+  restore_cases $held
 }

@@ -70,7 +70,9 @@ foreach port $control_ports {
 # The clock gates stay as the tree left them.
 set cts_hold_margin 10
 set_dont_use ICG*
-repair_design -case_ports
+set held [tile::lift_cases $control_ports]
+repair_design
+tile::restore_cases $held
 foreach port $control_ports {
   tile::split_control_nets $port $scan_enable_fanout
   tile::hold_control_tree $port $control_leaf_driver
