@@ -6,7 +6,7 @@
 # to the partitions' internal registers, whose arrival is the clock at a
 # partition's pin plus the partition's insertion delay: 275 ps from the port
 # to the pins, down the middle channel and along the crossbar strip, and
-# 277 ps inside, on the tree of run 40.
+# the partition's own insertion inside (run 40).
 set clock_insertion_target  552
 set clock_insertion_margin  25
 set clock_skew_limit        50
@@ -18,12 +18,13 @@ set clock_root_buffer       BUFx24_ASAP7_75t_L
 set clock_tree_buffer       BUFx16f_ASAP7_75t_L
 
 # ---- Partition clock ----
-# Mean insertion delay of the routed partition on extracted wires, at each
-# corner (clock-pe on 8_drt), which the clock report adds to the arrival at
-# a partition's clock pin.
+# Mean insertion delay of the routed partition, which the clock report adds
+# to the arrival at a partition's clock pin: at SS from clock-pe on 8_drt
+# (run 40), at FF from the fast view's clock tree paths, midway between
+# early and late at 20 ps of input slew, where the slow view reads 295.0.
 set pe_clock                core_clk
 set pe_clock_pin            clk
-set pe_insertion            {SS 276.8 FF 166.6}
+set pe_insertion            {SS 297.8 FF 180.1}
 
 # ---- Layers ----
 # Over the partitions the top owns M6 and M7 only. Clock nets may use M2 to
