@@ -478,8 +478,23 @@ side gets half the period. The PE's SDC sets 588 ps of input and output
 delay on every data port, counted from the mean clock arrival at the
 registers. Of the 588 ps left inside the PE, a flop's clock-to-output
 (about 60 ps at SS), 15 um of wire and a port buffer (about 40 ps) leave
-over 400 ps of slack. The partition clock insertion delay target is 200 ps
-at SS, and the top balances its own flops to the partition's internal flops.
+over 400 ps of slack. The top balances its own flops to the partition's
+internal flops.
+
+The partition clock insertion delay target is 300 ps at SS, with a margin of
+25 ps either way. Because the flops of both sides are balanced and the
+budgets count from the mean arrival on each side, the insertion delay does
+not enter the port budgets. It reaches a path across the boundary only
+through the 5% derates on cells and nets: below the last buffer that the
+launch and capture clocks share, each clock path carries about the
+partition's insertion delay, so 10% of it is charged to setup and to hold.
+At 300 ps that is 30 ps at SS against the 400 ps of setup slack above. At
+FF, where the same tree takes 180 ps, it is 18 ps, which with the 8 ps hold
+uncertainty stays below the 49 ps that a register-to-pin segment gives at
+FF (37 ps of clock-to-output and a 12 ps port buffer, in the flat timing of
+run 21). The 200 ps first planned for the partition was not reached: its
+clock pin on the south edge feeds flops up to 244 um away through clock
+gates, and the routed tree reads 298 ps at SS (run 40).
 
 The budgets of the top ports that the requirements leave open are listed
 below. Each counts from the mean clock arrival at the registers.
