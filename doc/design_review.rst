@@ -170,6 +170,37 @@ T10   Valids stay high in the cycle in      low       None: the reset is synchro
       AXI asks them low in ARESETn                    controller's remedy
 ====  ====================================  ========  ======================================  ==============================
 
+3.1 Issue stage for each PE
+---------------------------
+
+The second throughput attempt, which stays (specification, section 10),
+gave ``b_fetch`` an issue stage for each destination PE. It was reviewed
+in the same way, and the review found no case that breaks the function.
+Its findings, all gaps of the specification, and what was done are listed
+below.
+
+====  ====================================  ========  ======================================  ==============================
+No.   Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ==============================
+U1    B data readiness through the          medium    Stated: a request is taken only while   queue depth assertion in
+      crossbar is undefined; a request                its PE's queue has a free place,        ``b_fetch``, ``test=pressure``
+      granted on a stale ready overfills              counting the one taken the cycle        jobs of ``test=slots``
+      a queue of two                                  before
+U2    When a stage is ready is not said;    medium    Stated: room for the whole piece, the   ID and partition assertions in
+      a table read could take the space               earlier piece's last beat, a free ID;   ``b_fetch``, ``test=latency``
+      between check and grant                         taken at the grant, one AR a cycle
+U3    B table reads share one queue and     low       Stated, with the ordering table row;    ``test=workload`` figure
+      a full partition holds back                     the measured figure includes it
+      another PE's
+U4    Which requests of a PE may pass a     low       Ordering table: in order for one        ``test=fill``, ``test=slots``
+      held B data request is not said                 channel and kind, free across them
+U5    A long row's pieces go one at a       low       Stated with its cost; not changed       ``test=long``
+      time, holding the stage for about
+      nine round trips
+U6    "Lowest free ID" cannot be checked    low       The checks at the port are the          memory model ID checks in
+      at the port                                     interface specification's               every run
+====  ====================================  ========  ======================================  ==============================
+
 4 Changes made with the specification
 =====================================
 

@@ -278,6 +278,8 @@ AR channel of a port                           round robin among the row
 B data of a channel                            one queue per destination PE,
                                                in request order; the PEs'
                                                issue stages in turn
+B table entries of a channel                   one queue for the four PEs, in
+                                               request order
 B data IDs                                     lowest free ID of 3 to 63, taken
                                                with the AR of the row's first
                                                piece; an ID is reused only
@@ -291,6 +293,11 @@ Return port of a PE                            A data first, then round robin
                                                over the channels whose head
                                                beat's lane has a credit
 Request crossbar input of a channel            round robin over the PEs
+A PE's requests                                in order for one channel and
+                                               kind (A data, B table entry,
+                                               B data); a request that its
+                                               channel can take passes those
+                                               that theirs cannot
 C data space of a channel                      in the order in which the lanes
                                                start their last pass; free
                                                between lanes

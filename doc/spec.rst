@@ -308,10 +308,22 @@ partition's head register. One piece of a B row is in flight at a time,
 and its ID is freed with the last beat of its last piece. ``b_fetch`` keeps
 a B data queue of two rows and an issue stage for each destination PE, and
 shows the AR arbiter one ready stage at a time, taking the stages in turn.
-A row that waits for space in its PE's partition, or for the last beat of
-its earlier piece, therefore holds back no row for another PE. The request
-crossbar sees the B data readiness of each PE's queue. A row takes its ID,
-the lowest free one, with the AR of its first piece. The return crossbar
+A stage is ready when its PE's partition has room for the whole piece, the
+last beat of the row's earlier piece has arrived (for a later piece), and
+a B data ID is free (for a first piece). Space and ID are taken at the AR
+grant, and only one AR is granted in a cycle, so no other reservation can
+come between the check and the grant. A row that waits therefore holds
+back no row for another PE. B table reads keep one queue for the channel,
+and a table read whose PE's partition is full holds back the table reads
+behind it, which the measured figures of section 9.1 include. The request
+crossbar takes a B data request for a channel only while that PE's queue
+there has a free place, counting the request taken in the cycle before,
+so a queue never holds more than its two rows. A row takes its ID, the
+lowest free one, with the AR of its first piece; which free ID is seen at
+the port depends on when the AR reaches it, and the checks at the port are
+those of the interface specification. The pieces of a long row go one
+after another, so a B row of 400 elements holds its PE's stage for about
+nine round trips. The return crossbar
 (``xbar_ret``) grants each PE's return port one beat per cycle, giving A
 data first and otherwise taking the channels in turn among those whose
 head beat's lane has a credit. An uncontended B beat reaches the PE's input
@@ -634,6 +646,17 @@ The run slot occupancy model of run 25, driven by the measured rows, gives
 port takes only 0.8 beats per cycle. It has no read or return ports, whose
 queueing enters only as that allowance.
 
+The workload run measured 4.15 products per cycle on the change as first
+built (run 28) and 4.90 with an issue stage for each PE in ``b_fetch``
+(run 29), which is the design. The budget above misses in two places that
+the runs show. A partition of a reorder buffer is held a whole burst from
+its AR, about 140 cycles, while it stores 4 to 7 beats on average, so its
+32 beats turn reads away long before the 74% of the table. And a partition
+drains to its PE at well under a beat per cycle, because its head is
+refilled through the one read port of the macros, which its channel's four
+partitions share. A shared reorder buffer with a floor per PE gave 4.70
+(run 30) and was not kept. The target stays open.
+
 9.2 Partition port budgets
 --------------------------
 
@@ -715,8 +738,11 @@ budget, and the design review table lists what the change's review found.
 It widens the PE's run ports by one bit (interface specification,
 section 2) and adds about 4,400 flip-flops to each PE, which is therefore
 synthesized, placed and signed off again, and its outline derived again
-from the new netlist (section 7.1). The commit of the new freeze is entered
-here when the changed RTL is frozen.
+from the new netlist (section 7.1). It reached 4.15 (run 28). Two further
+attempts followed, each chosen from the measurement of the one before: an
+issue stage for each destination PE in ``b_fetch`` (4.90, run 29), which
+stays, and a shared reorder buffer (4.70, run 30), which does not. The RTL
+is frozen again at commit FREEZE_COMMIT with the second attempt.
 
 At the freeze the bench passes 15 of 15 runs at the top and reaches 99.7% of
 the lines and 99.4% of the branches of the RTL; the PE's own sign-off reaches
