@@ -271,20 +271,39 @@ module b_fetch (
     end
   end
 
-  // Entries return in order on their one ID.
+  // Entries return in order on their one ID. An entry is written in the
+  // cycle after its grant, which comes late from the AR arbiter and so
+  // stays off the clock gates' enables; its beat returns cycles later.
+  logic       pending_load;
+  logic [4:0] pending_slot;
+  logic [9:0] pending_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_load <= 1'b0;
+    end else begin
+      pending_load <= table_read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_slot  <= pending_write;
+    pending_value <= {table_pe, table_tag};
+  end
+
   for (genvar e = 0; e < PENDING; e++) begin : g_pending
     logic       entry_clock;
     logic [9:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (table_read_grant && (pending_write == 5'(e))),
+      .enable      (pending_load && (pending_slot == 5'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= {table_pe, table_tag};
+      entry <= pending_value;
     end
 
     assign pending_entry[e] = entry;
@@ -551,19 +570,36 @@ module b_fetch (
     end
   end
 
+  // As the pending entries, an ID's entry is written in the cycle after
+  // its grant.
+  logic [63:FIRST_ID] id_load;
+  logic [8:0]         id_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      id_load <= '0;
+    end else begin
+      id_load <= id_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    id_value <= {data_pick, stage_lane[data_pick], stage_run[data_pick]};
+  end
+
   for (genvar i = FIRST_ID; i < 64; i++) begin : g_id
     logic       entry_clock;
     logic [8:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (id_taken[i]),
+      .enable      (id_load[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= {data_pick, stage_lane[data_pick], stage_run[data_pick]};
+      entry <= id_value;
     end
 
     assign id_entry[i] = entry;
