@@ -742,7 +742,7 @@ from the new netlist (section 7.1). It reached 4.15 (run 28). Two further
 attempts followed, each chosen from the measurement of the one before: an
 issue stage for each destination PE in ``b_fetch`` (4.90, run 29), which
 stays, and a shared reorder buffer (4.70, run 30), which does not. The RTL
-is frozen again at commit 00f546c with the second attempt.
+is frozen again at commit 201c4a1 with the second attempt.
 
 At the freeze the bench passes 15 of 15 runs at the top and reaches 99.7% of
 the lines and 99.4% of the branches of the RTL; the PE's own sign-off reaches
