@@ -66,6 +66,7 @@ class Case:
     origin:     int  = 0x1000
     remarks:    list = field(default_factory=list)
     cursor:     int  = 0
+    drop_zeros: bool = False
 
     def add_b_row(self, channel, elements):
         """Place a B row on a channel above every B row placed so far."""
@@ -595,6 +596,204 @@ def pressure_case():
     return case
 
 
+# ---- ECO cases ----
+# Cases whose output elements of value +0 or -0 are dropped. The frozen
+# design keeps them, so only a tree with the ECO applied runs these.
+
+NEG_TWO   = 0xC000
+THREE     = 0x4040
+NEG_THREE = 0xC040
+SIX       = 0x40C0
+NEG_HALF  = 0xBF00
+
+
+def negate(value):
+    return value ^ 0x8000
+
+
+def eco_twin(case):
+    """The same job as a frozen case, with the ECO's expected result."""
+    case.name = f"eco_{case.name}"
+    case.title = f"{case.title}, zero sums dropped"
+    case.drop_zeros = True
+    return case
+
+
+def ends_row(case, rng, kept, zeros, note, channels=(0, 1)):
+    """Two runs: run 0 holds the kept columns and value v at each zero column, run 1 holds -v there."""
+    values = {column: moderate(rng) for column in zeros}
+    first = [(column, moderate(rng)) for column in kept] + list(values.items())
+    second = [(column, negate(value)) for column, value in values.items()]
+    add_runs(case, [(channels[0], ONE, first), (channels[1], ONE, second)], note)
+
+
+def twin_runs(rng, count, length, columns, twins):
+    """count runs; each run listed in twins repeats the B row of the run before with the A value negated."""
+    runs = []
+    for run in range(count):
+        if run in twins:
+            channel, a_value, elements = runs[-1]
+            runs.append(((channel + 1) % 4, negate(a_value), list(elements)))
+        else:
+            runs.append((rng.randrange(4), moderate(rng), random_row(rng, length, columns)))
+    return runs
+
+
+def eco_cancel_case():
+    rng = random.Random(31)
+    case = Case("eco_cancel", "Exact cancellation in one pass, zero products and zeros at row ends")
+    case.drop_zeros = True
+
+    def filler(count):
+        return random_row(rng, count, 40)
+
+    def column_45(values, a_values=None):
+        a_values = a_values or [ONE] * len(values)
+        return [(run % 4, a_value, filler(rng.randint(2, 4)) + ([(45, value)] if value is not None else []))
+                for run, (a_value, value) in enumerate(zip(a_values, values))]
+
+    # cancellation at each combine level
+    add_runs(case, column_45([THREE, NEG_THREE]), "column 45 sums to +0 at level 1 (3 - 3)")
+    add_runs(case, column_45([THREE] + [None] * 6 + [SIX], [TWO] + [ONE] * 6 + [NEG_ONE]),
+             "column 45 only in runs 0 and 7, 2 x 3 and -1 x 6")
+    add_runs(case, column_45([ONE, TWO, NEG_ONE, NEG_TWO]), "column 45 sums to +0 at level 2 ((1 + 2) + (-1 + -2))")
+    add_runs(case, column_45([ONE] * 4 + [NEG_ONE] * 4), "column 45 sums to +0 at level 3, 4 x 1 and 4 x -1")
+    add_runs(case, column_45([ONE, TWO, ONE, HALF, 0xC090]),
+             "column 45 sums to +0 at level 3, -4.5 passing two levels alone")
+    add_runs(case, column_45([THREE, NEG_THREE, ONE]), "column 45 sums to 1 ((3 - 3) + 1), kept")
+
+    # zero products and flushed sums
+    add_runs(case, [(0, NEG_ONE, filler(3) + [(45, POS_ZERO), (46, POS_ZERO)]),
+                    (1, ONE, filler(2) + [(45, NEG_ZERO), (47, NEG_ZERO)])],
+             "column 45 is -0 + -0, columns 46 and 47 single products of -0")
+    add_runs(case, [(0, 0x1F80, [(45, 0x1F80), (46, 0x0001), (47, 0x4000)]), (1, ONE, filler(4))],
+             "products below the normal range and of an exponent-0 input read as zero")
+    add_runs(case, [(0, ONE, filler(2) + [(45, 0x00C0), (46, 0x80C0)]),
+                    (1, ONE, filler(3) + [(45, 0x8080), (46, 0x0080)])],
+             "sums below the normal range flush to +0 and -0")
+    add_runs(case, [(0, ONE, [(44, INF), (45, INF), (46, 0x0100), (47, 0x2000)]),
+                    (1, ONE, [(44, NEG_INF), (46, 0x8080)]), (2, 0x2000, [(47, NEG_ZERO), (48, 0x2000)])],
+             "NaN, infinity and the smallest normal sum and product, all kept")
+
+    # rows that cancel to empty
+    elements = random_row(rng, 6, 40)
+    add_runs(case, [(0, THREE, elements), (1, NEG_THREE, list(elements))], "2 runs of equal B rows, A values 3 and -3")
+    add_runs(case, twin_runs(rng, 8, 5, 40, {1, 3, 5, 7}), "8 runs, each odd run cancels the run before")
+    add_runs(case, [(2, POS_ZERO, random_row(rng, 5, 40))], "one run with A value +0")
+    case.add_a_row([], "empty A row")
+
+    # zeros next to row ends
+    ends_row(case, rng, range(10, 15), [2], "first column zero, 5 kept")
+    ends_row(case, rng, range(10, 16), [50], "last column zero, 6 kept")
+    ends_row(case, rng, range(10, 15), [50], "last column zero, 5 kept")
+    ends_row(case, rng, [10, 12, 13], [11], "second column zero")
+    ends_row(case, rng, range(10, 18), [18, 19], "8 kept, one whole burst, then two zeros")
+    ends_row(case, rng, range(10, 19), [9, 19, 20], "9 kept between zeros")
+    ends_row(case, rng, range(10, 42, 2), range(11, 41, 2), "16 kept, every other column zero")
+    ends_row(case, rng, [20], [5, 30], "one kept between zeros")
+    ends_row(case, rng, [60], list(range(0, 60, 3)), "20 zeros, then one kept")
+    ends_row(case, rng, [], [7], "only column zero")
+
+    # long rows across 4 KB boundaries
+    first = random_row(rng, 300, 1024)
+    second = [(column, negate(value)) if rng.random() < 0.8 else (column, moderate(rng))
+              for column, value in random_row(rng, 150, 1024) + first[:150]]
+    second = sorted(dict(second).items())
+    add_runs(case, [(1, ONE, first), (2, ONE, second)], "B rows of 300 elements, most shared columns cancel")
+    add_runs(case, [(3, ONE, first), (0, NEG_ONE, first[:-1] + [(first[-1][0], TWO)])],
+             "B rows of 300 elements, all but the last column cancel")
+
+    # random rows with twins
+    for row in range(6):
+        count = rng.choice((3, 5, 8))
+        twins = set(rng.sample(range(1, count), rng.randint(1, count // 2)))
+        add_runs(case, twin_runs(rng, count, rng.randint(4, 12), 48, twins),
+                 f"{count} runs, runs {sorted(twins)} cancel the run before")
+
+    case.remarks.append("Each kind of zero is tried where the row's kept elements pair into beats differently, "
+                        "and the rows of 300 elements reserve about 300 beats, so their writes cross 4 KB "
+                        "boundaries with elements dropped before them.")
+    return case
+
+
+def eco_two_pass_case():
+    rng = random.Random(32)
+    case = Case("eco_two_pass", "Cancellation across the two merge passes of rows of 9 to 32 runs")
+    case.drop_zeros = True
+
+    def runs_with(count, placed):
+        """placed: {run: (a value, [(column, b value)])}; other runs get random columns below 40."""
+        runs = []
+        for run in range(count):
+            a_value, extra = placed.get(run, (moderate(rng), []))
+            runs.append((run % 4, a_value, random_row(rng, rng.randint(1, 4), 40) + extra))
+        return runs
+
+    add_runs(case, runs_with(10, {0: (ONE, [(45, ONE)]), 1: (ONE, [(45, TWO)]), 8: (ONE, [(45, NEG_THREE)])}),
+             "10 runs, column 45 is 3 in intermediate run 0 and -3 in intermediate run 1")
+    add_runs(case, runs_with(12, {2: (ONE, [(45, ONE), (46, HALF)]), 5: (ONE, [(45, NEG_ONE), (46, NEG_HALF)]),
+                                  9: (ONE, [(45, TWO)])}),
+             "12 runs, columns 45 and 46 cancel in pass 1; column 45 then adds 2 and is kept")
+    add_runs(case, runs_with(17, {3: (ONE, [(45, ONE)]), 11: (ONE, [(45, ONE)]), 16: (ONE, [(45, NEG_TWO)])}),
+             "17 runs, column 45 is (1 + 1) + -2 over three intermediate runs")
+    add_runs(case, runs_with(32, {0: (ONE, [(45, THREE)]), 9: (NEG_ONE, [(45, THREE)]),
+                                  20: (HALF, [(45, ONE)]), 31: (NEG_HALF, [(45, ONE)])}),
+             "32 runs, column 45 in all four groups, 3, -3, 0.5 and -0.5")
+    add_runs(case, runs_with(24, {run: (NEG_ONE, [(45, POS_ZERO)]) for run in (1, 9, 17)}),
+             "24 runs, column 45 is -0 in three groups")
+    add_runs(case, runs_with(9, {8: (POS_ZERO, [(45, ONE), (46, TWO)])}),
+             "9 runs, run 8 has A value +0, so intermediate run 1 is all zero")
+
+    rows = [random_row(rng, rng.randint(3, 9), 64) for _ in range(8)]
+    add_runs(case, [(run % 4, ONE if run < 8 else NEG_ONE, list(rows[run % 8])) for run in range(16)],
+             "16 runs, runs 8 to 15 repeat runs 0 to 7 negated, so the row cancels to empty")
+    add_runs(case, [(run % 4, ONE if run < 16 else NEG_ONE, list(rows[run % 8])) for run in range(32)],
+             "32 runs, groups 2 and 3 repeat groups 0 and 1 negated")
+    add_runs(case, runs_with(12, {0: (ONE, [(0, ONE)]), 10: (NEG_ONE, [(0, ONE), (63, ONE)]),
+                                  3: (ONE, [(63, ONE)])}),
+             "12 runs, first and last columns cancel across the passes")
+    add_runs(case, [(run % 4, ONE, [(column, NEG_ONE if run >= 8 and column % 2 else ONE) for column in range(16)])
+                    for run in range(16)],
+             "16 runs of 16 columns, S = 256, odd columns 8 - 8")
+    add_runs(case, [(run % 4, moderate(rng), random_row(rng, 2, 64)) for run in range(33)], "33 runs, overflow")
+
+    # random two-pass rows, run j + 8 cancelling run j
+    for row in range(13):
+        count = rng.choice((9, 12, 16, 20, 32))
+        runs = [(rng.randrange(4), moderate(rng), random_row(rng, rng.randint(2, 8), 64)) for _ in range(count)]
+        twins = rng.sample(range(count - 8), rng.randint(1, min(4, count - 8)))
+        for run in twins:
+            channel, a_value, elements = runs[run]
+            runs[run + 8] = ((channel + 1) % 4, negate(a_value), list(elements))
+        add_runs(case, runs, f"{count} runs, runs {sorted(run + 8 for run in twins)} cancel the run 8 before")
+
+    case.remarks.append("A sum of zero in the first pass is written back and merged again, and only the "
+                        "output of the last pass is dropped.")
+    return case
+
+
+def eco_workload_case():
+    rng = random.Random(33)
+    case = Case("eco_workload", "Sustained run with cancellations: 512 x 512, 8 nonzeros in every A and B row")
+    case.drop_zeros = True
+    for k in range(256):
+        case.b_rows[k] = random_row(rng, 8, 512)
+        case.b_rows[k + 256] = list(case.b_rows[k])
+    for _ in range(512):
+        if rng.random() < 0.5:
+            row = random_row(rng, 8, 512)
+        else:
+            k = rng.randrange(256)
+            others = rng.sample([j for j in range(512) if j % 256 != k], 6)
+            a_value = moderate(rng)
+            row = sorted([(k, a_value), (k + 256, negate(a_value))] + [(j, moderate(rng)) for j in others])
+        case.add_a_row(row)
+    case.remarks.append("B row k + 256 repeats B row k for k below 256. Half of the A rows hold such a pair with "
+                        "A values of opposite sign, so their columns cancel unless another run adds to them.")
+    case.remarks.append("Values have random signs and magnitudes from 2^-7 to 2^8, so no product or sum overflows.")
+    return case
+
+
 # ---- Layout ----
 
 def page_round(size):
@@ -634,7 +833,7 @@ def place(case, b_matrix, reserved):
 
 def build(case):
     b_matrix = case.b_matrix()
-    direct = [model.multiply_row(a_row, case.b_rows) for a_row in case.a_rows]
+    direct = [model.multiply_row(a_row, case.b_rows, case.drop_zeros) for a_row in case.a_rows]
     reserved = [0] * model.CHANNELS
     for row, result in enumerate(direct):
         reserved[row % model.CHANNELS] += model.c_reserved_beats(result)
@@ -647,7 +846,7 @@ def build(case):
         memories[row % model.CHANNELS].write_half(config.c_table + 8 * (row // model.CHANNELS), C_TABLE_FILL)
 
     # check the images against the matrices
-    job = model.run_job(memories, config)
+    job = model.run_job(memories, config, case.drop_zeros)
     if job.rows != direct or job.reserved != reserved:
         raise AssertionError(f"{case.name}: result from the images differs from the matrices")
     return memories, config, job
@@ -717,6 +916,11 @@ def describe(case, config, job, memories):
              "Bases " + ", ".join(f"{name.upper()} {getattr(config, name):#07x}" for name in
                                   ("a_table", "a_data", "b_table", "b_data", "c_table", "c_data")) + "\n",
              f"C row table entries are preset to {C_TABLE_FILL:#018x}.\n"]
+    if case.drop_zeros:
+        kept = [model.multiply_row(a_row, case.b_rows) for a_row in case.a_rows]
+        dropped = sum(len(result.elements) for result in kept) - elements
+        lines.append(f"Output elements of value +0 or -0 are dropped (ECO): {dropped} dropped, "
+                     f"{elements} kept.\n")
     lines += [remark + "\n" for remark in case.remarks]
 
     spans = crossings(b_matrix, config, memories)
@@ -765,18 +969,20 @@ def main():
     cases = [workload_case(), order_case(), long_case(), empty_case(), special_case(), fill_case(),
              small_case("small", 7, 0x01000), small_case("small2", 8, 0x40000),
              stall_case(), ids_case(), lane_full_case(), wrap_case(), late_case(),
-             pressure_case()]
+             pressure_case(), eco_twin(empty_case()), eco_twin(special_case()), eco_twin(stall_case()),
+             eco_cancel_case(), eco_two_pass_case(), eco_workload_case()]
     jobs = {}
     configs = {}
     for case in cases:
         configs[case.name], jobs[case.name] = write_case(case)
         job = jobs[case.name]
         elements = sum(len(result.elements) for result in job.rows)
-        print(f"{case.name:9s} rows {len(job.rows):4d}  products {job.products:6d}  "
+        print(f"{case.name:12s} rows {len(job.rows):4d}  products {job.products:6d}  "
               f"overflows {job.overflows:2d}  C elements {elements:6d}")
 
-    if jobs["workload"].products != 512 * 8 * 8:
-        raise AssertionError("workload does not give 32,768 products")
+    for name in ("workload", "eco_workload"):
+        if jobs[name].products != 512 * 8 * 8:
+            raise AssertionError(f"{name} does not give 32,768 products")
     if [r.elements for r in jobs["small"].rows] == [r.elements for r in jobs["small2"].rows]:
         raise AssertionError("small and small2 give the same result")
     if configs["small"].c_data + 16 * max(jobs["small"].reserved) > configs["small2"].a_table:

@@ -153,8 +153,16 @@ def queue_need(runs, size):
     return size if runs <= TREE_LEAVES else 2 * size
 
 
-def multiply_row(a_row, b_rows):
-    """a_row: [(k, bf16)], b_rows: k -> [(column, bf16)] sorted by column."""
+def is_zero(value):
+    return value & ~FP32_SIGN == 0
+
+
+def multiply_row(a_row, b_rows, drop_zeros=False):
+    """a_row: [(k, bf16)], b_rows: k -> [(column, bf16)] sorted by column.
+
+    drop_zeros removes the output elements of value +0 or -0, as the ECO
+    does after the last merge pass; first-pass sums are kept.
+    """
     runs = len(a_row)
     size = sum(len(b_rows[k]) for k, _ in a_row)
     if runs > MAX_RUNS or queue_need(runs, size) > QUEUE_ENTRIES:
@@ -167,6 +175,8 @@ def multiply_row(a_row, b_rows):
     else:
         intermediate = [merge_pass(scaled[g:g + TREE_LEAVES]) for g in range(0, runs, TREE_LEAVES)]
         elements = merge_pass(intermediate)
+    if drop_zeros:
+        elements = [(column, value) for column, value in elements if not is_zero(value)]
     return RowResult(runs, size, False, size, elements)
 
 
@@ -295,7 +305,7 @@ class JobResult:
     reserved:   list
 
 
-def run_job(memories, config):
+def run_job(memories, config, drop_zeros=False):
     """Compute every C row from the A and B images, as the tile reads them."""
     b_cache = {}
     rows = []
@@ -304,7 +314,7 @@ def run_job(memories, config):
         for k, _ in a_row:
             if k not in b_cache:
                 b_cache[k] = load_row(memories, config.b_table, config.b_data, k)
-        rows.append(multiply_row(a_row, b_cache))
+        rows.append(multiply_row(a_row, b_cache, drop_zeros))
 
     # Software reserves ceil(S / 2) beats for every row, overflowing rows
     # included, because the tile learns of an overflow only after the B

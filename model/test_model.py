@@ -26,6 +26,7 @@ INFINITY    = 0x7F800000
 CASES_DIR   = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 TILE_CASES  = ("workload", "order", "long", "empty", "special", "fill", "small", "small2", "stall", "ids",
                "lane_full", "wrap", "late", "pressure")
+ECO_CASES   = ("eco_empty", "eco_special", "eco_stall", "eco_cancel", "eco_two_pass", "eco_workload")
 
 
 def hex_values(elements):
@@ -240,6 +241,58 @@ class FormatTest(unittest.TestCase):
         self.assertEqual((job.products, job.overflows, job.reserved), (5, 0, [2, 0, 1, 0]))
 
 
+class ZeroDropTest(unittest.TestCase):
+
+    def both(self, a_row, b_rows):
+        return multiply_row(a_row, b_rows), multiply_row(a_row, b_rows, drop_zeros=True)
+
+    def test_cancel(self):
+        kept, dropped = self.both([(0, BF16_ONE), (1, 0xBF80)], {0: [(3, 0x4040), (5, BF16_ONE)], 1: [(3, 0x4040)]})
+        self.assertEqual(hex_values(kept.elements), hex_values([(3, 0), (5, ONE)]))
+        self.assertEqual(hex_values(dropped.elements), hex_values([(5, ONE)]))
+        self.assertEqual((kept.products, kept.size), (dropped.products, dropped.size))
+
+    def test_zeros(self):
+        # -0 + -0, a single -0 product, a flushed sum, a product below the normal range; NaN and inf stay
+        a_row = [(0, BF16_ONE), (1, BF16_ONE)]
+        b_rows = {0: [(1, 0x8000), (2, 0x8000), (3, 0x00C0), (4, 0x2000), (6, 0x7F80), (7, 0x7F80)],
+                  1: [(1, 0x8000), (3, 0x8080), (6, 0xFF80)]}
+        kept, dropped = self.both(a_row, b_rows)
+        self.assertEqual([column for column, _ in kept.elements], [1, 2, 3, 4, 6, 7])
+        self.assertEqual(hex_values(dropped.elements), hex_values([(4, 0x20000000), (6, NAN), (7, INFINITY)]))
+        b_rows[1].append((9, 0x1F80))
+        _, dropped = self.both([(0, BF16_ONE), (1, 0x1F80)], b_rows)
+        self.assertNotIn(9, [column for column, _ in dropped.elements])
+
+    def test_empty(self):
+        kept, dropped = self.both([(0, 0x4040), (1, 0xC040)], {0: [(2, 0x3F80), (7, 0x4000)],
+                                                               1: [(2, 0x3F80), (7, 0x4000)]})
+        self.assertEqual(len(kept.elements), 2)
+        self.assertEqual((dropped.elements, dropped.products, dropped.size), ([], 4, 4))
+
+    def test_two_pass(self):
+        # column 5: 1 - 1 in pass 1, then + 2; column 6: 3 in group 0, -3 in group 1
+        a_row = [(k, BF16_ONE) for k in range(10)]
+        b_rows = {k: [] for k in range(10)}
+        b_rows[0] = [(5, BF16_ONE), (6, 0x4040)]
+        b_rows[1] = [(5, 0xBF80)]
+        b_rows[9] = [(5, 0x4000), (6, 0xC040)]
+        kept, dropped = self.both(a_row, b_rows)
+        self.assertEqual(hex_values(kept.elements), hex_values([(5, TWO), (6, 0)]))
+        self.assertEqual(hex_values(dropped.elements), hex_values([(5, TWO)]))
+
+    def test_job(self):
+        memories = [ChannelMemory() for _ in range(4)]
+        store_matrix(memories, [[(0, BF16_ONE), (1, 0xBF80)], [(0, BF16_ONE)]], 0x1000, 0x2000)
+        store_matrix(memories, [[(4, BF16_ONE)], [(4, BF16_ONE)]], 0x3000, 0x4000)
+        config = JobConfig(2, 0x1000, 0x2000, 0x3000, 0x4000, 0x5000, 0x6000)
+        kept = run_job(memories, config)
+        dropped = run_job(memories, config, drop_zeros=True)
+        self.assertEqual([row.elements for row in kept.rows], [[(4, 0)], [(4, ONE)]])
+        self.assertEqual([row.elements for row in dropped.rows], [[], [(4, ONE)]])
+        self.assertEqual((dropped.products, dropped.reserved), (kept.products, kept.reserved))
+
+
 # ---- Case files ----
 
 def read_hex(path):
@@ -263,7 +316,23 @@ class CaseFileTest(unittest.TestCase):
             with self.subTest(case=name):
                 self.check_case(os.path.join(CASES_DIR, name), name)
 
-    def check_case(self, directory, name):
+    # Each ECO case must hold a zero sum, so that it fails against the frozen model.
+    def test_eco_cases(self):
+        for name in ECO_CASES:
+            with self.subTest(case=name):
+                self.check_case(os.path.join(CASES_DIR, name), name, drop_zeros=True)
+                with self.assertRaises(AssertionError):
+                    self.check_case(os.path.join(CASES_DIR, name), name)
+
+    def test_eco_twins(self):
+        for name in ("eco_empty", "eco_special", "eco_stall"):
+            frozen = os.path.join(CASES_DIR, name[len("eco_"):])
+            with self.subTest(case=name):
+                for channel in range(4):
+                    self.assertEqual(read_hex(os.path.join(CASES_DIR, name, f"mem{channel}.hex")),
+                                     read_hex(os.path.join(frozen, f"mem{channel}.hex")))
+
+    def check_case(self, directory, name, drop_zeros=False):
         memories = []
         for channel in range(4):
             memory = ChannelMemory()
@@ -272,7 +341,7 @@ class CaseFileTest(unittest.TestCase):
             memories.append(memory)
         config = read_hex(os.path.join(directory, "config.hex"))
         words = [config.get(index, 0) for index in range(32)]
-        job = run_job(memories, JobConfig(words[0], *words[1:13:2]))
+        job = run_job(memories, JobConfig(words[0], *words[1:13:2]), drop_zeros)
 
         expected = []
         for row, result in enumerate(job.rows):
@@ -284,7 +353,7 @@ class CaseFileTest(unittest.TestCase):
         elements = sum(len(result.elements) for result in job.rows)
         self.assertEqual(words[13:21], [job.products, job.overflows, *job.reserved, len(expected), elements])
         self.assertEqual(words[2:13:2] + words[21:], [0] * 17)
-        if name == "workload":
+        if name in ("workload", "eco_workload"):
             self.assertEqual(job.products, 512 * 8 * 8)
 
 
