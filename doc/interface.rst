@@ -234,6 +234,10 @@ when the done report arrives or when the AHB side sees the core in reset.
 two if the job had an overflowing row or an error response) and cleared by
 writing 1.
 
+With the ECO of the specification (section 11), the C row table holds the
+number of elements kept after sums of exactly zero are dropped, and
+``JOB_PRODUCTS`` still counts every product of the job.
+
 3.2 Outcomes of colliding requests
 ----------------------------------
 

@@ -173,6 +173,7 @@ For example, products 1, 1 and 2^24 at one column in runs 0, 1 and 4 give
 
 The output row has one element for each column index that occurs in any of
 its B rows, in increasing column order. A sum of exactly zero is kept as an
+element. The ECO of section 11 replaces this rule and drops such an
 element.
 
 4 Operation
@@ -751,6 +752,91 @@ the lines and 99.4% of the branches of the RTL; the PE's own sign-off reaches
 11 ECO
 ======
 
-The late change will drop C elements whose merged sum is exactly zero and
-shorten the row length to match. The PE carries spare cells from its first
-placement, about 1% of its instances, spread over the logic area.
+The ECO drops from the output every C element whose value is exactly zero,
+and the row length written to the C row table counts only the elements that
+are kept. It replaces the last rule of section 3.4. It is made on the routed
+database of the frozen partition with the spare cells that the PE carries
+from its first placement, about 1% of its instances, spread over the logic
+area. The top is not changed.
+
+11.1 Zero values
+----------------
+
+An output element is dropped when its FP32 value is +0 (0x00000000) or -0
+(0x80000000). The rules of section 3 make a value zero in the cases below,
+and each is dropped.
+
+================================  ========================================
+Source of the zero                Example
+================================  ========================================
+Exact cancellation (section 3.2)  3 + -3 at any combine level, or across
+                                  the two passes of a row
+Sum of two zeros                  -0 + -0 = -0
+Sum below the normal range,       1.5 x 2^-126 + -2^-126, flushed to +0
+flushed (section 3.2)
+Product with a zero or            a column whose only product is 0 x 5
+exponent-0 input (section 3.1)
+Product below the normal range    2^-64 x 2^-64
+(section 3.1)
+================================  ========================================
+
+Infinities and NaN are kept. Only the output of a row's last pass is
+tested. In a two-pass row a zero of the first pass is written back and
+added in the second pass as before, so a column that sums to zero in one
+group and not over the row is kept. Products and sums are never subnormal,
+so a value is zero exactly when its exponent is 0, and the test reads bits
+30 to 23 only.
+
+11.2 Place in the output path
+-----------------------------
+
+The drop is made in the lane, after the third combine level and ahead of
+the output register that feeds the packer of ``c_write``. A zero element
+is taken from the combine levels in its turn, under the same flow control
+as a kept one, and is never shown to ``c_write``. Row starts and row-end
+markers pass as before, so every row still ends and writes its C table
+entry. ``c_write`` packs and counts only the elements that it receives, so
+the kept elements stay in column order and pair into beats from element 0
+of the row.
+
+11.3 Row length, C space and counters
+-------------------------------------
+
+The figures of a row of S products and L kept elements, and the job
+counters, are listed below.
+
+=========================  ======================  ========================
+Item                       Frozen design           With the ECO
+=========================  ======================  ========================
+Length in the C table      one element per column  L, the kept elements
+C data beats reserved      ceil(S / 2)             ceil(S / 2), unchanged
+C data beats written       ceil(L / 2), first of   ceil(L / 2), first of
+                           the reserved beats      the reserved beats
+Row whose every element    not possible            length 0, offset 0, no
+drops                                              data write
+``JOB_PRODUCTS``           products of the job     unchanged
+``JOB_OVERFLOWS``          overflowing rows        unchanged
+``JOB_CYCLES``             cycles of the job       unchanged
+=========================  ======================  ========================
+
+The reservation still follows S, because a row takes its space at the
+start of its last pass (section 4.6), before any sum is known, so the
+address map of section 2.3 and the space that software reserves do not
+change. The beats of a reservation past the first ceil(L / 2) are not
+written. A row whose every element drops is written as a row of length 0
+(section 2.2), with start offset 0 and no data burst (section 2.4), and
+its reserved space stays unused. ``JOB_PRODUCTS`` still counts every
+product, those of dropped elements included. No count of dropped elements
+is kept.
+
+11.4 Verification
+-----------------
+
+The reference model takes the drop as an option that is off by default.
+The cases whose names begin with ``eco_`` hold results with the drop:
+cancellation at each combine level and across the two passes, zero
+products, flushed sums, rows that cancel to empty, zeros next to row ends
+and the sustained run with cancelling columns. Of the frozen cases,
+``empty``, ``special`` and ``stall`` change under the ECO, and each has an
+``eco_`` twin that holds the same job. The ECO's testbench runs the
+``eco_`` cases and the frozen cases that do not change.
