@@ -212,3 +212,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ---- Continuous integration ----
 include ci.mk
+
+# ---- ECO ----
+include eco/eco.mk

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# eco.mk  Testbench runs of the frozen design and the zero-drop ECO
+# ----------------------------------------------------------------------------
+
+# The frozen bench is built from the checkout as it stands. The ECO bench is
+# built from a copy of it with eco/zero_drop.patch applied. Each runs the
+# runs that its own design.json lists, from its own root, so the frozen
+# tree reads the frozen cases and the ECO tree the eco_ cases where the
+# results differ. A run passes only if it prints BENCH PASS and exits 0.
+ECO_BUILD     := $(BUILD)/eco
+ECO_TREE      := $(ECO_BUILD)/tree
+ECO_PATCH     := eco/zero_drop.patch
+ECO_COPIED    := rtl tb tests model design.json designs
+ECO_RUN_LIMIT ?= 1800
+
+.PHONY: eco eco-tree eco-frozen-bench eco-tree-bench
+
+# $(call eco_bench,ROOT,MDIR)
+eco_bench = cd $(1) && verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps --top-module spgemm_tile_tb \
+  -Wno-fatal --Mdir $(abspath $(2)) -o bench rtl/*.sv rtl/models/*.v tb/*.sv > $(abspath $(2))/build.log 2>&1 \
+  || { tail -20 $(abspath $(2))/build.log; exit 1; }
+
+# $(call eco_runs,ROOT,MDIR,LABEL)
+define eco_runs
+	@rm -rf $(2)/runs && mkdir -p $(2)/runs
+	@python3 -c "import json; print('\n'.join(a.removeprefix('+test=') for a in json.load(open('$(1)/design.json'))['bench']['plusargs']))" \
+	  > $(2)/runs/list
+	@cd $(1) && xargs -P $(THREADS) -I RUN sh -c \
+	  'start=$$(date +%s); \
+	   timeout $(ECO_RUN_LIMIT) $(abspath $(2))/bench +test=RUN > $(abspath $(2))/runs/RUN.log 2>&1; code=$$?; \
+	   if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $(abspath $(2))/runs/RUN.log; then verdict=passed; \
+	   else verdict="FAILED (exit $$code)"; fi; \
+	   echo "$$verdict in $$(( $$(date +%s) - start )) s" > $(abspath $(2))/runs/RUN.verdict' < $(abspath $(2))/runs/list
+	@for run in $$(cat $(2)/runs/list); do \
+	  printf '%s: %-12s %s\n' $(3) $$run "$$(cat $(2)/runs/$$run.verdict)"; \
+	  grep -h '^FIGURE' $(2)/runs/$$run.log | sed 's/^/$(3): /' || true; \
+	done
+endef
+
+# frozen design, frozen cases
+eco-frozen-bench:
+	@rm -rf $(ECO_BUILD)/frozen && mkdir -p $(ECO_BUILD)/frozen
+	@echo "eco: building the frozen bench"
+	@$(call eco_bench,.,$(ECO_BUILD)/frozen)
+	$(call eco_runs,.,$(ECO_BUILD)/frozen,frozen)
+
+# copy of the frozen tree with the patch
+eco-tree:
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	cp -r $(ECO_COPIED) $(ECO_TREE)/
+	patch -d $(ECO_TREE) -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH)
+	cd $(ECO_TREE) && python3 model/test_model.py 2>&1 | tail -1
+
+# ECO design, ECO cases
+eco-tree-bench: eco-tree
+	@rm -rf $(ECO_BUILD)/patched && mkdir -p $(ECO_BUILD)/patched
+	@echo "eco: building the ECO bench"
+	@$(call eco_bench,$(ECO_TREE),$(ECO_BUILD)/patched)
+	$(call eco_runs,$(ECO_TREE),$(ECO_BUILD)/patched,eco)
+
+eco: eco-frozen-bench eco-tree-bench
+	@cat $(ECO_BUILD)/frozen/runs/list $(ECO_BUILD)/patched/runs/list > /dev/null
+	@passed=0; failed=0; \
+	for side in frozen patched; do \
+	  for run in $$(cat $(ECO_BUILD)/$$side/runs/list); do \
+	    if grep -qs '^passed' $(ECO_BUILD)/$$side/runs/$$run.verdict; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
