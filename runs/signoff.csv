@@ -1,15 +1,15 @@
 name,figure,value
-spgemm_pe,bench_cycles,8215
-spgemm_pe,bench_products_per_cycle,3.99
-spgemm_pe,cell_area_um2,10671
-spgemm_pe,core_area_um2,31883.7
-spgemm_pe,die_area_um2,32748.8
+spgemm_pe,bench_cycles,7896
+spgemm_pe,bench_products_per_cycle,4.15
+spgemm_pe,cell_area_um2,13549.4
+spgemm_pe,core_area_um2,33607.1
+spgemm_pe,die_area_um2,34491
 spgemm_pe,excepted_endpoints,0
 spgemm_pe,exceptions,4
-spgemm_pe,hold_slack_ns,0.007811
+spgemm_pe,hold_slack_ns,0.009054
 spgemm_pe,period_ns,1.176
-spgemm_pe,power_mw,53.1259
-spgemm_pe,setup_slack_ns,0.053475
-spgemm_pe,synth_cells,49117
-spgemm_pe,timed_endpoints,75858
-spgemm_pe,wire_length_um,381350
+spgemm_pe,power_mw,55.7711
+spgemm_pe,setup_slack_ns,0.127473
+spgemm_pe,synth_cells,60354
+spgemm_pe,timed_endpoints,96250
+spgemm_pe,wire_length_um,525159
