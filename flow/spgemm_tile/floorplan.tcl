@@ -46,7 +46,23 @@ foreach name $pe_instances gap [concat $channels 0] {
 
 # ---- Reorder buffer macros ----
 # On the site grid across and on the M4 track pitch of their pins upwards.
+# The signal pins are 24 nm squares on the pin edge, and some stand 24 nm
+# from the line ends of the M4 supply pins. A macro is moved along the site
+# grid until an M5 track runs on its pin edge or just outside it, so that
+# the M4 pad of the router's via onto a pin stays on the pin. With the track
+# at the pins' inner end, the pads reached the supply pins (run 24).
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set m5_grid    [$block findTrackGrid [$tech findLayer M5]]
+set m5_first   [microns [lindex [$m5_grid getGridX] 0]]
+set m5_pitch_x [microns [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]]
+
+# distance from a pin edge out to the next M5 track beyond it
+proc track_outside {edge outward} {
+  set phase [expr {($edge - $::m5_first) / $::m5_pitch_x}]
+  set track [expr {$outward < 0 ? floor($phase + 1e-6) : ceil($phase - 1e-6)}]
+  expr {abs($::m5_first + $track * $::m5_pitch_x - $edge)}
+}
+
 foreach inst [$block getInsts] {
   if {![regexp $rob_pattern [plain_name $inst] -> channel half]} continue
   set width  [microns [[$inst getMaster] getWidth]]
@@ -55,9 +71,19 @@ foreach inst [$block getInsts] {
   if {$half eq "low"} {
     set x [snap [expr {$centre - $rob_gap / 2 - $width}] $site_width]
     set orientation MY
+    set outward 1
   } else {
     set x [snap [expr {$centre + $rob_gap / 2}] $site_width]
     set orientation R0
+    set outward -1
+  }
+  set steps 0
+  while {[track_outside [expr {$outward > 0 ? $x + $width : $x}] $outward] > $rob_pin_track + 1e-6} {
+    set x [expr {$x - $outward * $site_width}]
+    if {[incr steps] > 8} {
+      flow::fault "no site puts an M5 track on the pin edge of [plain_name $inst]"
+      break
+    }
   }
   place_macro -macro_name [$inst getName] -location [list $x [snap $rob_bottom $pe_snap]] \
     -orientation $orientation -exact

@@ -44,6 +44,7 @@ set rob_master      fakeregfile_128x64
 set rob_pattern     {g_channel\\?\[(\d)\\?\][./]u_rob[./]u_sram_(low|high)[./]u_macro$}
 set rob_gap         21.6
 set rob_bottom      22.4
+set rob_pin_track   0.006
 
 # ---- Rows and taps ----
 # One keep-out for every macro, since rows are cut around all of them alike.
