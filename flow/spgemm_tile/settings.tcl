@@ -86,7 +86,9 @@ set pin_depth       0.5
 # ---- Power grid ----
 # M1 and M2 rails and M5 straps in the top's rows, M8 and M9 over the whole
 # die. The M8 pair pitch keeps via stacks to every M5 strap of the
-# partitions within 15 um.
+# partitions within 15 um. Stacks of four rows and M5 straps of 0.216 um
+# took the drop from 1.95% to 1.78% and left the south band's placement
+# with 4,673 gcell edges over the router's capacity (run 28).
 set rail_width      0.018
 set m5_width        0.12
 set m5_spacing      0.072
@@ -96,13 +98,25 @@ set m8_width        1.6
 set m8_pitch        12.8
 set m8_offset       9.6
 set m9_width        1.6
-set m9_dense_width  3.2
-set m9_spacing      3.2
+set m9_spacing      1.0
 set pad_size        10.0
-set pad_clearance   2.0
+set pad_fingers     4
+set pad_clearance   1.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set stack_rows      2
+set partition_stack_rows 2
+
+# Reorder buffer macros: M5 strap pairs over the macro, 1 um clear of both
+# side edges, since the pin edge is east on the mirrored ones; the offset
+# gives the first strap's centre from the macro's west edge.
+set rob_m5_width    0.12
+set rob_m5_spacing  0.36
+set rob_m5_pitch    0.96
+set rob_m5_pairs    7
+set rob_m5_offset   1.06
+set rob_halo_y      0.1
+set rob_stack_rows  4
 
 # The kit's estimates give M8 and M9 no resistance, which stops the drop
 # analysis; these are the extraction rules' values, in the units of the
