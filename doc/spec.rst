@@ -447,12 +447,25 @@ and PE3, on M6 to its registers in the middle channel.
 ============
 
 The partition grid uses M1 and M2 rails and M5 straps, with its supply pins
-on M5. The top adds M8 and M9 straps over the whole die, denser over the
-macro columns, and via stacks down to the M5 straps at most 15 um apart
-along each strap. Power enters at a checkerboard of VDD and VSS bumps on M9
-at a 25.6 um pitch, each bump a 10 um pad. The static IR drop limit of 3% is
-split as 0.5% inside the partition and 2.5% at the top, and the drop along
-the M5 span between via stacks counts in the top's share.
+on M5. The top adds M8 straps across the die and M9 straps up it, and via
+stacks down to the M5 straps at most 15 um apart along each strap. Power
+enters at a checkerboard of VDD and VSS bumps at a 25.6 um pitch. The kit
+allows M8 and M9 at most 2 um wide, so each 10 um bump lands on four M9
+fingers of 1.6 um, which are the supply pin there and join the M8 strap of
+their net beneath the bump. Between the bump columns, M9 straps of 1.6 um
+with alternating nets fill each gap, 1 um clear of the fingers.
+
+The current is densest at the reorder buffer macros and at the clock
+buffers in the side strips, the middle channel and the north strip. Each
+reorder buffer macro has seven pairs of its own M5 straps, 1 um clear of
+its side edges, and its stacks hold four rows of cuts. The strips beside
+the partitions get M5 pairs at a third of the top's strap pitch, and the
+north strip a VSS strap on M8 of its own. Elsewhere a stack holds two rows
+of cuts, to leave the M6 tracks under the M8 straps open.
+
+The static IR drop limit of 3% is split as 0.5% inside the partition and
+2.5% at the top, and the drop along the M5 span between via stacks counts in
+the top's share.
 
 9 Budgets
 =========
