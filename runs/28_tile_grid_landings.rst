@@ -96,7 +96,7 @@ Figure                                    before       first        heavy       
 Router markers after detailed route       107          0            0            0
 M9.W.5 markers (KLayout, top metals)      280          0            0            --
 Other M7 to M9, V8, V9 markers            0            0            0            --
-IR drop VDD, VSS, sign-off                --           3.89, 3.67%  1.79, 1.74% --
+IR drop VDD, VSS, sign-off                --           3.89, 3.67%  1.79, 1.74%  --
 IR drop VDD, VSS, probe                   3.66, 2.81%  3.89, 3.69%  1.78, 1.73%  1.95, 1.89%
 Worst drop at                             reorder      north-west   reorder      reorder
                                           buffers      clock        buffers      buffers
