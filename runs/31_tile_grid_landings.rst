@@ -1,5 +1,5 @@
 =====================================================================
-Run 28: Top grid with bump landings, and reorder buffer pin access
+Run 31: Top grid with bump landings, and reorder buffer pin access
 =====================================================================
 
 1 Runs

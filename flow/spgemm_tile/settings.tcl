@@ -37,7 +37,7 @@ set pe_macro_columns {{0.0 18.0} {102.4 120.4}}
 # ---- Reorder buffer macros ----
 # Two per channel in the south band under their PE, pins facing the buffer
 # logic between them: the low half mirrored on the west, the high half on
-# the east. They stand halfway up the band, on the way of the read data
+# the east. They stand low in the band, on the way of the read data
 # from the R input registers at the south edge to the return crossbar
 # under the partition's pins.
 set rob_master      fakeregfile_128x64
