@@ -54,12 +54,12 @@ proc tile::name_of {inst} {
   return $name
 }
 
-# A port's pins are dealt to the branches by place; each branch gets a
-# buffer of its own, the south ones hang on a fanout buffer at the crossbar
-# strip, which the trunk buffer halfway down the middle channel drives with
-# the middle branch, and the port buffer under the pin drives the trunk and
-# the north branches. Returns the branch buffers' output nets, which the
-# repairs then buffer down to the pins.
+# A port's pins are dealt to the branches by place, and each branch gets a
+# buffer of its own. The channels' branches hang in pairs on a buffer
+# between them, both pairs on a fanout buffer at the crossbar strip, which
+# the trunk buffer halfway down the middle channel drives with the middle
+# branch; the port buffer under the pin drives the trunk and the north
+# branches. The repair then buffers each branch down to its pins.
 proc tile::control_tree {port cell} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -68,8 +68,8 @@ proc tile::control_tree {port cell} {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   lassign [control_branches $pin_x] branches port_xy trunk_xy fanout_xy
 
-  # Timing-driven placement leaves buffers of its own on the net; their
-  # loads go back onto the port net before the tree is built.
+  # The buffers that placement and its repairs left on the net go, and
+  # their loads return to the port net.
   lassign [control_walk $port] nets cells
   set port_net [lindex $nets 0]
   set buffers [dict create {*}[concat {*}[lmap inst $cells { list $inst 1 }]]]
@@ -111,7 +111,6 @@ proc tile::control_tree {port cell} {
   }
 
   set inputs {}
-  set outputs {}
   set places {}
   foreach {name box xy} $branches {
     dict set places $name $xy
@@ -119,12 +118,10 @@ proc tile::control_tree {port cell} {
     set buffer [insert_buffer -load_pins [dict get $pins $name] -buffer_cell $cell -location $xy \
       -buffer_name ${port}_$name -net_name ${port}_$name]
     dict set inputs $name [get_pins [name_of $buffer]/A]
-    lappend outputs [get_nets -of_objects [get_pins [name_of $buffer]/Y]]
     puts "tile: $port branch $name, [llength [dict get $pins $name]] pins"
   }
 
-  # south band: a buffer between each pair of channels, both on a fanout
-  # buffer under the trunk
+  # channel pairs and the fanout buffer
   set halves {}
   foreach pair {{channel_0 channel_1} {channel_2 channel_3}} half {west east} {
     set loads {}
@@ -159,7 +156,6 @@ proc tile::control_tree {port cell} {
   }
   insert_buffer -load_pins $port_loads -buffer_cell $cell -location $port_xy \
     -buffer_name ${port}_port -net_name ${port}_port
-  return $outputs
 }
 
 # ---- Walk ----
@@ -228,10 +224,10 @@ proc tile::split_control_nets {port limit} {
 }
 
 # Later repairs do not time a net under case analysis, and in run 24 they
-# shrank and rebuffered the scan_en tree until it broke the slew limit.
-# The repair sizes the leaf buffers for placement estimates, and on the
-# trial routes 110 scan enable pins of a trial in run 40 were then over the slew
-# limit: no tree cell is weaker than the leaf cell.
+# shrank and rebuffered the scan_en tree until it broke the slew limit. The
+# repair sizes the leaf buffers for placement estimates, and in a trial of
+# run 40 110 scan enable pins were then over the limit on the trial routes,
+# so no tree cell stays weaker than the leaf cell.
 proc tile::hold_control_tree {port leaf_cell} {
   lassign [control_walk $port] nets cells
   set leaf [[ord::get_db] findMaster $leaf_cell]
