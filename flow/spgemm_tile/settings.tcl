@@ -159,10 +159,11 @@ set cone_depth      12
 set buffer_cell     BUFx2_ASAP7_75t_R
 set link_driver     BUFx6f_ASAP7_75t_R
 set constant_driver BUFx12f_ASAP7_75t_R
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
+# ---- Scan control trees ----
 # Ports under case analysis in every mode that still switch between modes
-# get a tree of their own: constant_driver cells in the trunk and branches,
-# none weaker than control_leaf_driver below them.
+# get a tree of their own after the clock tree: constant_driver cells in
+# the trunk and branches, none weaker than control_leaf_driver below them.
 set control_ports       {scan_en scan_mode}
 set control_leaf_driver BUFx6f_ASAP7_75t_R
-set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
