@@ -146,8 +146,13 @@ partitions' latency, and the derates on that chain take most of the
 75 ps between the two clock pins.
 
 8 Not checked
-
 =============
+
+Sign-off's ``clocks`` group (clock slew at TT, skew of the port registers)
+had not ended when this record was written, so neither figure is known on
+the routed layout; the tree builder's largest slew at a register was
+34.8 ps at SS on estimated wires, and on the global routes the top's
+registers lie within 22.5 ps of their mean at SS.
 
 The flow's clock check on placement estimates after the repairs
 (``6_cts_clock``) fails: 58.1 ps of skew against 50, from a ``cfg_sync``
