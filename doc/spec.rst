@@ -696,8 +696,8 @@ FF, where the same tree takes 180 ps, it is 18 ps, which with the 8 ps hold
 uncertainty stays below the 49 ps that a register-to-pin segment gives at
 FF (37 ps of clock-to-output and a 12 ps port buffer, in the flat timing of
 run 21). The 200 ps first planned for the partition was not reached: its
-clock pin on the south edge feeds flops up to 244 um away through clock
-gates, and the routed tree reads 298 ps at SS (run 40).
+clock pin on the south edge feeds flops up to 286 um away through clock
+gates, and the routed tree reads 311 ps at SS (run 33).
 
 The budgets of the top ports that the requirements leave open are listed
 below. Each counts from the mean clock arrival at the registers.

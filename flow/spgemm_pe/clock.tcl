@@ -4,8 +4,9 @@
 
 # Times in ps, at the SS corner. The top balances its own flops to the
 # partition's registers, so the mean insertion delay is held to the target
-# within the margin, either way.
-set clock_insertion_target  200
+# within the margin, either way. The target is derived in the
+# specification, section 9.2.
+set clock_insertion_target  300
 set clock_insertion_margin  25
 set clock_skew_limit        50
 set clock_measured          core_clk

@@ -6,7 +6,7 @@
 # to the partitions' internal registers, whose arrival is the clock at a
 # partition's pin plus the partition's insertion delay: 275 ps from the port
 # to the pins, down the middle channel and along the crossbar strip, and
-# the partition's own insertion inside (run 40).
+# the partition's own insertion inside (run 32).
 set clock_insertion_target  552
 set clock_insertion_margin  25
 set clock_skew_limit        50
@@ -20,11 +20,11 @@ set clock_tree_buffer       BUFx16f_ASAP7_75t_L
 # ---- Partition clock ----
 # Mean insertion delay of the routed partition, which the clock report adds
 # to the arrival at a partition's clock pin: at SS from clock-pe on 8_drt
-# (run 40), at FF from the fast view's clock tree paths, midway between
-# early and late at 20 ps of input slew, where the slow view reads 295.0.
+# (run 33). At FF it is the SS figure scaled by the ratio that run 32 read
+# from the fast view's clock tree paths (180.1 to 297.8 ps).
 set pe_clock                core_clk
 set pe_clock_pin            clk
-set pe_insertion            {SS 297.8 FF 180.1}
+set pe_insertion            {SS 310.6 FF 187.8}
 
 # ---- Layers ----
 # Over the partitions the top owns M6 and M7 only. Clock nets may use M2 to

@@ -226,7 +226,7 @@ proc tile::split_control_nets {port limit} {
 # Later repairs do not time a net under case analysis, and in run 24 they
 # shrank and rebuffered the scan_en tree until it broke the slew limit. The
 # repair sizes the leaf buffers for placement estimates, and in a trial of
-# run 40 110 scan enable pins were then over the limit on the trial routes,
+# run 32 110 scan enable pins were then over the limit on the trial routes,
 # so no tree cell stays weaker than the leaf cell.
 proc tile::hold_control_tree {port leaf_cell} {
   lassign [control_walk $port] nets cells

@@ -28,7 +28,7 @@ set scan_lockup       DLLx1_ASAP7_75t_R
 # Spare flops hang on their cluster's tie cell. Nets of the scan_en tree
 # drive at most this many pins, half the partition's figure: with 64, pins
 # at the ends of the widest leaf nets broke the slew limit on the trial
-# routes (run 40).
+# routes (run 32).
 set scan_enable_exempt {spare_*}
 set scan_enable_fanout 32
 

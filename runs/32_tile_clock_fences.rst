@@ -1,5 +1,5 @@
 ====================================================
-Run 40: Top clock tree inside the fences, scan trees
+Run 32: Top clock tree inside the fences, scan trees
 ====================================================
 
 1 Run
@@ -77,7 +77,7 @@ and the BUFx6f floor.
 =========
 
 ===========================================  ================  ================
-Figure                                       Baseline          Run 40
+Figure                                       Baseline          Run 32
 ===========================================  ================  ================
 core_clk clock buffers, as built             5,649             1,206
 core_clk top registers as built              541.8 to 617.5    529.7 to 557.7
