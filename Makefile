@@ -102,7 +102,7 @@ clock-$($(1)_SHORT):     $(BUILD)/$(1)/reports/$$(CLOCK_FROM)_clock.txt
 grt-$($(1)_SHORT):       $(BUILD)/$(1)/7_grt.odb
 drt-$($(1)_SHORT):       $(BUILD)/$(1)/8_drt.odb
 .PHONY: synth-$($(1)_SHORT) floorplan-$($(1)_SHORT) pdn-$($(1)_SHORT) scan-$($(1)_SHORT) place-$($(1)_SHORT) \
-        lef-$($(1)_SHORT) abstract-$($(1)_SHORT) eqcheck-$($(1)_SHORT) eqcheck-place-$($(1)_SHORT) lanes-$($(1)_SHORT) clean-$($(1)_SHORT) \
+        lef-$($(1)_SHORT) abstract-$($(1)_SHORT) equiv-$($(1)_SHORT) equiv-place-$($(1)_SHORT) lanes-$($(1)_SHORT) clean-$($(1)_SHORT) \
         cts-$($(1)_SHORT) clock-$($(1)_SHORT) grt-$($(1)_SHORT) drt-$($(1)_SHORT)
 
 # synthesis
@@ -189,10 +189,10 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$$(ABSTRACT_FROM).odb $(BUILD)/$(1)/abst
 	  LIB_FILES='$$(call cell_libs,$$*) $$(call macro_libs,$(1))')
 
 # equivalence: the synthesized netlist with the RTL, the placed with the synthesized
-eqcheck-$($(1)_SHORT): $(BUILD)/$(1)/1_synth.v
+equiv-$($(1)_SHORT): $(BUILD)/$(1)/1_synth.v
 	$$(call equivalence,$(1),$(BUILD)/$(1)/1_synth.v,$(BUILD)/$(1)/synth_stages)
 
-eqcheck-place-$($(1)_SHORT): $(BUILD)/$(1)/5_place.odb
+equiv-place-$($(1)_SHORT): $(BUILD)/$(1)/5_place.odb
 	$$(call netlist_equivalence,$(1),$(BUILD)/$(1)/1_synth.v,$(BUILD)/$(1)/5_place.v)
 
 # cell counts at 1, 2 and 3 lanes, each a synthesis of its own

@@ -62,7 +62,7 @@ ci-tile-function:
 ci-pe-flow: place-pe abstract-pe
 
 # The synthesized netlist against the RTL, the placed one against it.
-ci-pe-equivalence: eqcheck-pe eqcheck-place-pe
+ci-pe-equivalence: equiv-pe equiv-place-pe
 
 # ---- Constraints before routing ----
 ci-pe-early: $(BUILD)/spgemm_pe/5_place.odb
@@ -74,7 +74,7 @@ ci-tile-early: $(BUILD)/spgemm_tile/5_place.odb
 # The top's synthesized netlist against its RTL. It stands in for the
 # register pairing of sign-off's rtl check, which pairs the bits of the
 # RTL's [39:12] configuration vectors with the wrong netlist bits.
-ci-tile-equivalence: eqcheck-tile
+ci-tile-equivalence: equiv-tile
 
 # ---- Floorplan ----
 ci-floorplan-check: check-floorplan-pe check-floorplan-tile

@@ -27,7 +27,7 @@ Setup WNS, shift                    +4,753 ps
 
 The synthesized netlist was proved equal to the RTL, and the placed
 netlist to the synthesized one with ``scan_en`` held at 0 (``make
-eqcheck-pe eqcheck-place-pe``). ``signoff run signoff/spgemm_pe.toml
+equiv-pe equiv-place-pe``). ``signoff run signoff/spgemm_pe.toml
 --early build/spgemm_pe/5_place.def`` passed lock, placement (taps),
 exceptions, constrained and sdc (20 of 20 items) on the placement of
 commit 8301cf5.

@@ -68,11 +68,11 @@ those differences. The check reads the RTL's ``base`` vectors, declared
 ``[39:12]`` inside an unpacked array, from bit 0, while the netlist names
 their bits from 12 (``base[0][12]`` to ``base[0][39]``): bits 12 to 27 pair
 with the wrong RTL bits, 28 to 39 have no partner, and the copies and read
-data behind them follow. ``make eqcheck-tile`` proves the top's synthesized
+data behind them follow. ``make equiv-tile`` proves the top's synthesized
 netlist equal to its RTL (EQUIVALENT, scan_en held at 0) and sign-off's
 ``equiv`` check proves the final netlist equal to the synthesized one, so
 the row on the pending list begins with ``tool:``, and CI now runs
-``eqcheck-tile``.
+``equiv-tile``.
 
 ``lvs``: 5 shorts, all at channel 3's upper reorder buffer macro, where
 the router left 112 markers (run 21): VDD and VSS each to three signal nets
