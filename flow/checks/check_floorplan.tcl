@@ -175,15 +175,18 @@ proc signal_terms {inst direction} {
 }
 
 # The next net of the chain and whether a flop was passed: the nearest scan
-# input, partition chain, lockup latch or port, searched through buffers and
-# inverters that repair may have put on the way, one every few microns
-# where a chain crosses a partition.
+# input, partition chain, lockup latch or scan output port, searched through
+# buffers and inverters that repair may have put on the way, one every few
+# microns where a chain crosses a partition. A flop of the chain may also
+# drive a data output port through its port buffer, which is not the chain.
 proc next_net {start} {
   set queue [list $start]
   for {set depth 0} {$depth < 64 && [llength $queue]} {incr depth} {
     set following {}
     foreach net $queue {
-      if {$net ne $start && [llength [$net getBTerms]]} { return [list $net 0] }
+      if {$net ne $start && [llength [lsearch -all -inline -glob [lmap bterm [$net getBTerms] {$bterm getName}] {scan_out*}]]} {
+        return [list $net 0]
+      }
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
