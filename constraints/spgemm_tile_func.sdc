@@ -36,11 +36,21 @@ set_load 6 [get_ports {scan_out[*]}]
 set_load 6 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
 
 # ---- Port budgets ----
-# Budgets count from the mean clock arrival at the registers, and every
-# port keeps its hold check against an outside delay of 0.
+# Budgets count from the mean clock arrival at the top's own registers, and
+# every port keeps its hold check against an outside delay of 0. The flat
+# timing of the tile, where the partitions' registers are visible, names the
+# reference register of each clock in port_reference, so that its budgets
+# count from the same arrival as sign-off's with the partitions as macros.
+# Sign-off never sets it.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set ahb_outside  [at_mean_arrival ahb_clk]
+proc budget_reference {clock} {
+  if {[info exists ::port_reference]} {
+    return [list -clock $clock -reference_pin [get_pins [dict get $::port_reference $clock]]]
+  }
+  return [at_mean_arrival $clock]
+}
+set core_outside [budget_reference core_clk]
+set ahb_outside  [budget_reference ahb_clk]
 
 proc port_budget {outside ports direction late} {
   set objects [get_ports $ports]

@@ -38,11 +38,18 @@ set_load 6 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
 
 # ---- Port budgets ----
 # Half the shift period on each side of every port, from the mean clock
-# arrival at the registers, and hold against an outside delay of 0 as in
-# functional mode.
+# arrival at the top's own registers, and hold against an outside delay of
+# 0 as in functional mode. The flat timing of the tile names the reference
+# registers in port_reference, as in functional mode.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set ahb_outside  [at_mean_arrival ahb_clk]
+proc budget_reference {clock} {
+  if {[info exists ::port_reference]} {
+    return [list -clock $clock -reference_pin [get_pins [dict get $::port_reference $clock]]]
+  }
+  return [at_mean_arrival $clock]
+}
+set core_outside [budget_reference core_clk]
+set ahb_outside  [budget_reference ahb_clk]
 set half_shift   5000
 
 proc port_budget {outside ports direction late} {
