@@ -9,6 +9,7 @@
 # estimated parasitics while the layout is under way; the check itself
 # runs without it.
 FLAT_OUT        ?= $(BUILD)/flat
+FLAT_RESULTS    ?= $(FLAT_OUT)
 FLAT_PE_DB      ?= $(BUILD)/spgemm_pe/8_drt.odb
 FLAT_TILE_DB    ?= $(BUILD)/spgemm_tile/8_drt.odb
 FLAT_ESTIMATE   ?=
@@ -29,7 +30,7 @@ flat_macro_libs = $(foreach macro,$(flat_macros),$(or $($(macro)_LIB),$(LIB_DIR)
 flat_sessions   = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)_$(mode)))
 flat_inputs     = $(foreach level,spgemm_pe spgemm_tile,$(FLAT_OUT)/$(level).spef $(FLAT_OUT)/$(level).v)
 
-.PHONY: spef-pe spef-tile flat-timing
+.PHONY: spef-pe spef-tile flat-timing flat-timing-faults
 
 # ---- Extraction ----
 # Like the checks, extraction reads the database that is there and never
@@ -81,17 +82,42 @@ flat-timing: $(flat_inputs)
 flat-session-%:
 	$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
 
+# ---- Faults ----
+# The SS functional session runs once more for each case, and must fail on
+# the port reference with its own result line: constraints that count the
+# port budgets from the mean over every register, the partitions' included,
+# and constraints that count them from the latest register of the top. A
+# session that passes or ends without that line counts as a miss.
+FLAT_FAULTS      := $(FLAT_OUT)/faults
+FLAT_FAULT_CASES := tests/cases/flat_faults
+flat_fault_names := all_registers late_reference
+
+flat-timing-faults: $(flat_inputs)
+	@rm -rf $(FLAT_FAULTS)
+	@missed=0; \
+	for fault in $(flat_fault_names); do \
+	  echo "flat fault: $$fault"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-session-SS_func \
+	       FLAT_func_SDC=$(FLAT_FAULT_CASES)/$$fault.sdc FLAT_RESULTS=$(FLAT_FAULTS)/$$fault; \
+	  then echo "fault missed: flat timing passed with $$fault"; missed=$$((missed + 1)); \
+	  elif line=$$(grep -m1 -E '^FAIL reference +core_clk ' $(FLAT_FAULTS)/$$fault/logs/SS_func.log); \
+	  then echo "fault caught: $$fault: $$line"; \
+	  else echo "fault missed: $$fault failed without a FAIL reference line"; missed=$$((missed + 1)); fi; \
+	done; \
+	echo "flat faults: $$missed of $(words $(flat_fault_names)) missed"; \
+	[ $$missed -eq 0 ]
+
 # ---- Runner ----
 # The log keeps everything the tool printed and the result lines are shown.
 # A session fails on a FAIL line, on a tool error, on a time-out and on a
 # run that ends without its verdict.
 # $(call flat_session,CORNER,MODE)
 define flat_session
-	@mkdir -p $(FLAT_OUT)/$(1)_$(2) $(FLAT_OUT)/logs
+	@mkdir -p $(FLAT_RESULTS)/$(1)_$(2) $(FLAT_RESULTS)/logs
 	@echo 'flat timing: $(1) $(2)'
-	@log=$(FLAT_OUT)/logs/$(1)_$(2).log; status=0; \
-	FLOW_LEVEL='$(spgemm_tile_TOP)' FLOW_BUILD='$(FLAT_OUT)/$(1)_$(2)' FLOW_STAGE='flat_$(1)_$(2)' \
-	FLAT_CORNER='$(1)' FLAT_MODE='$(2)' FLAT_SDC='$(FLAT_$(2)_SDC)' FLAT_REPORTS='$(FLAT_OUT)/$(1)_$(2)' \
+	@log=$(FLAT_RESULTS)/logs/$(1)_$(2).log; status=0; \
+	FLOW_LEVEL='$(spgemm_tile_TOP)' FLOW_BUILD='$(FLAT_RESULTS)/$(1)_$(2)' FLOW_STAGE='flat_$(1)_$(2)' \
+	FLAT_CORNER='$(1)' FLAT_MODE='$(2)' FLAT_SDC='$(FLAT_$(2)_SDC)' FLAT_REPORTS='$(FLAT_RESULTS)/$(1)_$(2)' \
 	FLAT_TOP='$(spgemm_tile_TOP)' FLAT_TOP_NETLIST='$(FLAT_OUT)/spgemm_tile.v' \
 	FLAT_TOP_SPEF='$(FLAT_OUT)/spgemm_tile.spef' FLAT_PARTITION='$(spgemm_pe_TOP)' \
 	FLAT_PARTITION_NETLIST='$(FLAT_OUT)/spgemm_pe.v' FLAT_PARTITION_SPEF='$(FLAT_OUT)/spgemm_pe.spef' \

@@ -145,11 +145,116 @@ set unannotated [expr {[llength $missing] + $partial}]
 result [expr {!$unannotated}] parasitics \
   "[llength $missing] nets without parasitics, $partial partly annotated ($idle drivers without loads)"
 
+# ---- Port reference ----
+# Sign-off times the top with the partitions as macros, so its port budgets
+# count from the mean clock arrival at the top's own registers. Here the
+# partitions' registers are visible and would move that mean, so the
+# constraints are read once with the tree not yet marked as built, which
+# gives port delays without a reference, and each clock's reference is then
+# picked by sign-off's rule among the top's registers alone.
+set ::clock_tree_built 0
+flow::read_constraints $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# {owner {pin arrival}} of a clock's rising-edge registers, the owner being
+# the top or a partition instance, and the arrival midway between early and
+# late. Macros and clock gates are no sinks of the tree.
+proc arrivals {clock} {
+  global top placed
+  set head "($clock ^) r "
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} continue
+    set name [get_full_name $pin]
+    set owner $top
+    foreach instance $placed {
+      if {[string first $instance/ $name] == 0} {
+        set owner partitions
+        break
+      }
+    }
+    dict set found $owner $name [expr {($early + $late) / 2}]
+  }
+  return $found
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set ::port_reference {}
+set reference_arrival {}
+foreach clock [get_clocks *] {
+  set name [get_full_name $clock]
+  set found [arrivals $name]
+  if {![dict exists $found $top]} {
+    result 0 "reference $name" "no register of $top on $name"
+    continue
+  }
+  set own [dict get $found $top]
+  set centre [mean [dict values $own]]
+  set ranked [lsort -real -index 0 [lsort -index 1 \
+    [lmap {pin time} $own { list [expr {abs($time - $centre)}] $pin $time }]]]
+  lassign [lindex $ranked 0] gap pin time
+  dict set ::port_reference $name $pin
+  set inner {}
+  if {[dict exists $found partitions]} {
+    set inner [dict get $found partitions]
+  }
+  dict set reference_arrival $name [list $pin $time $centre [dict merge $own $inner]]
+  set all [concat [dict values $own] [dict values $inner]]
+  inform "reference $name" [format "%s at %.1f ps, mean %.1f ps over %d registers of %s, %.1f ps over all %d" \
+    $pin $time $centre [dict size $own] $top [mean $all] [llength $all]]
+}
+
 # ---- Constraints ----
-# As the stages behind the clock tree read them: the tree is marked as built,
-# so that port budgets count from the mean clock arrival, and clocks are
-# propagated.
+# As the stages behind the clock tree read them, the tree marked as built
+# and clocks propagated, with the references above.
 flow::read_built_tree $::env(FLAT_SDC)
+
+# Every port delay must count from its clock's reference, since a delay
+# without one counts from the clock's source and one with another pin from
+# another arrival.
+write_sdc -digits 3 $reports/constraints.sdc
+set handle [open $reports/constraints.sdc]
+set counted [dict create]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^set_(input|output)_delay } $line]} continue
+  if {![regexp {\-clock \[get_clocks \{(.*?)\}\]} $line -> clock]} continue
+  set pin -
+  regexp {\-reference_pin \[get_pins \{(.*?)\}\]} $line -> pin
+  dict incr counted [list $clock $pin]
+}
+close $handle
+dict for {key count} $counted {
+  lassign $key clock pin
+  if {![dict exists $reference_arrival $clock]} {
+    result 0 "reference $clock" "$count port delays on a clock without a reference"
+    continue
+  }
+  lassign [dict get $reference_arrival $clock] wanted time centre known
+  if {$pin ne "-"} {
+    set pin [get_full_name [get_pins $pin]]
+  }
+  if {$pin eq $wanted} {
+    result 1 "reference $clock" [format "%d port delays from %s, %.1f ps against the mean of %.1f ps" \
+      $count $pin $time $centre]
+  } elseif {$pin eq "-"} {
+    result 0 "reference $clock" "$count port delays without a reference pin, not from $wanted"
+  } else {
+    set at "not a register"
+    if {[dict exists $known $pin]} {
+      set at [format "%.1f ps" [dict get $known $pin]]
+    }
+    result 0 "reference $clock" [format "%d port delays from %s (%s), not from %s at %.1f ps (mean %.1f ps)" \
+      $count $pin $at $wanted $time $centre]
+  }
+}
 
 # The macros have a typical view only. The partition's constraints derate
 # its queue macros by 10% each way, but the top's do not name them, so
