@@ -699,8 +699,24 @@ run 21). The 200 ps first planned for the partition was not reached: its
 clock pin on the south edge feeds flops up to 286 um away through clock
 gates, and the routed tree reads 311 ps at SS (run 33).
 
+The top's port budgets count from the mean clock arrival at the top's own
+registers, the partitions' internal registers left out, because sign-off
+times the top with each partition as a macro whose timing view hides them.
+At each corner the reference of a clock is the top register whose clock
+arrives nearest that mean, by the rule of ``at_mean_arrival``. The flat
+timing of the tile sees the partitions' registers as well, which outnumber
+the top's and are clocked later, so it names the same reference itself. It
+reads the top's constraints once before the tree is marked as built, which
+gives port delays without a reference, takes the arrival at the top's
+rising-edge registers midway between early and late (macros and clock
+gates left out), and reads the constraints again with the register nearest
+their mean in the Tcl variable ``port_reference``. The constraints take the
+reference pin from that variable in place of ``at_mean_arrival``, and
+sign-off never sets it. The flat timing fails where a port delay counts
+from any other pin.
+
 The budgets of the top ports that the requirements leave open are listed
-below. Each counts from the mean clock arrival at the registers.
+below. Each counts from that reference.
 
 ==============  ======  ==========  ============================================
 Port            Mode    Budget      Reason
