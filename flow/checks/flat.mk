@@ -7,7 +7,8 @@
 # and FLAT_TILE_DB name routed databases of another place. FLAT_ESTIMATE
 # (placement or global_route) lets an unrouted database stand in with
 # estimated parasitics while the layout is under way; the check itself
-# runs without it.
+# runs without it. FLAT_RESULTS takes the sessions' reports to another
+# folder, as the fault runs do.
 FLAT_OUT        ?= $(BUILD)/flat
 FLAT_RESULTS    ?= $(FLAT_OUT)
 FLAT_PE_DB      ?= $(BUILD)/spgemm_pe/8_drt.odb
@@ -67,7 +68,7 @@ flat_extract = echo 'spef: $(1) from $(2)' && mkdir -p $(FLAT_OUT)/logs && \
 # Every session runs, and the table has one row for each; a session without
 # a result shows as such and fails the check.
 flat-timing: $(flat_inputs)
-	@rm -rf $(addprefix $(FLAT_OUT)/,$(flat_sessions)) $(FLAT_OUT)/summary.txt
+	@rm -rf $(addprefix $(FLAT_RESULTS)/,$(flat_sessions)) $(FLAT_RESULTS)/summary.txt
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(FLAT_JOBS) -k -O \
 	  $(addprefix flat-session-,$(flat_sessions)) || status=1; \
@@ -75,8 +76,8 @@ flat-timing: $(flat_inputs)
 	  printf '%-9s %9s %11s %7s %9s %11s %7s %11s %9s %9s %9s %9s %9s %9s %s\n' session setup_ps setup_tns \
 	    failing hold_ps hold_tns failing unannotated t2p_setup p2t_setup p2p_setup t2p_hold p2t_hold p2p_hold result; \
 	  for session in $(flat_sessions); do \
-	    head -1 $(FLAT_OUT)/$$session/summary.txt 2>/dev/null || printf '%-9s no result\n' $$session; \
-	  done; } | tee $(FLAT_OUT)/summary.txt; \
+	    head -1 $(FLAT_RESULTS)/$$session/summary.txt 2>/dev/null || printf '%-9s no result\n' $$session; \
+	  done; } | tee $(FLAT_RESULTS)/summary.txt; \
 	exit $$status
 
 flat-session-%:
