@@ -223,14 +223,22 @@ flow::read_built_tree $::env(FLAT_SDC)
 write_sdc -digits 3 $reports/constraints.sdc
 set handle [open $reports/constraints.sdc]
 set counted [dict create]
+set unread 0
 foreach line [split [read $handle] \n] {
   if {![regexp {^set_(input|output)_delay } $line]} continue
-  if {![regexp {\-clock \[get_clocks \{(.*?)\}\]} $line -> clock]} continue
+  if {![regexp {\-clock \[get_clocks \{(.*?)\}\]} $line -> clock]} {
+    incr unread
+    continue
+  }
   set pin -
   regexp {\-reference_pin \[get_pins \{(.*?)\}\]} $line -> pin
   dict incr counted [list $clock $pin]
 }
 close $handle
+if {$unread || ![dict size $counted]} {
+  set read [tcl::mathop::+ 0 {*}[dict values $counted]]
+  result 0 reference "$read port delays read, $unread without a clock in $reports/constraints.sdc"
+}
 dict for {key count} $counted {
   lassign $key clock pin
   if {![dict exists $reference_arrival $clock]} {
