@@ -7,8 +7,10 @@
 # and FLAT_TILE_DB name routed databases of another place. FLAT_ESTIMATE
 # (placement or global_route) lets an unrouted database stand in with
 # estimated parasitics while the layout is under way; the check itself
-# runs without it.
+# runs without it. FLAT_RESULTS takes the sessions' reports to another
+# folder, as the fault runs do.
 FLAT_OUT        ?= $(BUILD)/flat
+FLAT_RESULTS    ?= $(FLAT_OUT)
 FLAT_PE_DB      ?= $(BUILD)/spgemm_pe/8_drt.odb
 FLAT_TILE_DB    ?= $(BUILD)/spgemm_tile/8_drt.odb
 FLAT_ESTIMATE   ?=
@@ -29,7 +31,7 @@ flat_macro_libs = $(foreach macro,$(flat_macros),$(or $($(macro)_LIB),$(LIB_DIR)
 flat_sessions   = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)_$(mode)))
 flat_inputs     = $(foreach level,spgemm_pe spgemm_tile,$(FLAT_OUT)/$(level).spef $(FLAT_OUT)/$(level).v)
 
-.PHONY: spef-pe spef-tile flat-timing
+.PHONY: spef-pe spef-tile flat-timing flat-timing-faults
 
 # ---- Extraction ----
 # Like the checks, extraction reads the database that is there and never
@@ -66,7 +68,7 @@ flat_extract = echo 'spef: $(1) from $(2)' && mkdir -p $(FLAT_OUT)/logs && \
 # Every session runs, and the table has one row for each; a session without
 # a result shows as such and fails the check.
 flat-timing: $(flat_inputs)
-	@rm -rf $(addprefix $(FLAT_OUT)/,$(flat_sessions)) $(FLAT_OUT)/summary.txt
+	@rm -rf $(addprefix $(FLAT_RESULTS)/,$(flat_sessions)) $(FLAT_RESULTS)/summary.txt
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(FLAT_JOBS) -k -O \
 	  $(addprefix flat-session-,$(flat_sessions)) || status=1; \
@@ -74,12 +76,37 @@ flat-timing: $(flat_inputs)
 	  printf '%-9s %9s %11s %7s %9s %11s %7s %11s %9s %9s %9s %9s %9s %9s %s\n' session setup_ps setup_tns \
 	    failing hold_ps hold_tns failing unannotated t2p_setup p2t_setup p2p_setup t2p_hold p2t_hold p2p_hold result; \
 	  for session in $(flat_sessions); do \
-	    head -1 $(FLAT_OUT)/$$session/summary.txt 2>/dev/null || printf '%-9s no result\n' $$session; \
-	  done; } | tee $(FLAT_OUT)/summary.txt; \
+	    head -1 $(FLAT_RESULTS)/$$session/summary.txt 2>/dev/null || printf '%-9s no result\n' $$session; \
+	  done; } | tee $(FLAT_RESULTS)/summary.txt; \
 	exit $$status
 
 flat-session-%:
 	$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
+
+# ---- Faults ----
+# The SS functional session runs once more for each case, and must fail on
+# the port reference with its own result line: constraints that count the
+# port budgets from the mean over every register, the partitions' included,
+# and constraints that count them from the latest register of the top. A
+# session that passes or ends without that line counts as a miss.
+FLAT_FAULTS      := $(FLAT_OUT)/faults
+FLAT_FAULT_CASES := tests/cases/flat_faults
+flat_fault_names := all_registers late_reference
+
+flat-timing-faults: $(flat_inputs)
+	@rm -rf $(FLAT_FAULTS)
+	@missed=0; \
+	for fault in $(flat_fault_names); do \
+	  echo "flat fault: $$fault"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-session-SS_func \
+	       FLAT_func_SDC=$(FLAT_FAULT_CASES)/$$fault.sdc FLAT_RESULTS=$(FLAT_FAULTS)/$$fault; \
+	  then echo "fault missed: flat timing passed with $$fault"; missed=$$((missed + 1)); \
+	  elif line=$$(grep -m1 -E '^FAIL reference +core_clk ' $(FLAT_FAULTS)/$$fault/logs/SS_func.log); \
+	  then echo "fault caught: $$fault: $$line"; \
+	  else echo "fault missed: $$fault failed without a FAIL reference line"; missed=$$((missed + 1)); fi; \
+	done; \
+	echo "flat faults: $$missed of $(words $(flat_fault_names)) missed"; \
+	[ $$missed -eq 0 ]
 
 # ---- Runner ----
 # The log keeps everything the tool printed and the result lines are shown.
@@ -87,11 +114,11 @@ flat-session-%:
 # run that ends without its verdict.
 # $(call flat_session,CORNER,MODE)
 define flat_session
-	@mkdir -p $(FLAT_OUT)/$(1)_$(2) $(FLAT_OUT)/logs
+	@mkdir -p $(FLAT_RESULTS)/$(1)_$(2) $(FLAT_RESULTS)/logs
 	@echo 'flat timing: $(1) $(2)'
-	@log=$(FLAT_OUT)/logs/$(1)_$(2).log; status=0; \
-	FLOW_LEVEL='$(spgemm_tile_TOP)' FLOW_BUILD='$(FLAT_OUT)/$(1)_$(2)' FLOW_STAGE='flat_$(1)_$(2)' \
-	FLAT_CORNER='$(1)' FLAT_MODE='$(2)' FLAT_SDC='$(FLAT_$(2)_SDC)' FLAT_REPORTS='$(FLAT_OUT)/$(1)_$(2)' \
+	@log=$(FLAT_RESULTS)/logs/$(1)_$(2).log; status=0; \
+	FLOW_LEVEL='$(spgemm_tile_TOP)' FLOW_BUILD='$(FLAT_RESULTS)/$(1)_$(2)' FLOW_STAGE='flat_$(1)_$(2)' \
+	FLAT_CORNER='$(1)' FLAT_MODE='$(2)' FLAT_SDC='$(FLAT_$(2)_SDC)' FLAT_REPORTS='$(FLAT_RESULTS)/$(1)_$(2)' \
 	FLAT_TOP='$(spgemm_tile_TOP)' FLAT_TOP_NETLIST='$(FLAT_OUT)/spgemm_tile.v' \
 	FLAT_TOP_SPEF='$(FLAT_OUT)/spgemm_tile.spef' FLAT_PARTITION='$(spgemm_pe_TOP)' \
 	FLAT_PARTITION_NETLIST='$(FLAT_OUT)/spgemm_pe.v' FLAT_PARTITION_SPEF='$(FLAT_OUT)/spgemm_pe.spef' \
