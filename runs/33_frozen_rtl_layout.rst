@@ -72,7 +72,32 @@ grew by 14,000 cells (the port stages, the eight W slots and the issue
 stage for each PE) and the grid of run 31 added M5 straps over the
 reorder buffer macros. The top does not fit the band as it stands.
 
-3 Next
+3 Sign-off of the partition
+===========================
+
+The PE's whole sign-off ran with ``make signoff-pe SIGNOFF_RECORD=--record``
+(59.6 min with four threads), started on the tree of commit be8c316; the
+commits made while it ran changed none of the files that its checks read.
+It ended SIGNOFF OPEN: 27 checks passed and the goal on the outline is on
+the pending list (34,491 against 29,400 um2). Its figures, now the row of
+``runs/signoff.csv``, are listed below.
+
+==================================  ==============
+Figure                              Value
+==================================  ==============
+Setup slack, SS                     +127.5 ps
+Hold slack, FF                      +9.1 ps
+Power                               56.9 mW
+Static IR drop                      0.23%
+Clock latency, skew, slew           312.6 ps, 31.7 ps, 35.4 ps
+Lines and branches covered          100%, 99.6%
+Mutants killed, in control          96.7%, 100%
+==================================  ==============
+
+DRC ran on 76 of the die's 377 windows, as the check draws them, and passed
+with LVS, equivalence and the gate-level runs.
+
+4 Next
 ======
 
 The top needs area or less logic in the band: the storage that run 26 found

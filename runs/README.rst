@@ -50,6 +50,6 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 30   spgemm_tile  bench      --      --      --      --        --      --          30_throughput_attempt_3.rst
 31   spgemm_tile  route      -0.096  --      --      2,777     0       --          31_tile_grid_landings.rst
 32   spgemm_tile  route      +0.020  0       -0.004  --        210     --          32_tile_clock_fences.rst
-33   spgemm_pe    route      +0.115  0       +0.009  --        0       13,549      33_frozen_rtl_layout.rst
+33   spgemm_pe    sign-off   +0.127  0       +0.009  --        0       13,549      33_frozen_rtl_layout.rst
 33   spgemm_tile  global     -0.109  -12.74  +0.004  17,856    --      --          33_frozen_rtl_layout.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================

@@ -1,6 +1,6 @@
 name,figure,value
-spgemm_pe,bench_cycles,7896
-spgemm_pe,bench_products_per_cycle,4.15
+spgemm_pe,bench_cycles,6689
+spgemm_pe,bench_products_per_cycle,4.9
 spgemm_pe,cell_area_um2,13549.4
 spgemm_pe,core_area_um2,33607.1
 spgemm_pe,die_area_um2,34491
@@ -8,7 +8,7 @@ spgemm_pe,excepted_endpoints,0
 spgemm_pe,exceptions,4
 spgemm_pe,hold_slack_ns,0.009054
 spgemm_pe,period_ns,1.176
-spgemm_pe,power_mw,55.7711
+spgemm_pe,power_mw,56.9214
 spgemm_pe,setup_slack_ns,0.127473
 spgemm_pe,synth_cells,60354
 spgemm_pe,timed_endpoints,96250
