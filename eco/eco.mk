@@ -45,10 +45,13 @@ eco-frozen-bench:
 	$(call eco_runs,.,$(ECO_BUILD)/frozen,frozen)
 
 # copy of the frozen tree with the patch
-eco-tree:
+$(ECO_TREE)/patched: $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f)
 	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	cp -r $(ECO_COPIED) $(ECO_TREE)/
 	patch -d $(ECO_TREE) -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH)
+	touch $@
+
+eco-tree: $(ECO_TREE)/patched
 	cd $(ECO_TREE) && python3 model/test_model.py 2>&1 | tail -1
 
 # ECO design, ECO cases
@@ -69,3 +72,24 @@ eco: eco-frozen-bench eco-tree-bench
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ---- Synthesis of the ECO ----
+# The patched RTL goes through the frozen synthesis script and settings,
+# as a level of its own whose sources lie in the patched tree.
+ECO_SYNTH := $(ECO_BUILD)/spgemm_pe/1_synth.v
+
+spgemm_pe_eco_TOP        := $(spgemm_pe_TOP)
+spgemm_pe_eco_RTL        := $(addprefix $(ECO_TREE)/,$(spgemm_pe_RTL))
+spgemm_pe_eco_PARAMETERS := $(spgemm_pe_PARAMETERS)
+spgemm_pe_eco_RESETS     := $(spgemm_pe_RESETS)
+spgemm_pe_eco_CLOCK_GATE := $(spgemm_pe_CLOCK_GATE)
+spgemm_pe_eco_MACROS     := $(spgemm_pe_MACROS)
+spgemm_pe_eco_SDC        := $(spgemm_pe_SDC)
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SYNTH): $(ECO_TREE)/patched tools/synth.tcl $(spgemm_pe_SDC)
+	@$(call synthesize,spgemm_pe_eco,$@,$(ECO_BUILD)/spgemm_pe/reports/synth,$(ECO_BUILD)/spgemm_pe/synth_stages)
+
