@@ -86,10 +86,36 @@ spgemm_pe_eco_CLOCK_GATE := $(spgemm_pe_CLOCK_GATE)
 spgemm_pe_eco_MACROS     := $(spgemm_pe_MACROS)
 spgemm_pe_eco_SDC        := $(spgemm_pe_SDC)
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-layout eco-final eco-equiv
 
 eco-synth: $(ECO_SYNTH)
 
 $(ECO_SYNTH): $(ECO_TREE)/patched tools/synth.tcl $(spgemm_pe_SDC)
 	@$(call synthesize,spgemm_pe_eco,$@,$(ECO_BUILD)/spgemm_pe/reports/synth,$(ECO_BUILD)/spgemm_pe/synth_stages)
 
+# ---- Layout of the ECO ----
+# The change is made on the frozen routed database, in the level's own
+# folder, and the final DEF, netlist and GDS follow as for the frozen PE.
+# The start is read as it stands and is no prerequisite, so that a check of
+# the frozen stages' fingerprints never starts their rebuild from here.
+ECO_LAYOUT := $(BUILD)/spgemm_pe_eco
+ECO_START  := $(BUILD)/spgemm_pe/8_drt.odb
+
+spgemm_pe_eco_GDS_BLACK_BOXES := $(spgemm_pe_GDS_BLACK_BOXES)
+
+eco-layout: $(ECO_LAYOUT)/8_drt.odb
+
+$(ECO_LAYOUT)/8_drt.odb: $(ECO_SYNTH) flow/scripts/eco.tcl flow/spgemm_pe/eco.tcl flow/scripts/flow.tcl \
+    flow/scripts/corners.tcl flow/spgemm_pe/settings.tcl flow/spgemm_pe/clock.tcl $(spgemm_pe_SDC)
+	@test -f $(ECO_START) || { echo "eco: $(ECO_START) is missing, run make drt-pe first"; exit 1; }
+	@$(call corner_layout,spgemm_pe_eco,8_drt,eco,$(ECO_START),FLOW_LEVEL_DIR='flow/spgemm_pe')
+	@sed 's/^/eco: /' $(ECO_LAYOUT)/reports/8_drt.eco.txt | head -9
+
+$(eval $(call final_rules,spgemm_pe_eco))
+
+eco-final: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.gds
+
+# ---- Equivalence of the ECO ----
+# The routed ECO netlist against the patched RTL's own synthesis.
+eco-equiv: $(ECO_LAYOUT)/final.v $(ECO_SYNTH)
+	$(call netlist_equivalence,spgemm_pe_eco,$(ECO_SYNTH),$(ECO_LAYOUT)/final.v)
