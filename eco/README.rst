@@ -57,3 +57,40 @@ with 0 within ``ECO_RUN_LIMIT`` seconds. The logs are in
 line counts the runs that passed and failed.
 
 ``make eco-frozen-bench`` and ``make eco-tree-bench`` run one side only.
+
+3 Layout
+========
+
+The ECO is made on the frozen routed PE (``build/spgemm_pe/8_drt.odb``),
+which stays as it is. The targets below run in this order.
+
+====================  ============================================================
+Target                Result
+====================  ============================================================
+``make eco-synth``    the patched RTL synthesized with the frozen script and
+                      settings, in ``build/eco/spgemm_pe/1_synth.v``
+``make eco-layout``   the routed database with the change, in
+                      ``build/spgemm_pe_eco/8_drt.odb``, with its DEF and netlist
+``make eco-final``    ``final.def``, ``final.v`` and ``final.gds`` of the ECO
+``make eco-equiv``    the ECO's final netlist proved equal to the patched
+                      synthesis, with ``scan_en`` held at 0
+====================  ============================================================
+
+In each lane, the zero test and the gate term are built from the spare
+cells that the placement stage leaves in clusters over the core: the
+nearest free spare of each master to the mean of the gate's drivers and
+sink is taken off its tie cell and wired in. The registers are found by
+their RTL names. The exponent bits and the row-end marker are taken from
+the inverted outputs of the last combine level's sum and key registers, and
+the element is taken when the output value registers' clock gate is
+enabled, since ``send_start`` never comes with it. The new term clears the
+D input of the ``out_valid`` register.
+
+The wires of every net whose pins changed are removed and routed again,
+incrementally in both routers. No cell of the start is added, removed,
+resized or moved, and the stage stops if more than 3% of the start's cells
+without fill change. ``reports/8_drt.eco.txt`` lists the counts and the
+spares used. No spare of the required master being left also stops the
+stage, as new cells are not placed by it.
+
+``signoff/spgemm_pe_eco.toml`` judges the result against the frozen DEF.
