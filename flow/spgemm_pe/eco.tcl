@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # In each lane the output valid register no longer sets on a last-pass
-# element of +0 or -0. The element is taken when the enable of the output
-# value registers is high, and send_start never comes with it, so
+# element of +0 or -0. Such an element is taken when the enable of the
+# output value registers is high, never with send_start and only while the
+# output is free, so the old D input is then 1 and the new one 0:
 #   out_valid.D = D & !(enable & !combined_entry[56] & combined_entry[30:23] == 0)
 # The entry bits come from registers with only an inverted output (QN),
 # so the zero test is an AND of their QN nets.

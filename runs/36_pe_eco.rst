@@ -1,0 +1,138 @@
+=====================================================
+Run 36: The zero-drop ECO on the frozen routed PE
+=====================================================
+
+1 Result
+========
+
+The zero-drop change of the Zero-Drop ECO of the PE document (SpGEMM Tile
+Specification, section 11) was made on the frozen routed PE of run 33 as a
+metal-only change. Both lanes' zero tests and gate terms were built from
+18 placed spare cells. No cell of the start was added, removed, resized or
+moved, against a limit of 2,208 (3% of the start's 73,616 cells without
+fill). The ECO's netlist was proved equal to the patched RTL's own
+synthesis, and sign-off passed the frozen, equiv, routing and slack checks.
+
+The layout ran with ``make eco-synth eco-layout eco-final eco-equiv``,
+four threads. The patched tree synthesized to 60,362 cells with 23,025
+registers, as the frozen RTL did (run 33). The ECO stage took 19 s, and
+the router's first pass left 7 markers, which its third pass cleared.
+
+The stage's change report (``reports/8_drt.eco.txt``) is given below.
+
+::
+
+   start_cells            73616
+   cells_added            0
+   cells_removed          0
+   cells_resized          0
+   cells_moved            0
+   cells_changed          0
+   cells_limit            2208
+   spares_rewired         18
+   nets_rerouted          54
+
+2 Change
+========
+
+Each lane's ``out_valid`` register now takes the AND of its old D input
+and the inverse of the zero-drop term. The term is the AND of the enable
+of the output value registers' clock gate, which is high exactly when a
+last-pass element is taken, and of the inverted outputs of the last
+combine level's registers ``u_add.sum[30:23]`` and ``side_key[2][24]``.
+The table below lists the gates of one lane, and lane 1 uses the same
+masters on other spares.
+
+==============  ========  ====================  ==============  ================
+Gate            Master    Inputs                Spare, lane 0   Spare, lane 1
+==============  ========  ====================  ==============  ================
+eco_zero_L_0    NAND2x1   sum[23], sum[24]      spare_37_410    spare_39_432
+eco_zero_L_1    NAND2x1   sum[25], sum[26]      spare_41_454    spare_42_465
+eco_zero_L_2    NAND2x1   sum[27], sum[28]      spare_40_443    spare_38_421
+eco_zero_L_3    NAND2x1   sum[29], sum[30]      spare_44_487    spare_36_399
+eco_zero_L_4    NAND2x1   row-end bit, enable   spare_31_344    spare_35_388
+eco_zero_L_5    NOR2x1    gates 0 and 1         spare_37_411    spare_39_433
+eco_zero_L_6    NOR2x1    gates 2 and 3         spare_43_477    spare_35_389
+eco_zero_L_7    NAND2x1   gates 5 and 6         spare_43_476    spare_32_355
+eco_zero_L_8    OA21x2    gates 7 and 4, old D  spare_27_306    spare_28_317
+==============  ========  ====================  ==============  ================
+
+The spares lie 5 to 39 um from the mean of their drivers and sinks, as the
+clusters are spread about 19 um apart over the core. The new paths keep
+ample margin, which a separate session on the ECO database read at the
+``out_valid`` D pins (extracted wires).
+
+=======  ================  ================
+Lane     SS setup (ps)     FF hold (ps)
+=======  ================  ================
+0        +263.6            +76.8
+1        +274.0            +96.5
+=======  ================  ================
+
+3 Slack and checks
+==================
+
+Slack is given below before and after the change, in ps. The flow's
+figures come from the detailed route stage of each database, and the
+sign-off figures from run 33 and from the run
+``signoff run signoff/spgemm_pe_eco.toml --only frozen,equiv,routing,slack``.
+
+=====================  ========  ========  ========  ========
+Figure                 SS setup  SS hold   FF setup  FF hold
+=====================  ========  ========  ========  ========
+Flow, frozen           +115.3    +29.8     +365.8    +9.3
+Flow, ECO              +115.4    +29.8     +365.7    +9.3
+Sign-off, frozen       +127.5    --        --        +9.1
+Sign-off, ECO          +127.6    +29.6     +383.3    +9.1
+=====================  ========  ========  ========  ========
+
+No hold or setup repair was needed. The sign-off run (16 min) gave the
+results below.
+
+::
+
+   PASS  frozen       6 of 6 items passed, 287 s
+   PASS  equiv        6 of 6 items passed, 378 s
+   PASS  slack        36 of 36 items passed, 766 s
+   PASS  routing      6 of 6 items passed, 956 s
+
+The frozen check held the outline, pins, pin order, placement, base
+layers (the same cells in the same places, fill included) and clock tree,
+with 54 nets rerouted. Equivalence proved 23,025 registers and 285 outputs
+equal to the patched synthesis. The flow's own check (``make eco-equiv``)
+proved the same, and it failed, as it should, on the frozen final netlist
+against the patched synthesis (``out_valid`` of lane 1 differs).
+
+A run with ``--only frozen,goals`` passed the goal on the changed cells
+(``eco_cells_changed: 0 (at most 2208)``). The goals check itself ended in
+an error, since the outline goal of the included limits needs the
+placement check, which that run left out. Each limit was seen to fail once
+on a bad input, in scratch copies outside the project:
+
+==================================  ==============================================
+Bad input                           Result
+==================================  ==============================================
+the placed DEF as the frozen start  ``fail eco_cells_changed: 21529 (at most
+                                    2208)``, with placement, base layers and
+                                    clock tree failing too
+a level script that deletes 2,300   ``FLOW FAULT: 4600 cells changed, over the
+tap cells                           limit of 2208``, and the stage stopped
+==================================  ==============================================
+
+Note that sign-off's counts leave fill out, while the stage's counts hold
+it. The stage was run again after a comment change in its level script,
+and wrote the same DEF and netlist, byte for byte.
+
+4 Not run
+=========
+
+The function group was not run on this configuration, nor the rtl check,
+because its design file is the frozen one, whose sources lie in the
+checkout. The patched benches run with ``make eco`` and were not rerun
+here, and gate-level runs of the ECO netlist were not made. Placement,
+grid, antenna, power, drop, DRC, LVS, clocks, electrical and the other
+timing checks were not run on the ECO either. The goals check of this
+configuration also judges the outline goal, which the frozen PE misses
+(run 33) and which the pending list names for ``spgemm_pe`` only. The stage
+builds nothing from new cells, and it stops if a master has no free spare
+left. The partition's timing views and LEF were not rebuilt for the ECO.
