@@ -119,6 +119,11 @@ a level script that deletes 2,300   ``FLOW FAULT: 4600 cells changed, over the
 tap cells                           limit of 2208``, and the stage stopped
 ==================================  ==============================================
 
+A second run, ``--only placement,antenna,electrical,clocks,lvs`` (26 min),
+passed placement, electrical, clocks and LVS (the GDS's metal traced to the
+cells' pins, as the kit has no LVS deck). Antenna was not applicable, since
+the kit has no antenna rules.
+
 Note that sign-off's counts leave fill out, while the stage's counts hold
 it. The stage was run again after a comment change in its level script,
 and wrote the same DEF and netlist, byte for byte.
@@ -129,9 +134,8 @@ and wrote the same DEF and netlist, byte for byte.
 The function group was not run on this configuration, nor the rtl check,
 because its design file is the frozen one, whose sources lie in the
 checkout. The patched benches run with ``make eco`` and were not rerun
-here, and gate-level runs of the ECO netlist were not made. Placement,
-grid, antenna, power, drop, DRC, LVS, clocks, electrical and the other
-timing checks were not run on the ECO either. The goals check of this
+here, and gate-level runs of the ECO netlist were not made. The grid, power, drop, DRC, corners, parasitics, SDC, constrained and
+exceptions checks were not run on the ECO. The goals check of this
 configuration also judges the outline goal, which the frozen PE misses
 (run 33) and which the pending list names for ``spgemm_pe`` only. The stage
 builds nothing from new cells, and it stops if a master has no free spare
