@@ -134,9 +134,10 @@ and wrote the same DEF and netlist, byte for byte.
 The function group was not run on this configuration, nor the rtl check,
 because its design file is the frozen one, whose sources lie in the
 checkout. The patched benches run with ``make eco`` and were not rerun
-here, and gate-level runs of the ECO netlist were not made. The grid, power, drop, DRC, corners, parasitics, SDC, constrained and
-exceptions checks were not run on the ECO. The goals check of this
-configuration also judges the outline goal, which the frozen PE misses
-(run 33) and which the pending list names for ``spgemm_pe`` only. The stage
-builds nothing from new cells, and it stops if a master has no free spare
-left. The partition's timing views and LEF were not rebuilt for the ECO.
+here, and gate-level runs of the ECO netlist were not made. The grid,
+power, drop, DRC, corners, parasitics, SDC, constrained and exceptions
+checks were not run on the ECO. The goals check of this configuration also
+judges the outline goal, which the frozen PE misses (run 33) and which the
+pending list names for ``spgemm_pe`` only. The stage builds nothing from
+new cells, and it stops if a master has no free spare left. The
+partition's timing views and LEF were not rebuilt for the ECO.
