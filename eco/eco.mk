@@ -45,10 +45,13 @@ eco-frozen-bench:
 	$(call eco_runs,.,$(ECO_BUILD)/frozen,frozen)
 
 # copy of the frozen tree with the patch
-eco-tree:
+$(ECO_TREE)/patched: $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f)
 	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	cp -r $(ECO_COPIED) $(ECO_TREE)/
 	patch -d $(ECO_TREE) -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH)
+	touch $@
+
+eco-tree: $(ECO_TREE)/patched
 	cd $(ECO_TREE) && python3 model/test_model.py 2>&1 | tail -1
 
 # ECO design, ECO cases
@@ -69,3 +72,50 @@ eco: eco-frozen-bench eco-tree-bench
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ---- Synthesis of the ECO ----
+# The patched RTL goes through the frozen synthesis script and settings,
+# as a level of its own whose sources lie in the patched tree.
+ECO_SYNTH := $(ECO_BUILD)/spgemm_pe/1_synth.v
+
+spgemm_pe_eco_TOP        := $(spgemm_pe_TOP)
+spgemm_pe_eco_RTL        := $(addprefix $(ECO_TREE)/,$(spgemm_pe_RTL))
+spgemm_pe_eco_PARAMETERS := $(spgemm_pe_PARAMETERS)
+spgemm_pe_eco_RESETS     := $(spgemm_pe_RESETS)
+spgemm_pe_eco_CLOCK_GATE := $(spgemm_pe_CLOCK_GATE)
+spgemm_pe_eco_MACROS     := $(spgemm_pe_MACROS)
+spgemm_pe_eco_SDC        := $(spgemm_pe_SDC)
+
+.PHONY: eco-synth eco-layout eco-final eco-equiv
+
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SYNTH): $(ECO_TREE)/patched tools/synth.tcl $(spgemm_pe_SDC)
+	@$(call synthesize,spgemm_pe_eco,$@,$(ECO_BUILD)/spgemm_pe/reports/synth,$(ECO_BUILD)/spgemm_pe/synth_stages)
+
+# ---- Layout of the ECO ----
+# The change is made on the frozen routed database, in the level's own
+# folder, and the final DEF, netlist and GDS follow as for the frozen PE.
+# The start is read as it stands and is no prerequisite, so that a check of
+# the frozen stages' fingerprints never starts their rebuild from here.
+ECO_LAYOUT := $(BUILD)/spgemm_pe_eco
+ECO_START  := $(BUILD)/spgemm_pe/8_drt.odb
+
+spgemm_pe_eco_GDS_BLACK_BOXES := $(spgemm_pe_GDS_BLACK_BOXES)
+
+eco-layout: $(ECO_LAYOUT)/8_drt.odb
+
+$(ECO_LAYOUT)/8_drt.odb: $(ECO_SYNTH) flow/scripts/eco.tcl flow/spgemm_pe/eco.tcl flow/scripts/flow.tcl \
+    flow/scripts/corners.tcl flow/spgemm_pe/settings.tcl flow/spgemm_pe/clock.tcl $(spgemm_pe_SDC)
+	@test -f $(ECO_START) || { echo "eco: $(ECO_START) is missing, run make drt-pe first"; exit 1; }
+	@$(call corner_layout,spgemm_pe_eco,8_drt,eco,$(ECO_START),FLOW_LEVEL_DIR='flow/spgemm_pe')
+	@sed 's/^/eco: /' $(ECO_LAYOUT)/reports/8_drt.eco.txt | head -9
+
+$(eval $(call final_rules,spgemm_pe_eco))
+
+eco-final: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.gds
+
+# ---- Equivalence of the ECO ----
+# The routed ECO netlist against the patched RTL's own synthesis.
+eco-equiv: $(ECO_LAYOUT)/final.v $(ECO_SYNTH)
+	$(call netlist_equivalence,spgemm_pe_eco,$(ECO_SYNTH),$(ECO_LAYOUT)/final.v)
