@@ -52,4 +52,7 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 32   spgemm_tile  route      +0.020  0       -0.004  --        210     --          32_tile_clock_fences.rst
 33   spgemm_pe    sign-off   +0.127  0       +0.009  --        0       13,549      33_frozen_rtl_layout.rst
 33   spgemm_tile  global     -0.109  -12.74  +0.004  17,856    --      --          33_frozen_rtl_layout.rst
+34   spgemm_tile  sign-off   -0.019  -0.064  -0.027  746       0       --          34_tile_fixes_together.rst
+35   spgemm_tile  flat       -0.033  -0.219  -0.028  --        --      --          35_flat_reference.rst
+36   spgemm_pe    eco        +0.128  0       +0.009  --        0       13,549      36_pe_eco.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
