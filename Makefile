@@ -35,8 +35,10 @@ SLOW_LIBS := $(call cell_libs,SS)
 # Macro views come from the kit unless MACRO_LIB and MACRO_LEF name others,
 # as for a hardened partition. The fakeram views exist at one corner only,
 # which every corner reads.
-macro_libs = $(foreach macro,$($(1)_MACROS),$(or $($(macro)_LIB),$(LIB_DIR)/$(macro).lib))
-macro_lefs = $(foreach macro,$($(1)_MACROS),$(or $($(macro)_LEF),$(LEF_DIR)/$(macro).lef))
+kit_macro_libs = $(foreach macro,$($(1)_MACROS),$(or $($(macro)_LIB),$(LIB_DIR)/$(macro).lib))
+kit_macro_lefs = $(foreach macro,$($(1)_MACROS),$(or $($(macro)_LEF),$(LEF_DIR)/$(macro).lef))
+macro_libs     = $(call kit_macro_libs,$(1))
+macro_lefs     = $(call kit_macro_lefs,$(1))
 
 # Fractional-drive cells crowd the pin tracks, scan flops and clock gates
 # come from the layout or the RTL, and the Q-output flops have no scan twin.
@@ -177,10 +179,6 @@ $(BUILD)/$(1)/8_drt.odb: $(BUILD)/$(1)/8_drt.hash
 	@$$(call corner_layout,$(1),8_drt,drt,$(BUILD)/$(1)/7_grt.odb)
 
 # abstract: LEF, and one timing view per corner, each in a session of its own
-$(BUILD)/$(1)/abstract.sdc: $$($(1)_SDC)
-	@mkdir -p $$(dir $$@)
-	grep -v set_driving_cell $$< > $$@
-
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$$(ABSTRACT_FROM).odb flow/scripts/abstract.tcl
 	@$$(call layout,$(1),abstract_lef,abstract,$$<,FLOW_VIEW=lef FLOW_SDC=)
 

@@ -13,12 +13,19 @@ spgemm_pe_GDS_BLACK_BOXES   := $(spgemm_pe_MACROS)
 spgemm_tile_GDS_BLACK_BOXES := $(spgemm_tile_MACROS) $(spgemm_pe_MACROS)
 spgemm_tile_GDS_BLOCKS      := spgemm_pe=$(BUILD)/spgemm_pe/final.gds
 
+# A level's views at one corner read the kit's cells and macros of that
+# corner and the routed views of the partitions that it places.
+spgemm_tile_VIEW_BLOCKS := spgemm_pe
+
+final_views = $(BUILD)/$(1)/final/$(1).lef $(BUILD)/$(1)/final/$(1)_pins.txt \
+  $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).lib)
+view_blocks = $(foreach block,$($(1)_VIEW_BLOCKS),$(BUILD)/$(block)/final/$(block)_$(2).lib)
+view_libs   = $(call cell_libs,$(2)) $(call kit_macro_libs,$(1)) $(call view_blocks,$(1),$(2))
+
 .PHONY: final-pe final-tile
 
-PE_FINAL_VIEWS := $(BUILD)/spgemm_pe/final/spgemm_pe.lef $(BUILD)/spgemm_pe/final/spgemm_pe_pins.txt \
-  $(foreach corner,$(CORNERS),$(BUILD)/spgemm_pe/final/spgemm_pe_$(corner).lib)
-
-final-pe: $(BUILD)/spgemm_pe/final.def $(BUILD)/spgemm_pe/final.v $(BUILD)/spgemm_pe/final.gds $(PE_FINAL_VIEWS)
+final-pe: $(BUILD)/spgemm_pe/final.def $(BUILD)/spgemm_pe/final.v $(BUILD)/spgemm_pe/final.gds \
+  $(call final_views,spgemm_pe)
 
 final-tile: $(BUILD)/spgemm_tile/final.def $(BUILD)/spgemm_tile/final.v $(BUILD)/spgemm_tile/final.gds
 
@@ -48,20 +55,36 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 
-# ---- Views of the routed partition ----
-# One corner a session, from the SDC without driving cells, with the built
-# tree and extracted wires: the top's routed stages and its sign-off take
-# these, and the placement's views only serve the top's synthesis and
-# placement, whose clocks are ideal.
-$(BUILD)/spgemm_pe/final/spgemm_pe.lef: $(BUILD)/spgemm_pe/8_drt.odb flow/scripts/abstract.tcl
-	@mkdir -p $(dir $@)
-	@$(call layout,spgemm_pe,final_lef,abstract,$<,FLOW_VIEW=lef FLOW_SDC= FLOW_BUILD='$(BUILD)/spgemm_pe/final')
+# ---- Views ----
+# The timing views are written from the functional SDC without its driving
+# cells, which the timing model would count into every arc from the clock.
+# $(call view_constraint_rules,LEVEL)
+define view_constraint_rules
+$(BUILD)/$(1)/abstract.sdc: $$($(1)_SDC)
+	@mkdir -p $$(dir $$@)
+	grep -v set_driving_cell $$< > $$@
+endef
 
-$(BUILD)/spgemm_pe/final/spgemm_pe_pins.txt: $(BUILD)/spgemm_pe/8_drt.odb flow/scripts/abstract.tcl
-	@mkdir -p $(dir $@)
-	@$(call layout,spgemm_pe,final_pins,abstract,$<,FLOW_VIEW=pins FLOW_SDC= FLOW_BUILD='$(BUILD)/spgemm_pe/final')
+# One corner a session, with the built tree and extracted wires: the top's
+# routed stages and its sign-off take the partition's views, and the
+# placement's views only serve the top's synthesis and placement, whose
+# clocks are ideal.
+# $(call final_view_rules,LEVEL)
+define final_view_rules
+$(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/8_drt.odb flow/scripts/abstract.tcl
+	@mkdir -p $$(dir $$@)
+	@$$(call layout,$(1),final_lef,abstract,$$<,FLOW_VIEW=lef FLOW_SDC= FLOW_BUILD='$(BUILD)/$(1)/final')
 
-$(BUILD)/spgemm_pe/final/spgemm_pe_%.lib: $(BUILD)/spgemm_pe/8_drt.odb $(BUILD)/spgemm_pe/abstract.sdc flow/scripts/abstract.tcl
-	@mkdir -p $(dir $@)
-	@$(call layout,spgemm_pe,final_$*,abstract,$<,FLOW_VIEW=$* FLOW_ROUTED=1 FLOW_SDC='$(BUILD)/spgemm_pe/abstract.sdc' \
-	  FLOW_BUILD='$(BUILD)/spgemm_pe/final' LIB_FILES='$(call cell_libs,$*) $(call macro_libs,spgemm_pe)')
+$(BUILD)/$(1)/final/$(1)_pins.txt: $(BUILD)/$(1)/8_drt.odb flow/scripts/abstract.tcl
+	@mkdir -p $$(dir $$@)
+	@$$(call layout,$(1),final_pins,abstract,$$<,FLOW_VIEW=pins FLOW_SDC= FLOW_BUILD='$(BUILD)/$(1)/final')
+
+$(BUILD)/$(1)/final/$(1)_%.lib: $(BUILD)/$(1)/8_drt.odb $(BUILD)/$(1)/abstract.sdc flow/scripts/abstract.tcl \
+    $(call view_blocks,$(1),%)
+	@mkdir -p $$(dir $$@)
+	@$$(call layout,$(1),final_$$*,abstract,$$<,FLOW_VIEW=$$* FLOW_ROUTED=1 FLOW_SDC='$(BUILD)/$(1)/abstract.sdc' \
+	  FLOW_BUILD='$(BUILD)/$(1)/final' LIB_FILES='$$(call view_libs,$(1),$$*)')
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_constraint_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call final_view_rules,$(level))))

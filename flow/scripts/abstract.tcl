@@ -55,6 +55,22 @@ if {$view eq "lef"} {
     read_sdc $::env(FLOW_SDC)
     estimate_parasitics -placement
   }
+
+  # ---- Port drive ----
+  # The timing model counts a driving cell or input slew on the clock port
+  # into every arc, so a view is written only from constraints that set
+  # none. They are checked as the timer holds them, whatever file set them.
+  close [file tempfile constraints]
+  write_sdc $constraints
+  set handle [open $constraints]
+  set driven [regexp -all -line {^set_(driving_cell|drive|input_transition) } [read $handle]]
+  close $handle
+  file delete $constraints
+  if {$driven} {
+    flow::fault "view constraints $::env(FLOW_SDC) drive inputs in $driven lines"
+  }
+  flow::finish
+
   set library ${level}_[string tolower $view]
   if {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)} {
     append library _routed
