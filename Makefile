@@ -213,3 +213,6 @@ include ci.mk
 
 # ---- ECO ----
 include eco/eco.mk
+
+# ---- Hand-off ----
+include flow/handoff.mk

@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------------
+# handoff.mk  Hand-off views of both levels, frozen and with the ECO
+# ----------------------------------------------------------------------------
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_MODES   := func shift
+HANDOFF_DESIGNS := spgemm_pe spgemm_pe_eco spgemm_tile spgemm_tile_eco
+HANDOFF_STEPS   := handoff-pe handoff-pe-eco handoff-tile handoff-tile-eco
+
+# ---- Designs ----
+# Each design is a level of the flow with its own build folder. Its port
+# budgets are held to the limits of its sign-off configuration.
+spgemm_pe_HANDOFF       := pe
+spgemm_pe_eco_HANDOFF   := pe-eco
+spgemm_tile_HANDOFF     := tile
+spgemm_tile_eco_HANDOFF := tile-eco
+
+spgemm_pe_FINAL       := final-pe
+spgemm_pe_eco_FINAL   := eco-final
+spgemm_tile_FINAL     := final-tile
+spgemm_tile_eco_FINAL := final-tile-eco
+
+spgemm_pe_LIMITS       := signoff/spgemm_pe.toml
+spgemm_pe_eco_LIMITS   := signoff/spgemm_pe_eco.toml
+spgemm_tile_LIMITS     := signoff/spgemm_tile.toml
+spgemm_tile_eco_LIMITS := signoff/spgemm_tile.toml
+
+spgemm_pe_eco_MODE_SDC := $(spgemm_pe_MODE_SDC)
+
+# The tile with the ECO partition: the tile's sources, constraints and
+# macros, with the ECO's views and GDS in place of the frozen PE's.
+spgemm_tile_eco_TOP             := $(spgemm_tile_TOP)
+spgemm_tile_eco_MACROS          := $(spgemm_tile_MACROS)
+spgemm_tile_eco_SDC             := $(spgemm_tile_SDC)
+spgemm_tile_eco_MODE_SDC        := $(spgemm_tile_MODE_SDC)
+spgemm_tile_eco_VIEW_BLOCKS     := spgemm_pe_eco
+spgemm_tile_eco_BLOCK_LEFS      := $(BUILD)/spgemm_pe_eco/final/spgemm_pe_eco.lef
+spgemm_tile_eco_BLOCK_LIBS      := $(BUILD)/spgemm_pe_eco/final/spgemm_pe_eco_SS.lib
+spgemm_tile_eco_GDS_BLACK_BOXES := $(spgemm_tile_GDS_BLACK_BOXES)
+spgemm_tile_eco_GDS_BLOCKS      := spgemm_pe=$(BUILD)/spgemm_pe_eco/final.gds
+
+# No stage puts the ECO partition into the tile yet: the top's stages read
+# the frozen PE's views. Its hand-off stops here, naming what is missing.
+$(BUILD)/spgemm_tile_eco/8_drt.odb:
+	@echo "handoff: no routed tile with the ECO partition ($@)."
+	@echo "handoff: the tile's stages place the frozen PE (build/spgemm_pe/final); no stage yet integrates"
+	@echo "handoff: spgemm_pe_eco into the tile, so the tile-eco GDS, netlist, views and SPEF cannot be made."
+	@exit 1
+
+$(BUILD)/spgemm_tile_eco/final.gds: $(BUILD)/spgemm_pe_eco/final.gds
+
+.PHONY: final-tile-eco
+final-tile-eco: $(BUILD)/spgemm_tile_eco/final.def $(BUILD)/spgemm_tile_eco/final.v $(BUILD)/spgemm_tile_eco/final.gds
+
+$(eval $(call final_rules,spgemm_tile_eco))
+$(foreach level,spgemm_pe_eco spgemm_tile_eco,$(eval $(call view_constraint_rules,$(level))))
+$(foreach level,spgemm_pe_eco spgemm_tile_eco,$(eval $(call final_view_rules,$(level))))
+$(eval $(call flat_spef_rules,spgemm_pe_eco,$(ECO_LAYOUT)/8_drt.odb))
+$(eval $(call flat_spef_rules,spgemm_tile_eco,$(BUILD)/spgemm_tile_eco/8_drt.odb))
+
+# ---- Files ----
+# $(call handoff_files,DESIGN)
+handoff_files = $(1).gds $(1).v $(1).lef $(1)_pins.txt \
+  $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc $(1)_$(mode)_budgets.txt)
+
+# The source SDC of a mode, by the end of its name.
+mode_sdc = $(filter %_$(2).sdc,$($(1)_SDC) $($(1)_MODE_SDC))
+
+.PHONY: handoff $(HANDOFF_STEPS)
+
+# $(call handoff_rules,DESIGN)
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/final/$(1).lef
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_pins.txt: $(BUILD)/$(1)/final/$(1)_pins.txt
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final/$(1)_%.lib
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+# The flat timing's extraction of the routed database, run once the
+# database stands. The kit's extraction rules hold one RC corner, so every
+# corner's file has the same content.
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/8_drt.odb \
+    flow/scripts/spef.tcl flow/scripts/flow.tcl
+	@mkdir -p $$(dir $$@)
+	@$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(FLAT_OUT)/$(1).spef FLAT_ESTIMATE= \
+	  FLAT_PE_DB=$(BUILD)/spgemm_pe/8_drt.odb FLAT_TILE_DB=$(BUILD)/spgemm_tile/8_drt.odb
+	$$(foreach corner,$(CORNERS),cp $(FLAT_OUT)/$(1).spef $(HANDOFF)/$(1)/$(1)_$$(corner).spef;)
+
+$(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) flow/scripts/manifest.py FORCE
+	@python3 flow/scripts/manifest.py write --folder $(HANDOFF)/$(1) --design $(1) --cell $($(1)_TOP) \
+	  --files $(call handoff_files,$(1))
+
+handoff-$($(1)_HANDOFF): $($(1)_FINAL) $(HANDOFF)/$(1)/manifest.txt
+endef
+
+# Constraints and port budgets of one mode.
+# $(call handoff_mode_rules,DESIGN,MODE)
+define handoff_mode_rules
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(BUILD)/$(1)/8_drt.odb $(call mode_sdc,$(1),$(2)) flow/scripts/mode_sdc.tcl \
+    flow/scripts/flow.tcl flow/scripts/corners.tcl $(call view_blocks,$(1),SS)
+	@mkdir -p $$(dir $$@)
+	@$$(call layout,$(1),handoff_$(2)_sdc,mode_sdc,$$<,FLOW_SDC='$(call mode_sdc,$(1),$(2))' FLOW_OUTPUT='$$@' \
+	  LIB_FILES='$$(call view_libs,$(1),SS)')
+
+$(HANDOFF)/$(1)/$(1)_$(2)_budgets.txt: $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1).v $($(1)_LIMITS) \
+    $(wildcard signoff/*.limits.toml) flow/scripts/port_budgets.py
+	python3 flow/scripts/port_budgets.py write --design $(1) --mode $(2) --sdc $$< --netlist $(HANDOFF)/$(1)/$(1).v \
+	  --limits $($(1)_LIMITS) --out $$@
+endef
+
+$(foreach design,$(HANDOFF_DESIGNS),$(eval $(call handoff_rules,$(design))))
+$(foreach design,$(HANDOFF_DESIGNS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(design),$(mode)))))
+
+# ---- All designs ----
+# Every design is tried, and the summary counts those that failed.
+handoff:
+	@failed=0; \
+	for step in $(HANDOFF_STEPS); do \
+	  begun=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then verdict=passed; else verdict=FAILED; failed=$$((failed + 1)); fi; \
+	  printf 'handoff: %-18s %s in %d s\n' $$step $$verdict $$((SECONDS - begun)); \
+	done; \
+	printf 'handoff: %d of %d designs failed\n' $$failed $(words $(HANDOFF_STEPS)); \
+	[ $$failed -eq 0 ]
