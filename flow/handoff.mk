@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 HANDOFF         := $(BUILD)/handoff
+HANDOFF_CHECKS  := $(BUILD)/handoff_checks
 HANDOFF_MODES   := func shift
 HANDOFF_DESIGNS := spgemm_pe spgemm_pe_eco spgemm_tile spgemm_tile_eco
 HANDOFF_STEPS   := handoff-pe handoff-pe-eco handoff-tile handoff-tile-eco
@@ -67,7 +68,11 @@ handoff_files = $(1).gds $(1).v $(1).lef $(1)_pins.txt \
 # The source SDC of a mode, by the end of its name.
 mode_sdc = $(filter %_$(2).sdc,$($(1)_SDC) $($(1)_MODE_SDC))
 
-.PHONY: handoff $(HANDOFF_STEPS)
+# Hand-off views of the partitions that a design places.
+handoff_block_lefs = $(foreach block,$($(1)_VIEW_BLOCKS),$(HANDOFF)/$(block)/$(block).lef)
+handoff_block_libs = $(foreach block,$($(1)_VIEW_BLOCKS),$(HANDOFF)/$(block)/$(block)_$(2).lib)
+
+.PHONY: handoff $(HANDOFF_STEPS) $(addprefix handoff-check-,pe pe-eco tile tile-eco)
 
 # $(call handoff_rules,DESIGN)
 define handoff_rules
@@ -105,7 +110,12 @@ $(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,
 	@python3 flow/scripts/manifest.py write --folder $(HANDOFF)/$(1) --design $(1) --cell $($(1)_TOP) \
 	  --files $(call handoff_files,$(1))
 
-handoff-$($(1)_HANDOFF): $($(1)_FINAL) $(HANDOFF)/$(1)/manifest.txt
+handoff-$($(1)_HANDOFF): $($(1)_FINAL) $(HANDOFF)/$(1)/manifest.txt \
+    $(call handoff_block_lefs,$(1)) $(call handoff_block_libs,$(1),SS)
+	@$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) handoff-check-$($(1)_HANDOFF)
+
+handoff-check-$($(1)_HANDOFF):
+	@$$(call handoff_check,$(1),$(HANDOFF)/$(1),$(HANDOFF_CHECKS)/$(1))
 endef
 
 # Constraints and port budgets of one mode.
@@ -137,3 +147,44 @@ handoff:
 	done; \
 	printf 'handoff: %d of %d designs failed\n' $$failed $(words $(HANDOFF_STEPS)); \
 	[ $$failed -eq 0 ]
+
+# ---- Checks ----
+# The views are read back on their own: the netlist linked with its
+# parasitics and both modes' constraints, each corner's Liberty alone, the
+# LEF with the pin order, then the parasitics' names against the netlist,
+# the corners' order, the budgets against the sign-off limits and the
+# manifest. Every part runs; a part without a result fails.
+# $(call handoff_session,DESIGN,PART,FOLDER,OUT[,MORE ENVIRONMENT])
+handoff_session = mkdir -p $(4) && \
+  { FLOW_LEVEL='$(1)' FLOW_BUILD='$(4)' FLOW_STAGE='check_$(2)' HANDOFF_DIR='$(3)' HANDOFF_OUT='$(4)' \
+    HANDOFF_DESIGN='$(1)' HANDOFF_TOP='$($(1)_TOP)' HANDOFF_PART='$(2)' HANDOFF_CORNERS='$(CORNERS)' \
+    HANDOFF_MODES='$(HANDOFF_MODES)' CELL_LEFS='$(CELL_LEFS) $(call kit_macro_lefs,$(1)) $(call handoff_block_lefs,$(1))' \
+    LIB_FILES='$(SLOW_LIBS) $(call kit_macro_libs,$(1)) $(call handoff_block_libs,$(1),SS)' $(5) \
+    $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/checks/check_handoff.tcl \
+      > $(4)/$(2)$(6).log 2>&1 \
+    && grep -E '^(PASS|INFO) ' $(4)/$(2)$(6).log \
+    || { grep -E '^(PASS|FAIL|INFO) |^\[ERROR|^Error' $(4)/$(2)$(6).log || echo 'no result in $(4)/$(2)$(6).log'; false; }; }
+
+handoff_spef = python3 flow/checks/check_handoff.py spef --top $($(1)_TOP) --names $(4) \
+  --spef $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).spef)
+
+handoff_corners = python3 flow/checks/check_handoff.py corners --top $($(1)_TOP) --corners $(CORNERS) \
+  --libs $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib)
+
+handoff_budgets = python3 flow/scripts/port_budgets.py check --mode $(3) --table $(2)/$(1)_$(3)_budgets.txt \
+  --netlist $(2)/$(1).v --limits $($(1)_LIMITS)
+
+handoff_manifest = python3 flow/scripts/manifest.py check --folder $(2) --files $(call handoff_files,$(1))
+
+# $(call handoff_check,DESIGN,FOLDER,OUT)
+handoff_check = echo 'handoff check: $(1) in $(2)'; rm -rf $(3); failed=0; \
+  $(call handoff_session,$(1),netlist,$(2),$(3)) || failed=$$((failed + 1)); \
+  $(call handoff_spef,$(1),$(2),$(3),$(3)/netlist_names.txt) || failed=$$((failed + 1)); \
+  $(foreach corner,$(CORNERS),$(call handoff_session,$(1),liberty,$(2),$(3),HANDOFF_CORNER=$(corner),_$(corner)) \
+    || failed=$$((failed + 1));) \
+  $(call handoff_session,$(1),lef,$(2),$(3)) || failed=$$((failed + 1)); \
+  $(call handoff_corners,$(1),$(2)) || failed=$$((failed + 1)); \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_budgets,$(1),$(2),$(mode)) || failed=$$((failed + 1));) \
+  $(call handoff_manifest,$(1),$(2)) || failed=$$((failed + 1)); \
+  echo "handoff check: $(1): $$failed of $(words netlist spef lef corners manifest $(CORNERS) $(HANDOFF_MODES)) parts failed"; \
+  [ $$failed -eq 0 ]
