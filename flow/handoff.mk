@@ -72,7 +72,7 @@ mode_sdc = $(filter %_$(2).sdc,$($(1)_SDC) $($(1)_MODE_SDC))
 handoff_block_lefs = $(foreach block,$($(1)_VIEW_BLOCKS),$(HANDOFF)/$(block)/$(block).lef)
 handoff_block_libs = $(foreach block,$($(1)_VIEW_BLOCKS),$(HANDOFF)/$(block)/$(block)_$(2).lib)
 
-.PHONY: handoff $(HANDOFF_STEPS) $(addprefix handoff-check-,pe pe-eco tile tile-eco)
+.PHONY: handoff $(HANDOFF_STEPS) $(addprefix handoff-check-,pe pe-eco tile tile-eco) handoff-faults
 
 # $(call handoff_rules,DESIGN)
 define handoff_rules
@@ -188,3 +188,55 @@ handoff_check = echo 'handoff check: $(1) in $(2)'; rm -rf $(3); failed=0; \
   $(call handoff_manifest,$(1),$(2)) || failed=$$((failed + 1)); \
   echo "handoff check: $(1): $$failed of $(words netlist spef lef corners manifest $(CORNERS) $(HANDOFF_MODES)) parts failed"; \
   [ $$failed -eq 0 ]
+
+# ---- Faults ----
+# The PE's hand-off is copied once for each fault, every file a link to the
+# good one but the file broken, and the part that reads that file must fail
+# on it with its own line. The view stage also runs once from the
+# functional SDC, driving cells and all, and must stop on them. A copy that
+# is not made, a part that passes or one that fails without that line is a
+# miss.
+HANDOFF_FAULTS      := $(BUILD)/handoff_faults
+HANDOFF_FAULT_MAKER := tests/cases/handoff_faults/make_fault.py
+FAULT_HANDOFF       ?= spgemm_pe
+
+# $(call handoff_fault,CASE,CHECK,FAILING LINE)
+handoff_fault = echo 'handoff fault: $(1)'; \
+  if python3 $(HANDOFF_FAULT_MAKER) --case $(1) --design $(FAULT_HANDOFF) --good $(HANDOFF)/$(FAULT_HANDOFF) \
+       --out $(HANDOFF_FAULTS)/$(1)/files > $(HANDOFF_FAULTS)/$(1).log 2>&1 \
+     && mkdir -p $(HANDOFF_FAULTS)/$(1)/check \
+     && cp $(HANDOFF_FAULTS)/good/netlist_names.txt $(HANDOFF_FAULTS)/$(1)/check/; then \
+    if { $(2); } >> $(HANDOFF_FAULTS)/$(1).log 2>&1; then echo 'fault missed: $(1) passed'; missed=$$((missed + 1)); \
+    elif line=$$(grep -m1 -E '$(3)' $(HANDOFF_FAULTS)/$(1).log); then echo "fault caught: $(1): $$line"; \
+    else echo 'fault missed: $(1) failed without a line $(3)'; missed=$$((missed + 1)); fi; \
+  else echo 'fault missed: no bad copy for $(1)'; tail -3 $(HANDOFF_FAULTS)/$(1).log; missed=$$((missed + 1)); fi
+
+fault_files = $(HANDOFF_FAULTS)/$(1)/files
+fault_check = $(HANDOFF_FAULTS)/$(1)/check
+HANDOFF_FAULT_CASES := liberty_pin liberty_cut corner_views lef_pin pin_order spef_net netlist_cell sdc_port \
+                       budget manifest view_sdc
+
+handoff-faults:
+	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
+	@$(call handoff_session,$(FAULT_HANDOFF),netlist,$(HANDOFF)/$(FAULT_HANDOFF),$(HANDOFF_FAULTS)/good) > /dev/null \
+	  || { echo 'handoff faults: the netlist part fails on the good hand-off $(HANDOFF)/$(FAULT_HANDOFF)'; exit 1; }
+	@missed=0; \
+	$(call handoff_fault,liberty_pin,$(call handoff_session,$(FAULT_HANDOFF),liberty,$(call fault_files,liberty_pin),$(call fault_check,liberty_pin),HANDOFF_CORNER=SS,_SS),^FAIL liberty SS .*done missing); \
+	$(call handoff_fault,liberty_cut,$(call handoff_session,$(FAULT_HANDOFF),liberty,$(call fault_files,liberty_cut),$(call fault_check,liberty_cut),HANDOFF_CORNER=TT,_TT),^FAIL liberty TT .*does not read); \
+	$(call handoff_fault,corner_views,$(call handoff_corners,$(FAULT_HANDOFF),$(call fault_files,corner_views)),^FAIL corners +[0-9]+ delay arcs$(comma) [1-9][0-9]* not longer); \
+	$(call handoff_fault,lef_pin,$(call handoff_session,$(FAULT_HANDOFF),lef,$(call fault_files,lef_pin),$(call fault_check,lef_pin)),^FAIL lef .*done missing); \
+	$(call handoff_fault,pin_order,$(call handoff_session,$(FAULT_HANDOFF),lef,$(call fault_files,pin_order),$(call fault_check,pin_order)),^FAIL pin order .*comes after); \
+	$(call handoff_fault,spef_net,$(call handoff_spef,$(FAULT_HANDOFF),$(call fault_files,spef_net),,$(call fault_check,spef_net)/netlist_names.txt),^FAIL spef SS .*is not in the netlist); \
+	$(call handoff_fault,netlist_cell,$(call handoff_session,$(FAULT_HANDOFF),netlist,$(call fault_files,netlist_cell),$(call fault_check,netlist_cell)),^FAIL netlist .*does not link); \
+	$(call handoff_fault,sdc_port,$(call handoff_session,$(FAULT_HANDOFF),netlist,$(call fault_files,sdc_port),$(call fault_check,sdc_port)),^FAIL sdc func .*job_begin); \
+	$(call handoff_fault,budget,$(call handoff_budgets,$(FAULT_HANDOFF),$(call fault_files,budget),func),^FAIL budgets func .*rst_n -max 488.0 ps under the limit); \
+	$(call handoff_fault,manifest,$(call handoff_manifest,$(FAULT_HANDOFF),$(call fault_files,manifest)),manifest .*\.lef has [0-9]+ bytes$(comma) listed); \
+	echo 'handoff fault: view_sdc'; mkdir -p $(HANDOFF_FAULTS)/view_sdc; \
+	if ( $(call layout,$(FAULT_HANDOFF),fault_view_SS,abstract,$(BUILD)/$(FAULT_HANDOFF)/8_drt.odb,FLOW_VIEW=SS FLOW_ROUTED=1 \
+	     FLOW_SDC='$($(FAULT_HANDOFF)_SDC)' FLOW_BUILD='$(HANDOFF_FAULTS)/view_sdc' LIB_FILES='$(call view_libs,$(FAULT_HANDOFF),SS)') ) \
+	     > $(HANDOFF_FAULTS)/view_sdc.log 2>&1; then echo 'fault missed: view_sdc passed'; missed=$$((missed + 1)); \
+	elif line=$$(grep -m1 -E 'FLOW FAULT: view constraints .* drive inputs' $(HANDOFF_FAULTS)/view_sdc.log); then \
+	  echo "fault caught: view_sdc: $$line"; \
+	else echo 'fault missed: view_sdc failed without a FLOW FAULT line'; missed=$$((missed + 1)); fi; \
+	echo "handoff faults: $$missed of $(words $(HANDOFF_FAULT_CASES)) missed"; \
+	[ $$missed -eq 0 ]
