@@ -152,8 +152,9 @@ handoff:
 # The views are read back on their own: the netlist linked with its
 # parasitics and both modes' constraints, each corner's Liberty alone, the
 # LEF with the pin order, then the parasitics' names against the netlist,
-# the corners' order, the budgets against the sign-off limits and the
-# manifest. Every part runs; a part without a result fails.
+# the corners' order, the GDS against the abstract, the budgets against the
+# sign-off limits and the manifest. Every part runs; a part without a
+# result fails.
 # $(call handoff_session,DESIGN,PART,FOLDER,OUT[,MORE ENVIRONMENT])
 handoff_session = mkdir -p $(4) && \
   { FLOW_LEVEL='$(1)' FLOW_BUILD='$(4)' FLOW_STAGE='check_$(2)' HANDOFF_DIR='$(3)' HANDOFF_OUT='$(4)' \
@@ -176,6 +177,9 @@ handoff_budgets = python3 flow/scripts/port_budgets.py check --mode $(3) --table
 
 handoff_manifest = python3 flow/scripts/manifest.py check --folder $(2) --files $(call handoff_files,$(1))
 
+handoff_gds = $(GDS_PYTHON) flow/checks/check_handoff.py gds --top $($(1)_TOP) --gds $(2)/$(1).gds --lef $(2)/$(1).lef \
+  --black-boxes $($(1)_GDS_BLACK_BOXES)
+
 # $(call handoff_check,DESIGN,FOLDER,OUT)
 handoff_check = echo 'handoff check: $(1) in $(2)'; rm -rf $(3); failed=0; \
   $(call handoff_session,$(1),netlist,$(2),$(3)) || failed=$$((failed + 1)); \
@@ -184,9 +188,10 @@ handoff_check = echo 'handoff check: $(1) in $(2)'; rm -rf $(3); failed=0; \
     || failed=$$((failed + 1));) \
   $(call handoff_session,$(1),lef,$(2),$(3)) || failed=$$((failed + 1)); \
   $(call handoff_corners,$(1),$(2)) || failed=$$((failed + 1)); \
+  $(call handoff_gds,$(1),$(2)) || failed=$$((failed + 1)); \
   $(foreach mode,$(HANDOFF_MODES),$(call handoff_budgets,$(1),$(2),$(mode)) || failed=$$((failed + 1));) \
   $(call handoff_manifest,$(1),$(2)) || failed=$$((failed + 1)); \
-  echo "handoff check: $(1): $$failed of $(words netlist spef lef corners manifest $(CORNERS) $(HANDOFF_MODES)) parts failed"; \
+  echo "handoff check: $(1): $$failed of $(words netlist spef lef corners gds manifest $(CORNERS) $(HANDOFF_MODES)) parts failed"; \
   [ $$failed -eq 0 ]
 
 # ---- Faults ----
@@ -214,7 +219,7 @@ handoff_fault = echo 'handoff fault: $(1)'; \
 fault_files = $(HANDOFF_FAULTS)/$(1)/files
 fault_check = $(HANDOFF_FAULTS)/$(1)/check
 HANDOFF_FAULT_CASES := liberty_pin liberty_cut corner_views lef_pin pin_order spef_net netlist_cell sdc_port \
-                       budget manifest view_sdc
+                       gds_cut budget manifest view_sdc
 
 handoff-faults:
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
@@ -229,6 +234,7 @@ handoff-faults:
 	$(call handoff_fault,spef_net,$(call handoff_spef,$(FAULT_HANDOFF),$(call fault_files,spef_net),,$(call fault_check,spef_net)/netlist_names.txt),^FAIL spef SS .*is not in the netlist); \
 	$(call handoff_fault,netlist_cell,$(call handoff_session,$(FAULT_HANDOFF),netlist,$(call fault_files,netlist_cell),$(call fault_check,netlist_cell)),^FAIL netlist .*does not link); \
 	$(call handoff_fault,sdc_port,$(call handoff_session,$(FAULT_HANDOFF),netlist,$(call fault_files,sdc_port),$(call fault_check,sdc_port)),^FAIL sdc func .*job_begin); \
+	$(call handoff_fault,gds_cut,$(call handoff_gds,$(FAULT_HANDOFF),$(call fault_files,gds_cut)),^FAIL gds .*does not read); \
 	$(call handoff_fault,budget,$(call handoff_budgets,$(FAULT_HANDOFF),$(call fault_files,budget),func),^FAIL budgets func .*rst_n -max 488.0 ps under the limit); \
 	$(call handoff_fault,manifest,$(call handoff_manifest,$(FAULT_HANDOFF),$(call fault_files,manifest)),manifest .*\.lef has [0-9]+ bytes$(comma) listed); \
 	echo 'handoff fault: view_sdc'; mkdir -p $(HANDOFF_FAULTS)/view_sdc; \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_handoff.py  Parasitic names and corner order of hand-off views
+# check_handoff.py  Parasitics, corners and layout of hand-off views
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -230,6 +230,36 @@ def check_corners(arguments):
                   faults[1:])
 
 
+# ---- GDS ----
+# One top cell, the design's, with the abstract's outline; only the black
+# boxes (macros without a layout in the kit) may be empty.
+def check_gds(arguments):
+    import klayout.db as db
+
+    text = Path(arguments.lef).read_text()
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, flags=re.M)
+    if not size:
+        return result(False, "gds", f"{arguments.lef} states no SIZE")
+    layout = db.Layout()
+    try:
+        layout.read(arguments.gds)
+    except RuntimeError as error:
+        return result(False, "gds", f"{Path(arguments.gds).name} does not read: {str(error).splitlines()[0]}")
+    faults = []
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [arguments.top]:
+        faults.append(f"top cells {tops}, not {arguments.top} alone")
+    else:
+        box = layout.top_cells()[0].dbbox()
+        width, height = float(size.group(1)), float(size.group(2))
+        if max(abs(box.left), abs(box.bottom), abs(box.right - width), abs(box.top - height)) > 0.0005:
+            faults.append(f"outline {box} against the abstract's 0 0 {width} {height}")
+    empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+    faults += [f"cell {name} is empty" for name in empty if name not in arguments.black_boxes]
+    return result(not faults, "gds", f"{layout.cells()} cells under {', '.join(tops)}, "
+                  f"{len(empty)} empty, {len(faults)} faults" + (f", first: {faults[0]}" if faults else ""), faults[1:])
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -241,10 +271,17 @@ def main():
     corners.add_argument("--top", required=True)
     corners.add_argument("--corners", nargs="+", required=True)
     corners.add_argument("--libs", nargs="+", required=True)
+    gds = commands.add_parser("gds")
+    gds.add_argument("--top", required=True)
+    gds.add_argument("--gds", required=True)
+    gds.add_argument("--lef", required=True)
+    gds.add_argument("--black-boxes", nargs="*", default=[])
     arguments = parser.parse_args()
     try:
         if arguments.command == "spef":
             return check_spef(arguments)
+        if arguments.command == "gds":
+            return check_gds(arguments)
         return check_corners(arguments)
     except OSError as error:
         return result(False, arguments.command, f"cannot read {error.filename}: {error.strerror}")

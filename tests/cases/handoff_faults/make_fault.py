@@ -41,6 +41,7 @@ CASES = {
     "spef_net":     ("{d}_SS.spef", lambda text: re.sub(r"^(\*1 \S+)$", r"\1_spare", text, count=1, flags=re.M)),
     "netlist_cell": ("{d}.v",       rename_master),
     "sdc_port":     ("{d}_func.sdc", lambda text: text.replace("[get_ports {job_start}]", "[get_ports {job_begin}]", 1)),
+    "gds_cut":      ("{d}.gds",     None),
     "budget":       ("{d}_func_budgets.txt", lambda text: re.sub(r"^(rst_n +input +\S+ +)588\.0", r"\g<1>488.0", text, count=1, flags=re.M)),
     "manifest":     ("{d}.lef",     lambda text: text + "\n"),
 }
@@ -66,6 +67,11 @@ def main():
     if arguments.case == "corner_views":
         target.unlink()
         shutil.copyfile(good / f"{arguments.design}_SS.lib", target)
+    elif arguments.case == "gds_cut":
+        target.unlink()
+        size = (good / target.name).stat().st_size
+        with open(good / target.name, "rb") as source, open(target, "wb") as copy:
+            copy.write(source.read(size // 2))
     else:
         edit(target, change)
     print(f"FAULT {arguments.case}: {target.name} changed")
