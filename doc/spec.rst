@@ -497,7 +497,7 @@ specification (section 3).
 7 Floorplan
 ===========
 
-The die is 512.0 um by 358.4 um (1.43:1), 20 by 14 bump pitches of
+The die is 512.0 um by 384.0 um (1.33:1), 20 by 15 bump pitches of
 25.6 um, so every tile of the chip sees the same bump pattern with VDD and
 VSS in the same places. The four PEs stand in one row, PE0 to PE3 from west
 to east, each over the south-edge pins of its channel. The regions are
@@ -508,7 +508,7 @@ Region                Size (um)       Contents
 ====================  ==============  ======================================
 ``spgemm_pe``         120.4 x 286.47  8 queue macros in two columns of four,
                                       logic between and below them
-south band            512.0 x 63.93   ``chan_if``, ``b_fetch``, ``rob``
+south band            512.0 x 89.53   ``chan_if``, ``b_fetch``, ``rob``
                                       macros, crossbars, ``row_dispatch``,
                                       channel p under PE p
 middle channel        12 x 286.47     ``link_pipe`` registers, clock trunk
@@ -519,7 +519,7 @@ west and east strips  5.2 x 286.47    link port buffers
 ====================  ==============  ======================================
 
 The widths add up as 2 x 5.2 + 4 x 120.4 + 2 x 4 + 12 = 512.0 um, and the
-heights as 63.93 + 286.47 + 8 = 358.4 um.
+heights as 89.53 + 286.47 + 8 = 384.0 um.
 
 7.1 Outlines at RTL freeze
 --------------------------
@@ -547,10 +547,22 @@ outline was 120.4 x 244.08 um (29,387 um2), within the 29,400 um2 that
 sign-off holds as a goal. The change adds about 4,900 registers to each PE
 (64 run slots and nine rows a lane, a 12-beat A buffer), and its outline is
 120.4 x 286.47 um (34,491 um2), 1,053 rows of 0.27 um between core margins
-of 1.08 um. That misses the goal by 5,091 um2, which stays open. The die
-stays at 14 rows of bumps (358.4 um), because the top's outline is held to
-the 20 x 14 bump die (183,501 um2), so the south band, where the crossbars
-and the reorder buffers stand, is 63.93 um high.
+of 1.08 um. That misses the goal by 5,091 um2, which stays open.
+
+On the 20 x 14 bump die (358.4 um, 183,501 um2) the taller PE leaves the
+south band, where the crossbars and the reorder buffers stand, 63.93 um
+high. The top's logic grew with the throughput change as well (67,247
+synthesized cells against 53,215), and on that band its global route
+overflowed by 17,856 tracks, in the band under PE1 and PE2 where the
+wires between the outer channels and the crossbars pass the reorder buffer
+macros (run 33). The die therefore takes a fifteenth row of bumps: 512.0 x
+384.0 um (196,608 um2), with a south band of 89.53 um, on which the same
+top placed within 3.6 ps of timing and its global route left 3,493 tracks
+of overflow against 17,856 (run 37). That misses the top's outline goal of
+183,501 um2 by 13,107 um2, which stays open with the partition's. The die
+keeps its 20 columns, so the PE's width and the link's line-up with the
+neighbouring tiles do not change, and its shape moves from 1.43:1 to
+1.33:1.
 
 In a PE the west macro column is mirrored so that both columns face the
 logic between them. Lane 0 uses the west column and lane 1 the east column.

@@ -5,10 +5,10 @@
 # Lengths in um, measured from the die's lower left corner.
 
 # ---- Outline ----
-# 20 by 14 bump pitches, so that every tile of the chip sees one bump pattern.
+# 20 by 15 bump pitches, so that every tile of the chip sees one bump pattern.
 set bump_pitch      25.6
 set bump_columns    20
-set bump_rows       14
+set bump_rows       15
 set die_width       [expr {$bump_columns * $bump_pitch}]
 set die_height      [expr {$bump_rows * $bump_pitch}]
 set core_margin     1.08
@@ -18,7 +18,7 @@ set tracks_script   $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ---- Regions ----
 # The south band sets the partitions' height above the die's edge; the
 # north strip and the side strips take what the partitions leave.
-set south_band      63.93
+set south_band      89.53
 set channels        {4.0 12.0 4.0}
 
 # ---- Partitions ----
@@ -43,7 +43,7 @@ set pe_macro_columns {{0.0 18.0} {102.4 120.4}}
 set rob_master      fakeregfile_128x64
 set rob_pattern     {g_channel\\?\[(\d)\\?\][./]u_rob[./]u_sram_(low|high)[./]u_macro$}
 set rob_gap         21.6
-set rob_bottom      6.0
+set rob_bottom      22.4
 set rob_pin_track   0.006
 
 # ---- Rows and taps ----
@@ -144,7 +144,7 @@ set place_density   0.40
 # and the crossbar ports by name as well crowded the fences' top edges:
 # the trial global route was then short of tracks on 9,800 gcell edges,
 # against none with these two.
-set channel_fence_top 45.0
+set channel_fence_top 60.0
 set channel_patterns {{^g_channel\[(\d)\]\.u_(?:chan_if|rob)\.}}
 set north_pattern   {^u_(ahb_regs|cfg_sync)\.}
 set label_fanout    16
