@@ -455,7 +455,7 @@ foreach inst [$block getInsts] {
 set lockup_master [[ord::get_db] findMaster $scan_lockup]
 set report [open $::flow::build/reports/scan_chains.txt w]
 set chain 0
-foreach segment [scan::order $core_flops $scan_core_chains $scan_band] {
+foreach segment [tile::gate_order $core_flops $scan_core_chains $scan_band] {
   set pe [$block findInst [lindex $pe_instances [expr {$chain / $scan_pe_chains}]]]
   set pe_pin [$pe findITerm "$scan_in_port\[[expr {$chain % $scan_pe_chains}]\]"]
   set previous [$pe_pin getNet]
@@ -480,7 +480,7 @@ foreach segment [scan::order $core_flops $scan_core_chains $scan_band] {
 }
 
 set previous [port_feed "$scan_in_port\[$chain\]"]
-foreach inst [lindex [scan::order $ahb_flops 1 $scan_band] 0] {
+foreach inst [lindex [tile::gate_order $ahb_flops 1 $scan_band] 0] {
   [$inst findITerm SI] connect $previous
   set previous [scan::output_net $inst QN]
 }
