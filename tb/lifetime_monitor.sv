@@ -129,6 +129,9 @@ module lifetime_monitor;
   longint pe_return_busy [4];
   longint port_r_beats   [4];
   longint port_w_beats   [4];
+  int     ids_most       [4];
+  longint ids_none       [4];
+  longint ids_waited     [4];
   longint job_start_cycle = -1;
   longint first_admit     = -1;
   longint first_w_beat    = -1;
@@ -302,6 +305,9 @@ module lifetime_monitor;
     logic [7:0] fill_tag;
     bit [3:0]   partition_empty;
     bit         w_beat;
+    int         ids_busy;
+    bit         id_none;
+    bit         id_wait;
   } channel_tap_t;
 
   channel_tap_t channel_tap [4];
@@ -346,7 +352,18 @@ module lifetime_monitor;
                                  spgemm_tile_tb.dut.g_channel[C].u_rob.bypass; \
     channel_tap[C].fill_tag    = spgemm_tile_tb.dut.g_channel[C].u_rob.fill_beat[127:120]; \
     channel_tap[C].partition_empty = spgemm_tile_tb.dut.g_channel[C].u_rob.partition_empty; \
-    channel_tap[C].w_beat      = spgemm_tile_tb.wvalid[C] && spgemm_tile_tb.wready[C];
+    channel_tap[C].w_beat      = spgemm_tile_tb.wvalid[C] && spgemm_tile_tb.wready[C]; \
+    channel_tap[C].ids_busy    = $countones(spgemm_tile_tb.dut.g_channel[C].u_b_fetch.id_busy); \
+    channel_tap[C].id_none     = (spgemm_tile_tb.dut.g_channel[C].u_b_fetch.free_onehot == '0); \
+    channel_tap[C].id_wait     = 1'b0; \
+    for (int q = 0; q < 4; q++) begin \
+      channel_tap[C].id_wait  |= channel_tap[C].id_none && \
+                                 spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_busy[q] && \
+                                 !spgemm_tile_tb.dut.g_channel[C].u_b_fetch.data_open[q] && \
+                                 spgemm_tile_tb.dut.g_channel[C].u_b_fetch.stage_first[q] && \
+                                 (spgemm_tile_tb.dut.g_channel[C].u_b_fetch.space[q] >= \
+                                  {1'b0, spgemm_tile_tb.dut.g_channel[C].u_b_fetch.stage_piece[q]}); \
+    end
 
   function automatic void sample();
     `LIFETIME_PE(0)
@@ -514,6 +531,11 @@ module lifetime_monitor;
       end
 
       for (int c = 0; c < 4; c++) begin
+        // B data IDs in use, over the whole run
+        if (channel_tap[c].ids_busy > ids_most[c]) ids_most[c] = channel_tap[c].ids_busy;
+        ids_none[c]   += channel_tap[c].id_none ? 1 : 0;
+        ids_waited[c] += channel_tap[c].id_wait ? 1 : 0;
+
         // Crossbar take and b_fetch request register
         if (channel_tap[c].take && channel_tap[c].take_kind != 0) begin
           int kind;
@@ -668,6 +690,9 @@ module lifetime_monitor;
         $display("LIFETIME channel %0d: R port busy %0.2f, W port busy %0.2f, PE return port busy %0.2f, W beat waiting for W credit %0.2f",
                  p, real'(port_r_beats[p]) / real'(lane_cycles), real'(port_w_beats[p]) / real'(lane_cycles),
                  real'(pe_return_busy[p]) / real'(lane_cycles), real'(pe_w_wait[p]) / real'(lane_cycles));
+      for (int c = 0; c < 4; c++)
+        $display("LIFETIME channel %0d: at most %0d B data IDs in use, none free in %0d cycles, a first piece ready but for its ID in %0d",
+                 c, ids_most[c], ids_none[c], ids_waited[c]);
       // A beat seen at a stage that its key never reached before means that a
       // tap or a key is wrong, so the figures above are not to be used.
       if (unmatched != 0)
