@@ -10,7 +10,13 @@
 set clock_insertion_target  552
 set clock_insertion_margin  25
 set clock_skew_limit        50
-set clock_balance_margin    25
+
+# The tree builder places a partition's internal registers at its clock
+# pin plus the view's shortest clock tree path (271 ps at SS), not the
+# routed mean (310.6 ps), so the top's registers come out up to 40 ps early
+# against the mean (runs 34 and 37). The paths across the boundary are timed
+# and repaired from the views, and the flat timing judges them.
+set clock_balance_margin    40
 set clock_measured          core_clk
 
 # ---- Cells ----
