@@ -64,6 +64,7 @@ spgemm_pe_CLOCK_GATE := ICGx4_ASAP7_75t_R
 spgemm_pe_MACROS     := fakeram_256x64
 spgemm_pe_SDC        := constraints/spgemm_pe_func.sdc
 spgemm_pe_MODE_SDC   := constraints/spgemm_pe_shift.sdc
+spgemm_pe_ROUTED     := 8_drt
 
 -include flow/spgemm_tile/tile.mk
 include flow/checks/checks.mk

@@ -36,11 +36,11 @@ define final_rules
 # ---- Final database ----
 # The detailed route stage writes its DEF and netlist with the database,
 # before extraction, which drops the router's patches.
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/8_drt.odb
-	cp $(BUILD)/$(1)/8_drt.def $$@
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$($(1)_ROUTED).odb
+	cp $(BUILD)/$(1)/$($(1)_ROUTED).def $$@
 
-$(BUILD)/$(1)/final.v: $(BUILD)/$(1)/8_drt.odb
-	cp $(BUILD)/$(1)/8_drt.v $$@
+$(BUILD)/$(1)/final.v: $(BUILD)/$(1)/$($(1)_ROUTED).odb
+	cp $(BUILD)/$(1)/$($(1)_ROUTED).v $$@
 
 # ---- GDS ----
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/scripts/gds.py $(GDS_CELLS)
@@ -71,15 +71,15 @@ endef
 # clocks are ideal.
 # $(call final_view_rules,LEVEL)
 define final_view_rules
-$(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/8_drt.odb flow/scripts/abstract.tcl
+$(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/$($(1)_ROUTED).odb flow/scripts/abstract.tcl
 	@mkdir -p $$(dir $$@)
 	@$$(call layout,$(1),final_lef,abstract,$$<,FLOW_VIEW=lef FLOW_SDC= FLOW_BUILD='$(BUILD)/$(1)/final')
 
-$(BUILD)/$(1)/final/$(1)_pins.txt: $(BUILD)/$(1)/8_drt.odb flow/scripts/abstract.tcl
+$(BUILD)/$(1)/final/$(1)_pins.txt: $(BUILD)/$(1)/$($(1)_ROUTED).odb flow/scripts/abstract.tcl
 	@mkdir -p $$(dir $$@)
 	@$$(call layout,$(1),final_pins,abstract,$$<,FLOW_VIEW=pins FLOW_SDC= FLOW_BUILD='$(BUILD)/$(1)/final')
 
-$(BUILD)/$(1)/final/$(1)_%.lib: $(BUILD)/$(1)/8_drt.odb $(BUILD)/$(1)/abstract.sdc flow/scripts/abstract.tcl \
+$(BUILD)/$(1)/final/$(1)_%.lib: $(BUILD)/$(1)/$($(1)_ROUTED).odb $(BUILD)/$(1)/abstract.sdc flow/scripts/abstract.tcl \
     $(call view_blocks,$(1),%)
 	@mkdir -p $$(dir $$@)
 	@$$(call layout,$(1),final_$$*,abstract,$$<,FLOW_VIEW=$$* FLOW_ROUTED=1 FLOW_SDC='$(BUILD)/$(1)/abstract.sdc' \

@@ -20,6 +20,8 @@ spgemm_pe_FINAL       := final-pe
 spgemm_pe_eco_FINAL   := eco-final
 spgemm_tile_FINAL     := final-tile
 spgemm_tile_eco_FINAL := final-tile-eco
+spgemm_pe_eco_ROUTED  := 8_drt
+spgemm_tile_eco_ROUTED := $(spgemm_tile_ROUTED)
 
 spgemm_pe_LIMITS       := signoff/spgemm_pe.toml
 spgemm_pe_eco_LIMITS   := signoff/spgemm_pe_eco.toml
@@ -99,11 +101,11 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final/$(1)_%.lib
 # The flat timing's extraction of the routed database, run once the
 # database stands. The kit's extraction rules hold one RC corner, so every
 # corner's file has the same content.
-$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/8_drt.odb \
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/$($(1)_ROUTED).odb \
     flow/scripts/spef.tcl flow/scripts/flow.tcl
 	@mkdir -p $$(dir $$@)
 	@$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(FLAT_OUT)/$(1).spef FLAT_ESTIMATE= \
-	  FLAT_PE_DB=$(BUILD)/spgemm_pe/8_drt.odb FLAT_TILE_DB=$(BUILD)/spgemm_tile/8_drt.odb
+	  FLAT_PE_DB=$(BUILD)/spgemm_pe/$(spgemm_pe_ROUTED).odb FLAT_TILE_DB=$(BUILD)/spgemm_tile/$(spgemm_tile_ROUTED).odb
 	$$(foreach corner,$(CORNERS),cp $(FLAT_OUT)/$(1).spef $(HANDOFF)/$(1)/$(1)_$$(corner).spef;)
 
 $(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) flow/scripts/manifest.py FORCE
@@ -121,7 +123,7 @@ endef
 # Constraints and port budgets of one mode.
 # $(call handoff_mode_rules,DESIGN,MODE)
 define handoff_mode_rules
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(BUILD)/$(1)/8_drt.odb $(call mode_sdc,$(1),$(2)) flow/scripts/mode_sdc.tcl \
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(BUILD)/$(1)/$($(1)_ROUTED).odb $(call mode_sdc,$(1),$(2)) flow/scripts/mode_sdc.tcl \
     flow/scripts/flow.tcl flow/scripts/corners.tcl $(call view_blocks,$(1),SS)
 	@mkdir -p $$(dir $$@)
 	@$$(call layout,$(1),handoff_$(2)_sdc,mode_sdc,$$<,FLOW_SDC='$(call mode_sdc,$(1),$(2))' FLOW_OUTPUT='$$@' \

@@ -31,7 +31,8 @@ signoff-tile: final-tile
 signoff-checks: final-tile
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_STAGE=8_drt || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=$(spgemm_tile_ROUTED) \
+	    PE_CHECK_DB=$(BUILD)/spgemm_pe/$(spgemm_pe_ROUTED).odb || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
 	[ $$failed -eq 0 ]

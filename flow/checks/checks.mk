@@ -113,7 +113,7 @@ fault_check = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $
 # From the clock tree on, the top reads the partition's routed views, whose
 # clock pin carries its built tree; the placement's view loads that pin with
 # every flop of the partition.
-CHECK_ROUTED_STAGES := 6_cts 7_grt 8_drt
+CHECK_ROUTED_STAGES := 6_cts 7_grt 8_drt 9_fix
 check_libs = $(if $(and $(filter spgemm_tile,$(1)),$(filter $(CHECK_ROUTED_STAGES),$(CHECK_STAGE))),\
   $(call tile_kit_macro_libs,$(1)) $(spgemm_tile_ROUTED_SLOW_LIBS),$(call macro_libs,$(1)))
 

@@ -11,8 +11,8 @@
 # folder, as the fault runs do.
 FLAT_OUT        ?= $(BUILD)/flat
 FLAT_RESULTS    ?= $(FLAT_OUT)
-FLAT_PE_DB      ?= $(BUILD)/spgemm_pe/8_drt.odb
-FLAT_TILE_DB    ?= $(BUILD)/spgemm_tile/8_drt.odb
+FLAT_PE_DB      ?= $(BUILD)/spgemm_pe/$(spgemm_pe_ROUTED).odb
+FLAT_TILE_DB    ?= $(BUILD)/spgemm_tile/$(spgemm_tile_ROUTED).odb
 FLAT_ESTIMATE   ?=
 FLAT_PARTITIONS ?= u_pe0 u_pe1 u_pe2 u_pe3
 FLAT_CORNERS    ?= SS FF

@@ -58,7 +58,19 @@ floorplan_check = mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs && \
 # SS and the fast one at FF.
 spgemm_tile_ROUTED_SLOW_LIBS ?= $(BUILD)/spgemm_pe/final/spgemm_pe_SS.lib
 spgemm_tile_ROUTED_FAST_LIBS ?= $(BUILD)/spgemm_pe/final/spgemm_pe_FF.lib
-tile_routed_stages := 6_cts 7_grt 8_drt
+tile_routed_stages := 6_cts 7_grt 8_drt 9_fix
+
+# ---- Timing repair on the routes ----
+# The hold misses that only the extracted routes show are mended on the
+# routed database, which the final views and sign-off then take.
+spgemm_tile_ROUTED := 9_fix
+
+$(BUILD)/spgemm_tile/9_fix.hash: $(BUILD)/spgemm_tile/8_drt.odb flow/scripts/flow.tcl flow/spgemm_tile/settings.tcl flow/scripts/corners.tcl \
+    flow/scripts/fix.tcl flow/spgemm_tile/fix.tcl flow/spgemm_tile/clock.tcl $(spgemm_tile_SDC) FORCE
+	$(call fingerprint,$@,$(filter-out FORCE,$^),$(call corner_layout_words,spgemm_tile))
+
+$(BUILD)/spgemm_tile/9_fix.odb: $(BUILD)/spgemm_tile/9_fix.hash
+	@$(call corner_layout,spgemm_tile,9_fix,fix,$(BUILD)/spgemm_tile/8_drt.odb)
 
 $(foreach stage,$(tile_routed_stages),$(BUILD)/spgemm_tile/$(stage).hash): \
   flow/spgemm_tile/views.tcl flow/spgemm_tile/controls.tcl flow/spgemm_tile/scan.tcl flow/scripts/scan_chains.tcl $(spgemm_tile_ROUTED_SLOW_LIBS) $(spgemm_tile_ROUTED_FAST_LIBS)

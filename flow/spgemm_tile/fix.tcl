@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# fix.tcl  Tile top hold repair on the extracted routes
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_LEVEL_DIR)/views.tcl
+tile::read_clocked_views
+
+set_dont_use [concat $dont_use ICG*]
+set_routing_layers -signal $route_bottom-$route_top -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# The routes' own wires, as the final report reads them. Hold misses that
+# the estimates left are mended here with new cells beside their
+# endpoints; every cell that stands already keeps its place and master.
+set fix_hold_margin 5
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# ---- Start ----
+set block [ord::get_db_block]
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# ---- Repair ----
+global_route -start_incremental -allow_congestion
+repair_timing -hold -hold_margin $fix_hold_margin
+tile::join_regions
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net that reaches a new or resized cell is routed again.
+set added 0
+set resized 0
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name]} {
+    if {[dict get $start $name] eq [[$inst getMaster] getName]} continue
+    incr resized
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+
+# ---- Detailed route ----
+set markers $::flow::build/reports/9_fix.drc.rpt
+detailed_route -output_drc $markers -bottom_routing_layer $route_bottom -top_routing_layer $route_top
+set violations [detailed_route_num_drvs]
+if {$violations} {
+  flow::fault "$violations router violations left, listed in $markers"
+}
+set antennas [check_antennas -report_file $::flow::build/reports/9_fix.antenna.txt]
+if {$antennas} {
+  flow::fault "$antennas antenna violations on the routed nets"
+}
+
+# ---- Fillers ----
+filler_placement $fill_cells
+global_connect
+set opens [check_wiring]
+if {$opens} {
+  flow::fault "$opens wiring faults by metal alone"
+}
+
+set file [open $::flow::build/reports/9_fix.changes.txt w]
+puts $file [format "%-22s %s" cells_added   $added]
+puts $file [format "%-22s %s" cells_resized $resized]
+puts $file [format "%-22s %s" nets_rerouted [dict size $rerouted]]
+close $file
+puts "fix: $added cells added, $resized resized, [dict size $rerouted] nets routed again"
