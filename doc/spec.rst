@@ -737,6 +737,11 @@ Port            Mode    Budget      Reason
                                     a memory port
 ``hresetn``     func    1,000 ps    against ``ahb_clk``, as the AHB-Lite ports
 ``scan_*``      shift   3,000 ps    tester pins at 100 MHz
+``scan_*``      func    100 ps      idle in functional operation: ``scan_en``
+                                    deselects every SI pin and nothing samples
+                                    ``scan_out``, so the outside keeps a port
+                                    buffer; chains 0 to 15 end in a partition
+                                    and climb its height to the north edge
 ==============  ======  ==========  ============================================
 
 10 RTL freeze
