@@ -32,7 +32,13 @@ foreach inst [$block getInsts] {
 }
 
 # ---- Repair ----
+# Setup is repaired against the SS corner's port reference and hold against
+# the FF corner's, as sign-off times them. Setup repair only adds and
+# removes buffers, which the locked rows leave room for.
 global_route -start_incremental -allow_congestion
+tile::read_for_corner $::env(FLOW_SDC) SS
+repair_timing -setup -sequence {buffer unbuffer}
+tile::read_for_corner $::env(FLOW_SDC) FF
 repair_timing -hold -hold_margin $fix_hold_margin
 tile::join_regions
 detailed_placement
@@ -90,3 +96,29 @@ puts $file [format "%-22s %s" cells_resized $resized]
 puts $file [format "%-22s %s" nets_rerouted [dict size $rerouted]]
 close $file
 puts "fix: $added cells added, $resized resized, [dict size $rerouted] nets routed again"
+
+# ---- Checks and saving ----
+flow::check_legal
+flow::check_supplies
+flow::check_constraints
+flow::save 9_fix
+write_verilog $::flow::build/9_fix.v
+
+# ---- Timing on extracted wires ----
+# Each corner is reported against its own port reference.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set prefix $::flow::build/reports/9_fix
+set file [open $prefix.corner_slack.txt w]
+puts $file [format "%-8s %-6s %9s %11s %8s" corner check worst_ps total_ps failing]
+foreach corner $::flow::corners {
+  tile::read_for_corner $::env(FLOW_SDC) $corner
+  foreach {side check} {max setup min hold} {
+    lassign [flow::corner_slack $corner $side] worst total failing
+    puts $file [format "%-8s %-6s %9s %11s %8s" $corner $check $worst $total $failing]
+    report_checks -path_delay $side -scenes $corner -group_path_count 10 -format full_clock_expanded \
+      -digits 1 > $prefix.$corner.$check.txt
+  }
+}
+close $file
+tile::read_for_corner $::env(FLOW_SDC) SS
+flow::report_timing

@@ -133,3 +133,43 @@ proc tile::report_clocks {file_name} {
   close $file
   return $gap
 }
+
+# ---- Port reference ----
+# Sign-off times each corner in a session of its own, and counts a port
+# budget from the top register whose clock arrives nearest the mean at that
+# corner, midway between early and late (specification, section 9.2). With
+# both corners loaded, at_mean_arrival takes one register for both, which
+# on the routed top of run 37 stood 36.5 ps after the SS mean. The repairs
+# behind the tree therefore read the constraints again with the register of
+# the corner that they repair.
+proc tile::reference_at {corner} {
+  set reference {}
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set head "($name ^) r "
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro]} continue
+      if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+      with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} continue
+      lappend times [list [get_full_name $pin] [expr {($early + $late) / 2}]]
+    }
+    if {![llength $times]} continue
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $times { lindex $entry 1 }]] / double([llength $times])}]
+    set ranked [lsort -real -index 0 [lsort -index 1 [lmap entry $times {
+      list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]
+    }]]]
+    dict set reference $name [lindex $ranked 0 1]
+  }
+  return $reference
+}
+
+proc tile::read_for_corner {sdc corner} {
+  set ::port_reference [tile::reference_at $corner]
+  flow::read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  unset ::port_reference
+}
