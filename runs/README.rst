@@ -55,4 +55,8 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 34   spgemm_tile  sign-off   -0.019  -0.064  -0.027  746       0       --          34_tile_fixes_together.rst
 35   spgemm_tile  flat       -0.033  -0.219  -0.028  --        --      --          35_flat_reference.rst
 36   spgemm_pe    eco        +0.128  0       +0.009  --        0       13,549      36_pe_eco.rst
+37   spgemm_pe    route      +0.059  0       +0.008  --        0       13,007      37_tile_band_and_scan_links.rst
+37   spgemm_tile  global     -0.006  -0.006  +0.010  3,493     --      18,285      37_tile_band_and_scan_links.rst
+37   spgemm_tile  route      -0.039  -0.081  -0.013  3,844     0       17,777      37_tile_band_and_scan_links.rst
+37   spgemm_tile  flat       -0.028  -0.179  +0.001  --        --      --          37_tile_band_and_scan_links.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
