@@ -2,11 +2,14 @@
 # spgemm_pe_eco.toml  Sign-off of the PE with the zero-drop ECO
 # ----------------------------------------------------------------------------
 include = "signoff/spgemm_pe.limits.toml"
-design  = "designs/spgemm_pe.json"
+design  = "designs/spgemm_pe_eco.json"
 
-# The netlist is judged against the patched RTL's own synthesis. The design
-# file is the frozen one, so the function group and the rtl check read the
-# frozen sources and are not run on this configuration.
+# The design file names the patched copy that make eco-tree writes under
+# build/eco/tree, so the function group and the rtl check read the ECO's
+# RTL, bench and cases. It leaves out run regs of the PE's list, as the
+# ECO's two runs would take the bench past the 12 runs that sign-off
+# allows, and regs tests the top's register file, which the ECO does not
+# change. The netlist is judged against the patched RTL's own synthesis.
 [files]
 synth = "build/eco/spgemm_pe/1_synth.v"
 def   = "build/spgemm_pe_eco/final.def"
@@ -30,12 +33,12 @@ max    = 2208
 # ---- Macros ----
 [[macro]]
 name  = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.v"]
+model = ["build/eco/tree/rtl/models/fakeram_256x64.v"]
 
 # Only the tile testbench, in which the PE is tested, reads this one.
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.v"]
+model = ["build/eco/tree/rtl/models/fakeregfile_128x64.v"]
 
 # ---- Unread inputs ----
 # A beat carries its elements in bits 119 to 0 (specification 2.1),
