@@ -93,4 +93,23 @@ without fill change. ``reports/8_drt.eco.txt`` lists the counts and the
 spares used. No spare of the required master being left also stops the
 stage, as new cells are not placed by it.
 
-``signoff/spgemm_pe_eco.toml`` judges the result against the frozen DEF.
+4 Sign-off
+==========
+
+``signoff/spgemm_pe_eco.toml`` judges the ECO against the frozen DEF, with
+the design file ``designs/spgemm_pe_eco.json``. That file names the
+sources, bench, cases and model of the patched copy in ``build/eco/tree``,
+so the function checks and the rtl check read the ECO's RTL and its
+``eco_`` cases. Each run passes ``+cases`` with the copy's case folder,
+since sign-off starts the bench from the project root. The runs are those
+of the patched ``designs/spgemm_pe.json`` without ``regs``, because
+sign-off allows 12 runs and the ECO adds two to the PE's 11. ``regs``
+tests the top's register file, which the ECO does not change, and
+``make eco`` still runs it on the patched RTL. A run that the patch adds
+to the PE's design file must be added to the ECO's by hand.
+
+``make signoff-pe-eco`` brings the copy, the ECO's synthesis and its final
+DEF, netlist and GDS up to date, then runs the whole sign-off into
+``build/signoff/spgemm_pe_eco``. The frozen check reads the frozen PE's
+``final.def``, which ``make final-pe`` writes. ``make signoff`` runs this
+step after the PE's own sign-off.

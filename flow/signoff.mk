@@ -2,12 +2,12 @@
 # signoff.mk  Both levels from the sources to GDS, sign-off and own checks
 # ----------------------------------------------------------------------------
 
-# The partition first, then the top, each a whole sign-off run of its own,
-# then the project's own checks on the routed layouts. Every step runs; the
-# summary counts those that failed. A sign-off verdict of OPEN (every
-# failure on the pending list) lets its step pass, as the command's exit
-# status says; only SIGNOFF PASS is signed off.
-SIGNOFF_STEPS := signoff-pe signoff-tile signoff-checks
+# The partition first, then its ECO and the top, each a whole sign-off run
+# of its own, then the project's own checks on the routed layouts. Every
+# step runs; the summary counts those that failed. A sign-off verdict of
+# OPEN (every failure on the pending list) lets its step pass, as the
+# command's exit status says; only SIGNOFF PASS is signed off.
+SIGNOFF_STEPS := signoff-pe signoff-pe-eco signoff-tile signoff-checks
 OWN_CHECKS    := check-targets flat-timing scan-sim-pe scan-sim-tile reset-sim-tile
 
 .PHONY: signoff $(SIGNOFF_STEPS)
@@ -24,6 +24,12 @@ signoff:
 
 signoff-pe: final-pe
 	$(call signoff_full,spgemm_pe)
+
+# The ECO's design file names the patched copy, which eco-synth writes
+# first. Its frozen check reads the frozen PE's final DEF, which the step
+# before builds.
+signoff-pe-eco: eco-synth eco-final
+	$(call signoff_full,spgemm_pe_eco)
 
 signoff-tile: final-tile
 	$(call signoff_full,spgemm_tile)
