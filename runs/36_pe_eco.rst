@@ -11,7 +11,9 @@ metal-only change. Both lanes' zero tests and gate terms were built from
 18 placed spare cells. No cell of the start was added, removed, resized or
 moved, against a limit of 2,208 (3% of the start's 73,616 cells without
 fill). The ECO's netlist was proved equal to the patched RTL's own
-synthesis, and sign-off passed the frozen, equiv, routing and slack checks.
+synthesis. The whole sign-off, with the function checks on the patched
+RTL and the ECO's cases, ended SIGNOFF OPEN with 28 checks passed, the
+outline goal of the frozen PE being its only failure (section 4).
 
 The layout ran with ``make eco-synth eco-layout eco-final eco-equiv``,
 four threads. The patched tree synthesized to 60,362 cells with 23,025
@@ -128,16 +130,97 @@ Note that sign-off's counts leave fill out, while the stage's counts hold
 it. The stage was run again after a comment change in its level script,
 and wrote the same DEF and netlist, byte for byte.
 
-4 Not run
+4 Whole sign-off
+================
+
+The ECO's configuration names the design file
+``designs/spgemm_pe_eco.json``, whose RTL, bench, cases and model are those
+of the patched copy in ``build/eco/tree`` (Zero-Drop ECO of the PE,
+section 4). The function checks and the rtl check therefore judge the ECO
+design with the ``eco_`` cases. The patched PE list holds 13 runs, which
+the design check failed (``fail bench/runs: 13 runs (at most 12)``), so run
+``regs``, which tests the top's register file, is left out.
+
+The whole sign-off ran from commit 9b70904 with four threads and took
+53.5 min:
+
+::
+
+   signoff run signoff/spgemm_pe_eco.toml --out build/signoff-eco -j 4 --record
+
+It ended SIGNOFF OPEN. The verdict lines of the function and logic checks,
+and those that did not pass, are given below.
+
+::
+
+   PASS  design       14 of 14 items passed, 272 s
+   PASS  bench        15 of 15 items passed, 1499 s
+   PASS  coverage     3 of 3 items passed, 1224 s
+   PASS  mutants      2 of 2 items passed, 3190 s
+   PASS  gatesim      24 of 24 items passed, 2890 s
+   PASS  rtl          7 of 7 items passed, 1664 s
+   PASS  equiv        6 of 6 items passed, 504 s
+   PASS  frozen       6 of 6 items passed, 386 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 34491 (at most 29400) [open: ...]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN spgemm_pe_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Lock, size, structure, crossings, placement, macros, grid, routing,
+power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained and exceptions passed as well. The goal on the changed cells
+passed (``eco_cells_changed`` 0). A run just before, without
+``--record`` (commit a1d7cbf, 58.2 min), gave the same verdicts and
+figures, except that record failed, as ``runs/signoff.csv`` had no row for
+``spgemm_pe_eco``. The recording run wrote that row.
+
+The figures of the recording run are listed below beside those of the
+frozen PE's sign-off of run 33.
+
+=======================  ================  ================
+Figure                   Frozen (run 33)   ECO
+=======================  ================  ================
+Setup slack, SS          +127.5 ps         +127.6 ps
+Hold slack, FF           +9.1 ps           +9.1 ps
+Power                    56.9 mW           56.9 mW
+Static IR drop           0.23%             0.23% (VSS)
+Lines covered            100%              100%
+Branches covered         99.6%             99.6%
+Mutants caught           96.7%             96.7%
+Control mutants caught   100%              100%
+Synthesized cells        60,354            60,370
+``eco_cells_changed``    --                0
+=======================  ================  ================
+
+The bench passed its 12 runs on the patched RTL, ``eco`` and ``eco_rate``
+among them, and the gate-level runs passed each on the patched synthesis
+and on the ECO's final netlist, from three random starts and from all
+ones. The branches left uncovered are an ``else`` arm at line 191 of
+``c_write`` and one at line 863 of ``lane``. The mutant check caught 29 of
+30 mutants (one more was proved equivalent and replaced) and 20 of 20 in
+control logic. The survivor is the queue mutant that the Testbench of the
+SpGEMM tile document lists among its known gaps (section 4), here
+``read_turn`` stuck at 0 in the first queue of lane 1. The rtl check
+passed against the patched RTL, with 11 of 69,960 compare points (bits of
+a multiplier's significand) resting on 20,000 random cycles. The frozen
+RTL differs from this netlist at ``out_valid`` (section 3), so the pass
+also shows that the check read the patched sources.
+
+The drop is 0.23% on VSS (1.63 mV) and 0.20% on VDD, against the
+partition's 0.5%.
+
+5 Not run
 =========
 
-The function group was not run on this configuration, nor the rtl check,
-because its design file is the frozen one, whose sources lie in the
-checkout. The patched benches run with ``make eco`` and were not rerun
-here, and gate-level runs of the ECO netlist were not made. The grid,
-power, drop, DRC, corners, parasitics, SDC, constrained and exceptions
-checks were not run on the ECO. The goals check of this configuration also
-judges the outline goal, which the frozen PE misses (run 33) and which the
-pending list names for ``spgemm_pe`` only. The stage builds nothing from
+Run ``regs`` is left out of the ECO's function checks, so it was not run
+on the ECO's netlists nor against its mutants. ``make eco`` runs it on the
+patched RTL, and was not run again for section 4. Antenna had
+nothing to judge, since the kit has no antenna rules, and neither had
+levels, faults and rebuilt, since the configuration lists no hardened
+block, fault or committed view. DRC ran on 76 of the die's 377 windows, as
+the check draws them, and LVS traced the GDS's metal to the cells' pins,
+as the kit has no LVS deck. Power and the drop take the macro's power
+from its stated estimate and the activity from a run without cell delays.
+The outline goal stays on the pending list. The stage builds nothing from
 new cells, and it stops if a master has no free spare left. The
 partition's timing views and LEF were not rebuilt for the ECO.

@@ -13,3 +13,18 @@ spgemm_pe,setup_slack_ns,0.127473
 spgemm_pe,synth_cells,60354
 spgemm_pe,timed_endpoints,96250
 spgemm_pe,wire_length_um,525159
+spgemm_pe_eco,bench_cycles,6689
+spgemm_pe_eco,bench_products_per_cycle,4.9
+spgemm_pe_eco,cell_area_um2,13549.4
+spgemm_pe_eco,core_area_um2,33607.1
+spgemm_pe_eco,die_area_um2,34491
+spgemm_pe_eco,eco_cells_changed,0
+spgemm_pe_eco,excepted_endpoints,0
+spgemm_pe_eco,exceptions,4
+spgemm_pe_eco,hold_slack_ns,0.009052
+spgemm_pe_eco,period_ns,1.176
+spgemm_pe_eco,power_mw,56.9275
+spgemm_pe_eco,setup_slack_ns,0.127552
+spgemm_pe_eco,synth_cells,60370
+spgemm_pe_eco,timed_endpoints,96250
+spgemm_pe_eco,wire_length_um,526275
