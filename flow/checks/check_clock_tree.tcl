@@ -5,10 +5,12 @@
 # Insertion delay is the propagated arrival of the rising clock edge at a
 # register's clock pin, at the slow corner without the derates, so that skew
 # is the spread of the tree alone; wires are extracted on a routed database
-# and estimated on a placed one. The 200 ps insertion target holds for the
-# partition. No skew target is set for either level, so 60 ps, about 5% of
-# the core clock period, is used.
-set insertion_target 200.0
+# and estimated on a placed one. The partition's mean insertion must lie
+# within the margin of its target (specification, section 9.2), which the
+# level's clock settings hold. No skew target is set for either level, so
+# 60 ps, about 5% of the core clock period, is used.
+set insertion_target 300.0
+set insertion_margin 25.0
 set skew_target      60.0
 
 set db $::env(CHECK_DB)
@@ -38,6 +40,11 @@ set partition_master ""
 if {[file exists $::env(CHECK_LEVEL_DIR)/settings.tcl]} {
   source $::env(CHECK_LEVEL_DIR)/settings.tcl
   if {[info exists pe_master]} { set partition_master $pe_master }
+}
+if {$partition_master eq "" && [file exists $::env(CHECK_LEVEL_DIR)/clock.tcl]} {
+  source $::env(CHECK_LEVEL_DIR)/clock.tcl
+  set insertion_target $clock_insertion_target
+  set insertion_margin $clock_insertion_margin
 }
 
 # ---- Results ----
@@ -174,8 +181,9 @@ foreach clock [all_clocks] {
   }
 
   if {$partition_master eq ""} {
-    result [expr {$latest <= $insertion_target}] "insertion $clock_name" \
-      [format "%.1f to %.1f ps, mean %.1f ps, target at most %.0f ps" $earliest $latest $mean $insertion_target]
+    result [expr {abs($mean - $insertion_target) <= $insertion_margin}] "insertion $clock_name" \
+      [format "%.1f to %.1f ps, mean %.1f ps, target %.0f ps within %.0f ps" $earliest $latest $mean \
+        $insertion_target $insertion_margin]
   } else {
     puts [format "%-4s %-24s %.1f to %.1f ps, mean %.1f ps" INFO "insertion $clock_name" $earliest $latest $mean]
   }
