@@ -79,9 +79,41 @@ level under twice its planned count), the top's registers spread over
 8.61 um beyond its last via stack, where the strap check's estimate still
 gives 0.458% of drop against the top's share of 2.5%.
 
-4 Sign-off
-==========
+4 Sign-off, in part
+===================
 
-The whole sign-off of the top ran with ``signoff run
+The whole sign-off of the top was started with ``signoff run
 signoff/spgemm_tile.toml --out build/signoff/spgemm_tile -j 4 --record`` on
-this layout; its result is in the next section when it ends.
+this layout and stopped after 65 minutes, once the odd row count of the die
+had been found (run 39), to free its 15 GB for the sign-off of the even
+die. The checks that had ended are listed below; slack, clocks,
+electrical, IR drop, DRC, mutants, parasitics and the project checks had
+not.
+
+===========  ========  ===================================================
+Check        Result    Lines of the report
+===========  ========  ===================================================
+lock         pass      2 of 2 items
+design       pass      14 of 14 items
+bench        pass      16 of 16 items
+coverage     pass      3 of 3 items
+gatesim      pass      24 of 24 items, 986 s
+structure    pass      7 of 7 items
+equiv        pass      6 of 6 items
+crossings    pass      5 of 5 items
+placement    pass      4 of 4 items
+power        pass      4 of 4 items, 2,837 s
+lvs          fails     7 of 8 items; the eighth is the stale pending row
+                       of run 24 (``nothing fails under the pending row``)
+size         fails     2 of 3 items; the same, for the size row
+rtl          open      the ``tool:`` row: 208 registers of ``u_ahb_regs``
+                       and ``u_cfg_sync`` pair with the wrong bits
+===========  ========  ===================================================
+
+5 The die's row count
+=====================
+
+CI's floorplan check failed on this die: ``FAIL bump_pitches 20 x 15
+pitches of 25.6 um, each an even whole number``. With an odd row count the
+tiles above and below see the opposite checkerboard of VDD and VSS bumps,
+so the die moves to an even grid in run 39.
