@@ -497,9 +497,9 @@ specification (section 3).
 7 Floorplan
 ===========
 
-The die is 512.0 um by 384.0 um (1.33:1), 20 by 15 bump pitches of
-25.6 um, so every tile of the chip sees the same bump pattern with VDD and
-VSS in the same places. The four PEs stand in one row, PE0 to PE3 from west
+The die is 563.2 um by 409.6 um (1.38:1), 22 by 16 bump pitches of
+25.6 um. Both counts are even, so every tile of the chip sees the same bump
+pattern with VDD and VSS in the same places. The four PEs stand in one row, PE0 to PE3 from west
 to east, each over the south-edge pins of its channel. The regions are
 listed below.
 
@@ -508,18 +508,20 @@ Region                Size (um)       Contents
 ====================  ==============  ======================================
 ``spgemm_pe``         120.4 x 286.47  8 queue macros in two columns of four,
                                       logic between and below them
-south band            512.0 x 89.53   ``chan_if``, ``b_fetch``, ``rob``
+south band            563.2 x 115.13  ``chan_if``, ``b_fetch``, ``rob``
                                       macros, crossbars, ``row_dispatch``,
                                       channel p under PE p
-middle channel        12 x 286.47     ``link_pipe`` registers, clock trunk
+middle channel        63.2 x 286.47   ``link_pipe`` registers, clock trunk,
+                                      logic that serves several channels
 other PE channels     4 x 286.47      routing only
-north strip           512.0 x 8       ``ahb_regs``, ``cfg_sync``, clock,
+north strip           563.2 x 8       ``ahb_regs``, ``cfg_sync``, clock,
                                       reset and scan entry
 west and east strips  5.2 x 286.47    link port buffers
 ====================  ==============  ======================================
 
-The widths add up as 2 x 5.2 + 4 x 120.4 + 2 x 4 + 12 = 512.0 um, and the
-heights as 89.53 + 286.47 + 8 = 384.0 um.
+The widths add up as 2 x 5.2 + 4 x 120.4 + 2 x 4 + 63.2 = 563.2 um, and
+the heights as 115.13 + 286.47 + 8 = 409.6 um. The middle channel holds
+top logic, so the 12 um limit of plain channels does not bind it.
 
 7.1 Outlines at RTL freeze
 --------------------------
@@ -555,14 +557,19 @@ high. The top's logic grew with the throughput change as well (67,247
 synthesized cells against 53,215), and on that band its global route
 overflowed by 17,856 tracks, in the band under PE1 and PE2 where the
 wires between the outer channels and the crossbars pass the reorder buffer
-macros (run 33). The die therefore takes a fifteenth row of bumps: 512.0 x
-384.0 um (196,608 um2), with a south band of 89.53 um, on which the same
-top placed within 3.6 ps of timing and its global route left 3,493 tracks
-of overflow against 17,856 (run 37). That misses the top's outline goal of
-183,501 um2 by 13,107 um2, which stays open with the partition's. The die
-keeps its 20 columns, so the PE's width and the link's line-up with the
-neighbouring tiles do not change, and its shape moves from 1.43:1 to
-1.33:1.
+macros (run 33). With a fifteenth row of bumps (512.0 x 384.0 um and a
+band of 89.53 um) the same top placed within 3.6 ps of timing, routed with
+no router marker and met timing (runs 37 and 38), but an odd row count
+gives the tiles above and below the opposite checkerboard. The die is
+therefore the nearest even bump grid at about 1.4:1 that holds the
+partitions at 54% and the top: 22 by 16 pitches, 563.2 x 409.6 um
+(230,687 um2), with a south band of 115.13 um. The two extra columns widen
+the middle channel to 63.2 um, under which the crossbars meet the four
+channels, where the global routes of runs 33 and 37 were most crowded. The
+PE keeps its width and outline, and PE2 and PE3 move east by two bump
+pitches, so every partition keeps its place on the bump grid. The outline
+misses the top's goal of 183,501 um2 by 47,186 um2, which stays open with
+the partition's (run 39).
 
 In a PE the west macro column is mirrored so that both columns face the
 logic between them. Lane 0 uses the west column and lane 1 the east column.

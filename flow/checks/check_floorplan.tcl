@@ -21,8 +21,8 @@ set tolerance 0.1
 # ---- Targets ----
 set targets {
   spgemm_tile {
-    die {512.0 384.0} bump_pitch 25.6 route_top M7 supply_layers {M8 M9} chains 17
-    pe_y 89.53 channels {4.0 12.0 4.0} north_strip 8.0 side_strip 5.2 pe_count 4
+    die {563.2 409.6} bump_pitch 25.6 route_top M7 supply_layers {M8 M9} chains 17
+    pe_y 115.13 channels {4.0 63.2 4.0} north_strip 8.0 side_strip 5.2 pe_count 4
   }
   spgemm_pe {
     die {120.4 286.47} route_top M5 chains 4 utilization 54.0 utilization_band 6.0

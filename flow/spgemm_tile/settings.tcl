@@ -5,10 +5,10 @@
 # Lengths in um, measured from the die's lower left corner.
 
 # ---- Outline ----
-# 20 by 15 bump pitches, so that every tile of the chip sees one bump pattern.
+# 22 by 16 bump pitches, so that every tile of the chip sees one bump pattern.
 set bump_pitch      25.6
-set bump_columns    20
-set bump_rows       15
+set bump_columns    22
+set bump_rows       16
 set die_width       [expr {$bump_columns * $bump_pitch}]
 set die_height      [expr {$bump_rows * $bump_pitch}]
 set core_margin     1.08
@@ -18,8 +18,8 @@ set tracks_script   $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ---- Regions ----
 # The south band sets the partitions' height above the die's edge; the
 # north strip and the side strips take what the partitions leave.
-set south_band      89.53
-set channels        {4.0 12.0 4.0}
+set south_band      115.13
+set channels        {4.0 63.2 4.0}
 
 # ---- Partitions ----
 # One row, PE0 to PE3 from west to east, pins down towards the south band.
