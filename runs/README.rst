@@ -59,4 +59,8 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 37   spgemm_tile  global     -0.006  -0.006  +0.010  3,493     --      18,285      37_tile_band_and_scan_links.rst
 37   spgemm_tile  route      -0.039  -0.081  -0.013  3,844     0       17,777      37_tile_band_and_scan_links.rst
 37   spgemm_tile  flat       -0.028  -0.179  +0.001  --        --      --          37_tile_band_and_scan_links.rst
+38   spgemm_tile  route      +0.031  0       +0.010  4,057     0       18,986      38_tile_frozen_signoff.rst
+38   spgemm_tile  flat       +0.031  0       +0.009  --        --      --          38_tile_frozen_signoff.rst
+39   spgemm_tile  route      +0.043  0       +0.009  2,299     0       18,119      39_tile_even_die.rst
+39   spgemm_tile  flat       +0.043  0       +0.009  --        --      --          39_tile_even_die.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
