@@ -8,7 +8,7 @@ SpGEMM Tile Integration Notes
 1.1 Outline and orientation
 ---------------------------
 
-The tile is one hard block of 512.0 x 358.4 um (1.43:1), 20 x 14 bump
+The tile is one hard block of 563.2 x 409.6 um (1.38:1), 22 x 16 bump
 pitches of 25.6 um, which gives each tile of the chip the same bump pattern
 (the specification, section 7). It is placed in R0 on the chip's
 bump grid, with each corner 12.8 um from the nearest bump centre in both
@@ -17,13 +17,32 @@ from their neighbours, and a mirrored tile also has VDD and VSS bumps
 swapped.
 
 Inside the tile the four PEs stand in one row, PE0 to PE3 from west to
-east, each 120.4 x 286.47 um. Below them a south band of 63.93 um holds the
+east, each 120.4 x 286.47 um. Below them a south band of 115.13 um holds the
 channel interfaces, the reorder buffer macros and the crossbars, and above
 them a north strip of 8 um holds the AHB-Lite registers, the crossing and
 the entry of the clocks, resets and scan chains. The link registers stand
-in the 12 um middle channel between PE1 and PE2. The tile routes its
+in the 63.2 um middle channel between PE1 and PE2, under which the
+crossbars meet the four channels. Strips of 5.2 um along the west and east
+edges hold the link's port buffers, and the 4 um channels between PE0 and
+PE1 and between PE2 and PE3 carry routing only. The tile routes its
 signals on M7 and the layers below it, and its power grid on M8 and M9 over
 the whole die.
+
+The partitions are placed in R0 with their lower edge at y 115.152 um, at
+the x positions below (the routed top of run 39).
+
+=========  ========  ===========================
+Instance   x (um)    Over the memory ports of
+=========  ========  ===========================
+``u_pe0``  5.184     channel 0
+``u_pe1``  129.600   channel 1
+``u_pe2``  313.200   channel 2
+``u_pe3``  437.616   channel 3
+=========  ========  ===========================
+
+On the track grid the side strips come out at 5.184 um, the narrow
+channels at 4.016 um and the north strip at 7.978 um, and the middle
+channel keeps 63.200 um (the floorplan check of run 39).
 
 1.2 Pins by edge
 ----------------
@@ -33,27 +52,27 @@ controllers, which abut the south edge, the link meets the neighbouring
 tiles on the west and east edges, and the AHB-Lite port, the clocks, the
 resets and the scan chains are on the north edge. Every signal pin is a
 shape 0.5 um deep from its edge. The groups are listed below, with their
-positions in the floorplan of the frozen design (run 33), in um from the
-tile's lower-left corner.
+centres in the routed top of run 39, in um from the tile's lower-left
+corner.
 
 =====  ==========================================  ======  =====================
 Edge   Ports                                       Layers  Position (um)
 =====  ==========================================  ======  =====================
 south  ``mem0_*``, channel 0, under PE0            M5, M7  x 7.312 to 123.420
 south  ``mem1_*``, channel 1, under PE1            M5, M7  x 131.728 to 247.836
-south  ``mem2_*``, channel 2, under PE2            M5, M7  x 264.144 to 380.220
-south  ``mem3_*``, channel 3, under PE3            M5, M7  x 388.560 to 504.636
-west   ``link_w_in``, ``link_w_out``               M6      y 115.024 to 299.024
-east   ``link_e_out``, ``link_e_in``               M6      y 115.024 to 299.024
+south  ``mem2_*``, channel 2, under PE2            M5, M7  x 315.344 to 431.436
+south  ``mem3_*``, channel 3, under PE3            M5, M7  x 439.760 to 555.852
+west   ``link_w_in``, ``link_w_out``               M6      y 166.224 to 350.224
+east   ``link_e_out``, ``link_e_in``               M6      y 166.224 to 350.224
 north  ``scan_in``, ``scan_out`` 0 to 3, over PE0  M5, M7  x 64.016 to 66.732
 north  ``scan_in``, ``scan_out`` 4 to 7, over PE1  M5, M7  x 188.432 to 191.148
-north  ``scan_in``, ``scan_out`` 8 to 11, over     M5, M7  x 320.848 to 323.532
+north  ``scan_in``, ``scan_out`` 8 to 11, over     M5, M7  x 372.048 to 374.748
        PE2
-north  ``scan_in``, ``scan_out`` 12 to 15, over    M5, M7  x 445.264 to 447.948
+north  ``scan_in``, ``scan_out`` 12 to 15, over    M5, M7  x 496.464 to 499.164
        PE3
-north  ``scan_in[16]``, ``scan_out[16]``           M7, M5  x 220.880, 221.244
-north  ``ahb_hsel`` to ``ahb_hrdata``, ``irq``     M5, M7  x 222.032 to 253.520
-north  clocks, resets, ``scan_en``, ``scan_mode``  M5, M7  x 254.096 to 257.916
+north  ``scan_in[16]``, ``scan_out[16]``           M7, M5  x 246.480, 246.828
+north  ``ahb_hsel`` to ``ahb_hrdata``, ``irq``     M5, M7  x 247.632 to 279.120
+north  clocks, resets, ``scan_en``, ``scan_mode``  M5, M7  x 279.696 to 283.500
 =====  ==========================================  ======  =====================
 
 The memory ports of a channel run from west to east in the order AW, W,
@@ -64,9 +83,10 @@ interface specification (section 1.4) in the same way. The pin order of
 the hand-off (section 10) gives the centre and layer of every pin.
 
 The partitions fix the x positions, since the channels between them are of
-fixed width. The link pins are centred on the partitions' height and
-move if the south band changes, which the top's open routing may yet call
-for (section 9).
+fixed width. Every ``scan_in`` pin is on M7 and every ``scan_out`` pin on
+M5. The clocks, resets and scan controls stand over the middle channel, and
+the AHB-Lite pins west of them. The link pins are centred on the
+partitions' height and move only if the south band changes.
 
 2 Supply
 ========
@@ -74,9 +94,9 @@ for (section 9).
 2.1 Bumps and grid
 ------------------
 
-Power enters at a checkerboard of 280 bumps, 140 of VDD and 140 of VSS, at
+Power enters at a checkerboard of 352 bumps, 176 of VDD and 176 of VSS, at
 a pitch of 25.6 um (the specification, section 8). The bump of column c
-(0 to 19) and row r (0 to 13) has its centre at ((c + 0.5) x 25.6,
+(0 to 21) and row r (0 to 15) has its centre at ((c + 0.5) x 25.6,
 (r + 0.5) x 25.6) um from the tile's lower-left corner and is VDD where
 c + r is even, so the bump nearest that corner is VDD. Both counts are
 even, and the checkerboard therefore runs on unbroken across abutting
@@ -121,22 +141,26 @@ figures are listed below.
 Level                     Limit         Figure                 Run   Basis
 ========================  ============  =====================  ====  ==================================
 PE                        0.5%          0.23%                  33    sign-off, frozen RTL
-M5 span between stacks    in the top's  0.298%                 21    own check, previous freeze
-                          2.5%
+M5 spans and strap ends   in the top's  0.455% VDD,            39    own check, frozen RTL, at a queue
+                          2.5%          0.253% VSS                   macro, estimate
 Top, committed grid       2.5%          1.95% VDD, 1.89% VSS   31    the flow's own analysis, previous
                                                                      freeze, not signed off
 Top, heavier grid         2.5%          1.79% VDD, 1.74% VSS   31    sign-off, previous freeze, with
                                                                      wider M5 straps and taller stacks
                                                                      that were not kept
-Top, frozen RTL           2.5%          not run                --    the top is not routed
+Top, frozen RTL           2.5%          not recorded           39    sign-off running
 ========================  ============  =====================  ====  ==================================
 
-Sign-off gave 56.9 mW for the PE (run 33) and 89.5 mW for the top on the
-workload of the previous freeze (run 24). The records do not split the
-top's figure by level, and no power figure of the frozen top exists. The
-drop and power figures rest on the estimated power of the SRAM macros at
-full activity, 3 mW for each ``fakeram_256x64`` and 2 mW for each
-``fakeregfile_128x64``.
+The same check found the top's VDD straps ending up to 8.58 um beyond
+their last via stack, against a limit of 7.5 um, and its VDD figure is the
+drop that it estimates at such an end (run 39). Sign-off gave 56.9 mW for
+the PE (run 33) and 89.5 mW for the top on the workload of the previous
+freeze (run 24). The records do not split the top's figure by level.
+Sign-off's power check passed on the frozen top of the 20 x 15 die (run 38),
+and its record gives no figure, so no power figure of the frozen top is
+recorded. The drop and power figures rest on the estimated power of the
+SRAM macros at full activity, 3 mW for each ``fakeram_256x64`` and 2 mW for
+each ``fakeregfile_128x64``.
 
 3 Clocks
 ========
@@ -150,9 +174,9 @@ specification, section 5.1). They are listed below.
 ============  ========  ============  =========================  =======  ======================
 Clock         Pin       Layer, x      Period, func               Shift    Clocks
 ============  ========  ============  =========================  =======  ======================
-``core_clk``  ``clk``   M7, 255.632   1.176 ns, 850 MHz at SS,   10 ns    everything except the
+``core_clk``  ``clk``   M7, 281.232   1.176 ns, 850 MHz at SS,   10 ns    everything except the
                                       0.63 V, 100 C                       AHB-Lite side
-``ahb_clk``   ``hclk``  M7, 254.096   2.0 ns, 500 MHz            10 ns    ``ahb_regs`` and its
+``ahb_clk``   ``hclk``  M7, 279.696   2.0 ns, 500 MHz            10 ns    ``ahb_regs`` and its
                                                                           half of ``cfg_sync``
 ============  ========  ============  =========================  =======  ======================
 
@@ -169,6 +193,7 @@ balances its own ``core_clk`` registers to the partitions' internal
 registers, whose arrival is the clock at a partition's pin plus the
 partition's insertion delay (the specification, section 9.2). The targets
 and the measured figures are listed below, at SS unless a row says FF.
+Every figure of the top is of run 39, on the PE of run 33.
 
 ====================================  ========================  =================================  ======
 Item                                  Target                    Measured                           Run
@@ -178,31 +203,48 @@ PE insertion delay                    300 ps, 25 ps either way  310.6 ps, routed
                                       9.2)
 PE clock latency, skew, slew          --                        312.6 ps, 31.7 ps and 35.4 ps in   33
                                                                 sign-off
+PE insertion delay, own check         300 ps, 25 ps either way  300.5 to 334.3 ps, mean 320.8 ps,  39
+                                                                33.8 ps of skew
 PE insertion delay at FF              --                        187.8 ps, the SS figure scaled by  32, 33
                                                                 the fast view's ratio
-Top ``core_clk``, global routes       552 ps within 25 ps,      538.5 to 578.6 ps, 40.1 ps of      32
-                                      skew 50 ps, within 25 ps  skew, 11.8 ps ahead of the
-                                      of the partitions' mean   partitions
-Top ``core_clk``, routed              --                        482.4 to 523.7 ps, mean 503.5 ps,  32
-                                                                41.3 ps of skew
-Top ``core_clk`` reference, routed    --                        mean 500.8 ps, 317.7 ps at FF      35
-Top ``ahb_clk``, global routes        --                        197.3 to 209.5 ps                  32
-Top ``ahb_clk`` reference, routed     --                        mean 163.9 ps, 100.9 ps at FF      35
-Top ``core_clk``, frozen RTL          --                        spread over 404.6 ps after the     33
-                                                                clock tree, not routed
+Top ``core_clk``, clock stage         skew 50 ps, within 40 ps  579.3 to 617.3 ps, mean 595.7 ps,  39
+                                      of the partitions'        38.0 ps of skew, 14.1 ps ahead of
+                                      registers                 the partitions' 609.8 ps
+Top ``core_clk``, global routes       the same                  580.4 to 621.8 ps, mean 597.2 ps,  39
+                                                                41.4 ps of skew, 14.6 ps ahead of
+                                                                the partitions' 611.8 ps
+Top ``core_clk`` at FF, global        --                        mean 381.8 ps, the partitions      39
+routes                                                          393.2 ps
+Top ``core_clk``, routed, own check   skew 60 ps                518.0 to 592.5 ps, mean 537.1 ps,  39
+                                                                74.5 ps of skew, which fails
+Top ``core_clk`` reference, routed    --                        524.9 ps, 320.3 ps at FF           39
+Top ``ahb_clk``, global routes        --                        160.3 to 167.6 ps, mean 163.3 ps,  39
+                                                                mean 104.2 ps at FF
+Top ``ahb_clk``, routed, own check    skew 60 ps                140.1 to 148.1 ps, mean 145.6 ps   39
+Top ``ahb_clk`` reference, routed     --                        141.6 ps, 87.3 ps at FF            39
 ====================================  ========================  =================================  ======
 
-All figures of the top are of the previous freeze except the last row.
-Run 35 measured the routed top of run 34, which was built with the clock
-stage's balance margin widened to 40 ps for that run only. The reference
-is the mean arrival at the top's own rising-edge registers, which the port
-budgets of section 5 count from.
+The figures of the clock stage and the global routes are those of the
+flow's clock report, over the top's registers with macros and clock gates
+left out, and with a partition standing for its registers by the arrival
+at its clock pin plus the PE's 310.6 ps. The own check measures the extracted
+routes at SS without the derates, against a skew target of its own, 60 ps
+or about 5% of the core period, since no skew target is set for either
+level. The reference is the register nearest the mean arrival at the top's
+own rising-edge registers, which the flat timing names at each corner and
+the port budgets of section 5 count from.
 
-Because the budgets count from that arrival and not from the clock pin,
+The top's clock settings still hold the insertion target of 552 ps within
+25 ps that run 32 set from estimated wires, and the tree of run 39 lies
+beyond it (595.7 ps after the clock stage). The clock stage stops only on
+the balance to the partitions, and the insertion check (``make
+clock-tile``) was not run on run 39.
+
+Because the budgets count from that reference and not from the clock pin,
 the chip's clock must reach the registers on the far side of every port,
 in the channel controllers, the AHB-Lite fabric and the neighbouring
-tiles, at about the same time as the tile's reference, about 500 ps after
-the ``clk`` pin at SS on the last routed top (run 35).
+tiles, at about the same time as the tile's reference, 524.9 ps after the
+``clk`` pin at SS and 320.3 ps at FF on the routed top of run 39.
 
 4 Pass-through link
 ===================
@@ -221,24 +263,27 @@ The link pins are on M6, 0.5 um deep. Bit n of ``link_w_in`` and bit n of
 ``link_e_out`` are on the same M6 track, on the west and the east edge,
 and so are bit n of ``link_e_in`` and bit n of ``link_w_out``, five tracks
 higher. The bits follow each other at ten tracks of 0.064 um, and the
-positions in the floorplan of run 33 are those below, for n from 0 to 287.
+positions in the routed top of run 39 are those below, for n from 0 to 287.
 
 ===============================  ==========================
 Pins                             Centre y (um)
 ===============================  ==========================
-``link_w_in[n]``, west edge      115.024 + 0.64 n
-``link_e_out[n]``, east edge     115.024 + 0.64 n
-``link_e_in[n]``, east edge      115.344 + 0.64 n
-``link_w_out[n]``, west edge     115.344 + 0.64 n
+``link_w_in[n]``, west edge      166.224 + 0.64 n
+``link_e_out[n]``, east edge     166.224 + 0.64 n
+``link_e_in[n]``, east edge      166.544 + 0.64 n
+``link_w_out[n]``, west edge     166.544 + 0.64 n
 ===============================  ==========================
 
 Where two tiles abut, ``link_e_out[n]`` of the western tile meets
 ``link_w_in[n]`` of the eastern one on one track, and ``link_w_out[n]`` of
 the eastern tile meets ``link_e_in[n]`` of the western one. Each link port
-has a budget of 470 ps in both directions (section 5). On the previous
-freeze the link inputs missed hold. Sign-off found -2.7 ps at SS on
-``link_e_in[232]`` (run 32), and the flat timing found 100 link input paths
-among its hold misses at FF (run 35).
+has a budget of 470 ps in both directions (section 5). The link inputs
+missed hold on the routed tops of the previous freeze (runs 32 and 35) and
+on the first routed top of the frozen RTL, whose first link stages are
+clocked in the middle channel 54 ps after the port reference (run 37),
+until the repair stage on the routes mended them. On the routed top of run
+39 they meet hold, and the worst hold path of the flat timing at SS,
++25.9 ps, runs from ``link_e_in[84]`` to its first stage.
 
 5 Port budgets
 ==============
@@ -257,7 +302,7 @@ Ports                                    Clock         Input      Output     Loa
 ``mem0_*`` to ``mem3_*``, AXI4           ``core_clk``  530 ps     530 ps     4 fF
 ``link_*``                               ``core_clk``  470 ps     470 ps     4 fF
 ``rst_n``                                ``core_clk``  530 ps     --         --
-``scan_in``, ``scan_out`` 0 to 15        ``core_clk``  588 ps     588 ps     6 fF
+``scan_in``, ``scan_out`` 0 to 15        ``core_clk``  100 ps     100 ps     6 fF
 ``ahb_*``, AHB-Lite                      ``ahb_clk``   1,000 ps   1,000 ps   6 fF
 ``irq``                                  ``ahb_clk``   --         1,000 ps   6 fF
 ``hresetn``                              ``ahb_clk``   1,000 ps   --         --
@@ -265,11 +310,20 @@ Ports                                    Clock         Input      Output     Loa
 ``scan_en``, ``scan_mode``               --            held at 0  --         --
 =======================================  ============  =========  =========  ======
 
-In the shift mode each port has 5,000 ps, half the 10 ns shift period,
-against its clock, with ``scan_en`` and ``scan_mode`` held at 1. The
-specification (section 9.2) and the sign-off configuration give the scan
-ports 3,000 ps in the shift mode instead, and the two differ for those
-ports.
+The core chains' ports are idle in functional operation, since
+``scan_en`` deselects every SI pin and nothing samples ``scan_out``. Their
+budget of 100 ps leaves the outside a port buffer and gives the rest of the
+period to the inside, where a chain that ends in a partition climbs its
+height from the partition's south-edge pin to the port on the north edge
+(the specification, section 9.2). On the layout of run 37 that climb took
+360 ps of wire and buffers on ``scan_out[9]``.
+
+In the shift mode the committed constraints give every port 5,000 ps, half
+the 10 ns shift period, against its clock, with ``scan_en`` and
+``scan_mode`` held at 1. The specification (section 9.2) and the sign-off
+configuration give the scan ports 3,000 ps in the shift mode instead, which
+leaves the inside more time, so the flow and the flat timing hold these
+ports to the tighter of the two budgets.
 
 Every AXI input enters a register at its port with no logic in front of
 it, and the AR, AW and W outputs pass only a select driven by registers
@@ -285,17 +339,33 @@ takes one (the interface specification, section 1.4).
 Inside the tile each PE port has 588 ps on each side of the partition
 boundary, and 5,000 ps in the shift mode, each side counted from the mean
 clock arrival at the registers of that side (the specification, section
-9.2). On
-the previous freeze the flat timing found the register paths across the
-boundary met, from the top to a partition with +81.6 ps of setup at SS
-and +58.5 ps of hold at FF, and back with +112.0 ps and +54.6 ps (run 35).
+9.2). On the routed top of run 39 the flat timing found the register paths
+across the boundary met, from the top to a partition with +137.9 ps of
+setup at SS and +59.6 ps of hold at FF, and back with +121.7 ps and
++53.8 ps.
 
-The top's ports themselves were not met on the previous freeze. The flat
-timing of run 35 found setup at -33.3 ps at SS on ``scan_out[6]``, and 246
-of its 250 hold misses at FF on input port paths. The worst, -28.3 ps from
-``mem0_rdata[28]``, ends at a register clocked late behind channel 0's R
-clock gate. The frozen RTL takes every AXI input into an ungated register
-at its port, which no routed layout has timed yet.
+The flat timing of run 39 met every path of the tile, ports included, at
+SS and FF in both modes. The results are listed below (slack in ps).
+
+=========  ========  ========  =========================================
+Session    Setup     Hold      Worst paths
+=========  ========  ========  =========================================
+SS_func    +42.6     +25.9     setup into a reorder buffer macro of
+                               channel 1, and from channel 3's
+                               ``wready`` register to ``mem3_wdata[2]``,
+                               hold from ``link_e_in[84]``
+SS_shift   +414.0    +25.9     setup on a crossing, bounded to one core
+                               period, hold from ``link_e_in[84]``
+FF_func    +282.8    +9.2      setup from ``rst_n``, hold inside
+                               channel 3's ``b_fetch``
+FF_shift   +754.5    +9.2      setup on a crossing, hold inside channel
+                               3's ``b_fetch``
+=========  ========  ========  =========================================
+
+The repair stage on the routes brought the flow's own figures to the same
+slack (+42.6 ps of setup at SS, +9.2 ps of hold at FF), from hold misses
+of -16.7 ps at SS on 118 endpoints and -2.3 ps at FF on 3 after the
+detailed route (run 39).
 
 6 Resets and crossings
 ======================
@@ -327,13 +397,12 @@ Reset              Clock     Effect
 both               --        Everything is cleared.
 =================  ========  ====================================================
 
-``rst_n`` is on M5 at x 256.380 and ``hresetn`` on M5 at x 254.844, beside
-the clock pins (run 33). The link registers have no reset. A reset of one
-cycle is enough in either
-domain, since each domain holds its reset indication until the other has
-seen it. A transfer in the first AHB cycle after ``hresetn`` rises is
-performed normally. Each PE registers ``rst_n`` once more and leaves reset
-a cycle after the top.
+``rst_n`` is on M5 at x 281.964 and ``hresetn`` on M5 at x 280.428, beside
+the clock pins (the routed top of run 39). The link registers have no
+reset. A reset of one cycle is enough in either domain, since each domain
+holds its reset indication until the other has seen it. A transfer in the
+first AHB cycle after ``hresetn`` rises is performed normally. Each PE
+registers ``rst_n`` once more and leaves reset a cycle after the top.
 
 Because the reset is synchronous, AXI valids and readies that were high
 stay high in the cycle in which ``rst_n`` first falls, up to the first
@@ -355,8 +424,8 @@ out, and check no hold across the domains. The synchronizer stages are the
 only flip-flops outside the scan chains.
 
 Each port is timed against the clock of its domain, and the chip must
-drive and capture it on that clock. Sign-off's crossing check passed on the previous
-freeze (run 24) and has not run on the frozen RTL.
+drive and capture it on that clock. Sign-off's crossing check passed on the
+frozen top of the 20 x 15 die (run 38), whose netlist run 39 placed again.
 
 7 Scan
 ======
@@ -364,36 +433,44 @@ freeze (run 24) and has not run on the frozen RTL.
 The tile has 17 scan chains (the specification, section 5.4). Chain i, for
 i from 0 to 15, passes a segment of top ``core_clk`` flip-flops, a lockup
 latch and then chain i mod 4 of PE i div 4, and chain 16 holds the
-``ahb_clk`` flip-flops. The chains are listed below.
+``ahb_clk`` flip-flops. The chains are listed below, with the lengths that
+the floorplan check of run 39 traced at the top.
 
-==========  =======  ================================  =================================
-Chains      Clock    Pins, north edge                  Contents
-==========  =======  ================================  =================================
-0 to 3      clk      over PE0                          top segment, lockup latch, PE0
-                                                       chains 0 to 3
-4 to 7      clk      over PE1                          the same with PE1
-8 to 11     clk      over PE2                          the same with PE2
-12 to 15    clk      over PE3                          the same with PE3
-16          hclk     west of the AHB-Lite pins         ``ahb_clk`` flip-flops
-==========  =======  ================================  =================================
+==========  =======  ===========================  =====================================
+Chains      Clock    Pins, north edge             Contents, in flip-flops
+==========  =======  ===========================  =====================================
+0 to 3      clk      over PE0                     top segment of 1,503 to 1,578,
+                                                  lockup latch, PE0 chains 0 to 3
+4 to 7      clk      over PE1                     top segment of 1,470 to 1,611,
+                                                  lockup latch, PE1 chains 0 to 3
+8 to 11     clk      over PE2                     top segment of 1,525 to 1,588,
+                                                  lockup latch, PE2 chains 0 to 3
+12 to 15    clk      over PE3                     top segment of 1,493 to 1,541,
+                                                  lockup latch, PE3 chains 0 to 3
+16          hclk     west of the AHB-Lite pins    336 ``ahb_clk`` flip-flops
+==========  =======  ===========================  =====================================
 
-To shift, the tester holds ``scan_en`` (M7, x 257.168) and ``scan_mode``
-(M5, x 257.916) at 1 and runs both clocks at 10 ns (100 MHz). In the functional mode both are held at 0. No
-chain crosses between the clock domains, so the two shift clocks need no
-phase relation. The constraints hold ``scan_en`` and ``scan_mode`` by case
-analysis in both modes. No mode times their switching, and no mode
-times a capture cycle with ``scan_mode`` at 1 and ``scan_en`` at 0.
+The PE's chains 0 to 2 hold 5,756 flip-flops each and its chain 3 holds
+5,757, together the PE's 23,025 registers (the chain report of the routed
+PE of run 33). The top's chains keep the flip-flops of each clock gate
+together, to avoid hold repair on scan links between gated branches of the
+tree (run 37).
+
+To shift, the tester holds ``scan_en`` (M7, x 282.768) and ``scan_mode``
+(M5, x 283.500) at 1 and runs both clocks at 10 ns (100 MHz). In the
+functional mode both are held at 0. No chain crosses between the clock
+domains, so the two shift clocks need no phase relation. The constraints
+hold ``scan_en`` and ``scan_mode`` by case analysis in both modes. No mode
+times their switching, and no mode times a capture cycle with
+``scan_mode`` at 1 and ``scan_en`` at 0.
 
 The scan flip-flops are the kit's SDFH cells, which have only an inverted
 output (QN), so a chain inverts when it passes an odd number of
 flip-flops (Layout flow of the PE partition, section 6). The chain reports
 of the layout list each chain in shift order with its length and whether
 it inverts, and the scan shift simulations check both on the routed
-netlists. On the previous freeze each PE chain held 4,526 flip-flops and
-the simulation passed on all 17 chains of the tile (run 21), and the top
-had 16 lockup latches (run 35). The chain lengths on the frozen RTL are
-not recorded. The PE now has 23,025 registers against 18,104 before (the
-specification, section 7.1), and the top has not been routed.
+netlists. On the routed top of run 39 the simulation passed through the
+PE's four chains and the tile's 17.
 
 8 Corners and estimates
 =======================
@@ -419,17 +496,22 @@ them and are therefore estimates.
 * The power and IR drop figures of section 2.2.
 * The DRC and LVS results around the macros.
 
-The PE's insertion delay at FF (187.8 ps) is an estimate as well, since it
-is the SS figure scaled and not measured. The chip's memory views must
-take the macros' place in the GDS and at each corner.
+On the routed top of run 39 the worst setup path at SS, +42.6 ps, ends at
+a reorder buffer macro. The PE's insertion delay at FF (187.8 ps) is an
+estimate as well, since it is the SS figure scaled and not measured. The
+chip's memory views must take the macros' place in the GDS and at each
+corner.
 
 9 Status
 ========
 
 The RTL is frozen at commit 201c4a1 (the specification, section 10). The
-partition has been routed and taken through sign-off on it, and the top
-has been neither. The state of each item is listed below, with the run
-that gave it.
+partition has been routed and taken through sign-off on it. The top has
+been routed on the 22 x 16 die and meets setup and hold at SS and FF by
+the flow's own extraction, and in both modes in the flat timing of the
+tile. Its whole sign-off on the layout of run 39 is running, and its
+verdict is not recorded in these notes. The state of each item is listed
+below, with the run that gave it.
 
 =============================  =================================================  ======
 Item                           State                                              Run
@@ -439,59 +521,96 @@ PE layout and sign-off         routed, SIGNOFF OPEN with 27 checks passed, setup
                                outline goal open (34,491 against 29,400 um2)
 PE netlists                    synthesized, placed and final netlists proved      33
                                equal to the RTL
-Top layout, frozen RTL         stops at its global route, 16,093 gcell edges      33
-                               over capacity, -108.5 ps on 500 endpoints
-Top sign-off, frozen RTL       not run                                            --
-Top sign-off, previous freeze  SIGNOFF FAIL                                       24
-Top partial sign-off           previous freeze with the fixes of runs 31 and 32,  34
-                               LVS and power pass, setup -19.2 ps, input hold
-                               -27.3 ps, 11 repair buffers over the slew limit
-Flat timing                    not run on the frozen RTL, on the previous freeze  35
-                               setup -33.3 ps at SS and input hold -28.3 ps at
-                               FF
+Top layout                     routed with no router marker after 32 rounds,      39
+                               the repair stage on the routes added 1,300 cells
+                               and routed 1,722 nets again, setup +42.6 ps at
+                               SS and hold +9.2 ps at FF, 117,335 cells
+Flat timing                    passes at SS and FF in both modes, setup +42.6 ps  39
+                               at SS and hold +9.2 ps at FF
+Own checks                     scan shift of the PE's 4 and the tile's 17         39
+                               chains and the reset simulation pass, and the
+                               placed cells (3.81 times the estimate), the
+                               top's ``core_clk`` skew (74.5 ps against 60 ps)
+                               and the top's VDD strap ends (8.58 um against
+                               7.5 um) fail
+Top sign-off, 20 x 15 die      stopped once the odd row count was found, with     38
+                               lock, design, bench, coverage, gatesim,
+                               structure, equiv, crossings, placement and power
+                               passed, lvs and size failing only on stale
+                               pending rows and rtl open on its tool row
+Top sign-off, 22 x 16 die      running, verdict not recorded here                 39
 Throughput                     4.90 products per cycle against 5.6, open          29
 Zero-drop ECO                  metal only, 0 of 2,208 allowed cells changed, 18   36
                                spare cells rewired, setup +127.6 ps and hold
-                               +9.1 ps in sign-off, which passed frozen, equiv,
-                               routing, slack, placement, electrical, clocks and
-                               LVS
+                               +9.1 ps, whole sign-off SIGNOFF OPEN with 28
+                               checks passed and only the outline goal open
 =============================  =================================================  ======
 
-Until the top routes on the frozen RTL, every figure of the top in these
-notes is of the previous freeze or of the unrouted top of run 33, and is
-an estimate for the frozen design. The ECO's whole sign-off, its partition
-views, the top's re-close with them and the ECO tile's flat timing have not
-been run. The ECO keeps the PE's outline, pins, pin order, placement and
-clock tree (run 36), and the placement, supply, clocks and budgets of
-these notes hold for it unchanged.
+The items that stay open are listed below, as sign-off's pending list
+holds them for the two levels.
+
+======================  ==================================================================
+Item                    State
+======================  ==================================================================
+Outline goals           the PE at 34,491 against 29,400 um2 and the tile at 230,687
+                        against 183,501 um2, since the PE at 54% of its placed area and
+                        the top's logic need a south band of about 90 um or more
+                        (the specification, section 7.1)
+Throughput              4.90 products per cycle against 5.6 after three attempts (runs
+                        28 to 30)
+RTL check, tool row     208 registers of ``u_ahb_regs`` and ``u_cfg_sync`` paired with
+                        the wrong bits by the check, which reads the RTL's base vectors
+                        (``[39:12]``, in an unpacked array) from bit 0 where the netlist
+                        names them from bit 12 (runs 24, 34 and 38). The flow's
+                        equivalence check proves the top's synthesized netlist equal to
+                        its RTL, and sign-off's equiv check proves the final netlist
+                        equal to that one.
+Electrical              7 pins over the slew limit of 320 ps at SS in the flow's report
+                        of run 39, worst ``remap47202/A1`` at 561.9 ps, all inputs of
+                        cells that the timing repairs added. A design repair on the
+                        routes buffered 1,763 nets and lost 137.5 ps of setup, so it
+                        is not part of the flow.
+Clocks                  sign-off's skew at the port registers read 59.8 ps against its
+                        limit of 58.8 ps on the previous freeze (run 24), and the top's
+                        ``core_clk`` registers spread over 121.1 ps (run 38) and 74.5 ps
+                        (run 39) on the extracted routes in the own check, behind clock
+                        gates that the tree builder balances coarsely
+======================  ==================================================================
+
+The ECO keeps the PE's outline, pins, pin order, placement and clock tree
+(run 36), and the placement, supply, clocks and budgets of these notes hold
+for it unchanged. The ECO in the top's four instances and the ECO tile's
+flat timing have not been run.
 
 10 Hand-off views
 =================
 
 ``make handoff`` builds the views below under ``build/handoff``, for the
 frozen design and for the zero-drop ECO. None of them is committed. The
-last two columns name the database that each view comes from.
+last two columns name the database that each view comes from. The top's
+views have not been built from the routed top of run 39.
 
 ==============  ===============================  ============================  ============================
 View            Contents                         Frozen design                 Zero-drop ECO
 ==============  ===============================  ============================  ============================
 GDS             layout, the partition merged in  PE: routed PE of run 33.      PE: the ECO of run 36.
-                its four places, the SRAM        Top: none, not routed         Top: not built
+                its four places, the SRAM        Top: not built                Top: not built
                 macros as empty cells
-LEF             outline, signal pins, supply     PE: run 33. Top: none         PE: not rebuilt (run 36),
+LEF             outline, signal pins, supply     PE: run 33. Top: not built    PE: not rebuilt (run 36),
                 pins (the PE's M5 straps, the                                  outline and pins held
                 top's M9 landings)                                             equal to the frozen PE's
-Liberty         timing view at SS, TT and FF,    PE: run 33. Top: none         PE: not rebuilt (run 36)
+Liberty         timing view at SS, TT and FF,    PE: run 33. Top: not built    PE: not rebuilt (run 36)
                 with the built tree and
                 extracted wires
 Netlist         routed netlist                   PE: run 33, proved equal to   PE: run 36, proved equal to
-                                                 the RTL. Top: none            the patched RTL
-SPEF            extracted parasitics, for each   PE: run 33. Top: none         PE: the ECO of run 36
+                                                 the RTL. Top: not built       the patched RTL
+SPEF            extracted parasitics, for each   PE: run 33. Top: not built    PE: the ECO of run 36
                 corner
 SDC             ``func`` and ``shift`` modes of  committed constraints         unchanged
                 each level
 Port budgets    section 5, and the PE's budgets  committed constraints and     unchanged
                                                  sign-off configuration
-Pin order       every pin with its edge, layer   PE: run 33. Top: the          unchanged
-                and centre                       floorplan of run 33
+Pin order       every pin with its edge, layer   PE: run 33. Top: not built,   unchanged
+                and centre                       section 1.2 gives the routed
+                                                 top of run 39
 ==============  ===============================  ============================  ============================
