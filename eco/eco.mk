@@ -101,6 +101,7 @@ $(ECO_SYNTH): $(ECO_TREE)/patched tools/synth.tcl $(spgemm_pe_SDC)
 ECO_LAYOUT := $(BUILD)/spgemm_pe_eco
 ECO_START  := $(BUILD)/spgemm_pe/8_drt.odb
 
+spgemm_pe_eco_ROUTED          := 8_drt
 spgemm_pe_eco_GDS_BLACK_BOXES := $(spgemm_pe_GDS_BLACK_BOXES)
 
 eco-layout: $(ECO_LAYOUT)/8_drt.odb
@@ -119,3 +120,21 @@ eco-final: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.gds
 # The routed ECO netlist against the patched RTL's own synthesis.
 eco-equiv: $(ECO_LAYOUT)/final.v $(ECO_SYNTH)
 	$(call netlist_equivalence,spgemm_pe_eco,$(ECO_SYNTH),$(ECO_LAYOUT)/final.v)
+
+# ---- Views of the ECO ----
+# LEF, pin order and one timing view a corner, as for the frozen PE. They
+# read the ECO's routed database as it stands and are redone when its
+# content changes. The ECO stage follows the dates of the patched tree,
+# which a new checkout renews, so it is never started from here.
+spgemm_pe_eco_ROUTED_WAIT := $(ECO_LAYOUT)/routed.hash
+
+.PHONY: eco-views
+
+$(ECO_LAYOUT)/routed.hash: FORCE
+	@test -f $(ECO_LAYOUT)/8_drt.odb || { echo "eco: $(ECO_LAYOUT)/8_drt.odb is missing, run make eco-layout first"; exit 1; }
+	$(call fingerprint,$@,$(ECO_LAYOUT)/8_drt.odb)
+
+$(eval $(call view_constraint_rules,spgemm_pe_eco))
+$(eval $(call final_view_rules,spgemm_pe_eco))
+
+eco-views: $(call final_views,spgemm_pe_eco)

@@ -19,6 +19,11 @@ spgemm_tile_VIEW_BLOCKS := spgemm_pe
 
 final_views = $(BUILD)/$(1)/final/$(1).lef $(BUILD)/$(1)/final/$(1)_pins.txt \
   $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).lib)
+
+# The views read a level's routed database and wait for its stage, or for
+# LEVEL_ROUTED_WAIT where the database is read as it stands.
+routed_db   = $(BUILD)/$(1)/$($(1)_ROUTED).odb
+routed_wait = $(or $($(1)_ROUTED_WAIT),$(call routed_db,$(1)))
 view_blocks = $(foreach block,$($(1)_VIEW_BLOCKS),$(BUILD)/$(block)/final/$(block)_$(2).lib)
 view_libs   = $(call cell_libs,$(2)) $(call kit_macro_libs,$(1)) $(call view_blocks,$(1),$(2))
 
@@ -71,18 +76,18 @@ endef
 # clocks are ideal.
 # $(call final_view_rules,LEVEL)
 define final_view_rules
-$(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/$($(1)_ROUTED).odb flow/scripts/abstract.tcl
+$(BUILD)/$(1)/final/$(1).lef: $(call routed_wait,$(1)) flow/scripts/abstract.tcl
 	@mkdir -p $$(dir $$@)
-	@$$(call layout,$(1),final_lef,abstract,$$<,FLOW_VIEW=lef FLOW_SDC= FLOW_BUILD='$(BUILD)/$(1)/final')
+	@$$(call layout,$(1),final_lef,abstract,$(call routed_db,$(1)),FLOW_VIEW=lef FLOW_SDC= FLOW_BUILD='$(BUILD)/$(1)/final')
 
-$(BUILD)/$(1)/final/$(1)_pins.txt: $(BUILD)/$(1)/$($(1)_ROUTED).odb flow/scripts/abstract.tcl
+$(BUILD)/$(1)/final/$(1)_pins.txt: $(call routed_wait,$(1)) flow/scripts/abstract.tcl
 	@mkdir -p $$(dir $$@)
-	@$$(call layout,$(1),final_pins,abstract,$$<,FLOW_VIEW=pins FLOW_SDC= FLOW_BUILD='$(BUILD)/$(1)/final')
+	@$$(call layout,$(1),final_pins,abstract,$(call routed_db,$(1)),FLOW_VIEW=pins FLOW_SDC= FLOW_BUILD='$(BUILD)/$(1)/final')
 
-$(BUILD)/$(1)/final/$(1)_%.lib: $(BUILD)/$(1)/$($(1)_ROUTED).odb $(BUILD)/$(1)/abstract.sdc flow/scripts/abstract.tcl \
+$(BUILD)/$(1)/final/$(1)_%.lib: $(call routed_wait,$(1)) $(BUILD)/$(1)/abstract.sdc flow/scripts/abstract.tcl \
     $(call view_blocks,$(1),%)
 	@mkdir -p $$(dir $$@)
-	@$$(call layout,$(1),final_$$*,abstract,$$<,FLOW_VIEW=$$* FLOW_ROUTED=1 FLOW_SDC='$(BUILD)/$(1)/abstract.sdc' \
+	@$$(call layout,$(1),final_$$*,abstract,$(call routed_db,$(1)),FLOW_VIEW=$$* FLOW_ROUTED=1 FLOW_SDC='$(BUILD)/$(1)/abstract.sdc' \
 	  FLOW_BUILD='$(BUILD)/$(1)/final' LIB_FILES='$$(call view_libs,$(1),$$*)')
 endef
 

@@ -20,7 +20,6 @@ spgemm_pe_FINAL       := final-pe
 spgemm_pe_eco_FINAL   := eco-final
 spgemm_tile_FINAL     := final-tile
 spgemm_tile_eco_FINAL := final-tile-eco
-spgemm_pe_eco_ROUTED  := 8_drt
 spgemm_tile_eco_ROUTED := $(spgemm_tile_ROUTED)
 
 spgemm_pe_LIMITS       := signoff/spgemm_pe.toml
@@ -56,8 +55,8 @@ $(BUILD)/spgemm_tile_eco/final.gds: $(BUILD)/spgemm_pe_eco/final.gds
 final-tile-eco: $(BUILD)/spgemm_tile_eco/final.def $(BUILD)/spgemm_tile_eco/final.v $(BUILD)/spgemm_tile_eco/final.gds
 
 $(eval $(call final_rules,spgemm_tile_eco))
-$(foreach level,spgemm_pe_eco spgemm_tile_eco,$(eval $(call view_constraint_rules,$(level))))
-$(foreach level,spgemm_pe_eco spgemm_tile_eco,$(eval $(call final_view_rules,$(level))))
+$(eval $(call view_constraint_rules,spgemm_tile_eco))
+$(eval $(call final_view_rules,spgemm_tile_eco))
 $(eval $(call flat_spef_rules,spgemm_pe_eco,$(ECO_LAYOUT)/8_drt.odb))
 $(eval $(call flat_spef_rules,spgemm_tile_eco,$(BUILD)/spgemm_tile_eco/8_drt.odb))
 
