@@ -138,3 +138,55 @@ $(eval $(call view_constraint_rules,spgemm_pe_eco))
 $(eval $(call final_view_rules,spgemm_pe_eco))
 
 eco-views: $(call final_views,spgemm_pe_eco)
+
+# ---- Tile with the ECO partition ----
+# The ECO keeps every pin, the outline, the placement and the clock tree of
+# the PE, so the frozen top's routed layout stands. Its routed database is
+# read as it stands, timed with the ECO's views and mended by the top's own
+# repair stage, which adds cells only where a miss appears. The frozen
+# top's files are never written.
+TILE_ECO_LAYOUT := $(BUILD)/spgemm_tile_eco
+TILE_ECO_START  := $(BUILD)/spgemm_tile/$(spgemm_tile_ROUTED).odb
+
+spgemm_tile_eco_TOP             := $(spgemm_tile_TOP)
+spgemm_tile_eco_MACROS          := $(spgemm_tile_MACROS)
+spgemm_tile_eco_SDC             := $(spgemm_tile_SDC)
+spgemm_tile_eco_MODE_SDC        := $(spgemm_tile_MODE_SDC)
+spgemm_tile_eco_ROUTED          := 9_fix
+spgemm_tile_eco_VIEW_BLOCKS     := spgemm_pe_eco
+spgemm_tile_eco_BLOCK_LEFS      := $(ECO_LAYOUT)/final/spgemm_pe_eco.lef
+spgemm_tile_eco_BLOCK_LIBS      := $(ECO_LAYOUT)/final/spgemm_pe_eco_SS.lib
+spgemm_tile_eco_GDS_BLACK_BOXES := $(spgemm_tile_GDS_BLACK_BOXES)
+spgemm_tile_eco_GDS_BLOCKS      := spgemm_pe=$(ECO_LAYOUT)/final.gds
+
+.PHONY: fix-tile-eco final-tile-eco flat-timing-tile-eco
+
+fix-tile-eco: $(TILE_ECO_LAYOUT)/9_fix.odb
+
+$(TILE_ECO_LAYOUT)/9_fix.hash: flow/scripts/flow.tcl flow/spgemm_tile/settings.tcl flow/scripts/corners.tcl \
+    flow/scripts/fix.tcl flow/spgemm_tile/fix.tcl flow/spgemm_tile/clock.tcl flow/spgemm_tile/views.tcl \
+    flow/spgemm_tile/controls.tcl flow/spgemm_tile/scan.tcl flow/scripts/scan_chains.tcl $(spgemm_tile_SDC) \
+    $(call view_blocks,spgemm_tile_eco,SS) $(call view_blocks,spgemm_tile_eco,FF) FORCE
+	@test -f $(TILE_ECO_START) || { echo "eco: $(TILE_ECO_START) is missing, run make final-tile first"; exit 1; }
+	$(call fingerprint,$@,$(TILE_ECO_START) $(filter-out FORCE,$^),$(call corner_layout_words,spgemm_tile_eco))
+
+$(TILE_ECO_LAYOUT)/9_fix.odb: $(TILE_ECO_LAYOUT)/9_fix.hash
+	@$(call corner_layout,spgemm_tile_eco,9_fix,fix,$(TILE_ECO_START),FLOW_LEVEL_DIR='flow/spgemm_tile' \
+	  SLOW_BLOCK_LIBS='$(call view_blocks,spgemm_tile_eco,SS)' FAST_BLOCK_LIBS='$(call view_blocks,spgemm_tile_eco,FF)')
+	@sed 's/^/eco: /' $(TILE_ECO_LAYOUT)/reports/9_fix.changes.txt
+
+# The partition's GDS is merged as it stands, for the reason given above.
+$(ECO_LAYOUT)/gds.hash: FORCE
+	@test -f $(ECO_LAYOUT)/final.gds || { echo "eco: $(ECO_LAYOUT)/final.gds is missing, run make eco-final first"; exit 1; }
+	$(call fingerprint,$@,$(ECO_LAYOUT)/final.gds)
+
+$(TILE_ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.hash $(spgemm_tile_eco_BLOCK_LEFS)
+
+$(eval $(call final_rules,spgemm_tile_eco))
+
+final-tile-eco: $(TILE_ECO_LAYOUT)/final.def $(TILE_ECO_LAYOUT)/final.v $(TILE_ECO_LAYOUT)/final.gds
+
+# The whole tile flat, with the ECO partition under each instance.
+flat-timing-tile-eco:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_OUT=$(BUILD)/flat_tile_eco \
+	  FLAT_PE_DB=$(ECO_LAYOUT)/8_drt.odb FLAT_TILE_DB=$(TILE_ECO_LAYOUT)/9_fix.odb

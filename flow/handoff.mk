@@ -20,7 +20,6 @@ spgemm_pe_FINAL       := final-pe
 spgemm_pe_eco_FINAL   := eco-final
 spgemm_tile_FINAL     := final-tile
 spgemm_tile_eco_FINAL := final-tile-eco
-spgemm_tile_eco_ROUTED := $(spgemm_tile_ROUTED)
 
 spgemm_pe_LIMITS       := signoff/spgemm_pe.toml
 spgemm_pe_eco_LIMITS   := signoff/spgemm_pe_eco.toml
@@ -29,36 +28,12 @@ spgemm_tile_eco_LIMITS := signoff/spgemm_tile.toml
 
 spgemm_pe_eco_MODE_SDC := $(spgemm_pe_MODE_SDC)
 
-# The tile with the ECO partition: the tile's sources, constraints and
-# macros, with the ECO's views and GDS in place of the frozen PE's.
-spgemm_tile_eco_TOP             := $(spgemm_tile_TOP)
-spgemm_tile_eco_MACROS          := $(spgemm_tile_MACROS)
-spgemm_tile_eco_SDC             := $(spgemm_tile_SDC)
-spgemm_tile_eco_MODE_SDC        := $(spgemm_tile_MODE_SDC)
-spgemm_tile_eco_VIEW_BLOCKS     := spgemm_pe_eco
-spgemm_tile_eco_BLOCK_LEFS      := $(BUILD)/spgemm_pe_eco/final/spgemm_pe_eco.lef
-spgemm_tile_eco_BLOCK_LIBS      := $(BUILD)/spgemm_pe_eco/final/spgemm_pe_eco_SS.lib
-spgemm_tile_eco_GDS_BLACK_BOXES := $(spgemm_tile_GDS_BLACK_BOXES)
-spgemm_tile_eco_GDS_BLOCKS      := spgemm_pe=$(BUILD)/spgemm_pe_eco/final.gds
-
-# No stage puts the ECO partition into the tile yet: the top's stages read
-# the frozen PE's views. Its hand-off stops here, naming what is missing.
-$(BUILD)/spgemm_tile_eco/8_drt.odb:
-	@echo "handoff: no routed tile with the ECO partition ($@)."
-	@echo "handoff: the tile's stages place the frozen PE (build/spgemm_pe/final); no stage yet integrates"
-	@echo "handoff: spgemm_pe_eco into the tile, so the tile-eco GDS, netlist, views and SPEF cannot be made."
-	@exit 1
-
-$(BUILD)/spgemm_tile_eco/final.gds: $(BUILD)/spgemm_pe_eco/final.gds
-
-.PHONY: final-tile-eco
-final-tile-eco: $(BUILD)/spgemm_tile_eco/final.def $(BUILD)/spgemm_tile_eco/final.v $(BUILD)/spgemm_tile_eco/final.gds
-
-$(eval $(call final_rules,spgemm_tile_eco))
+# The ECO designs are levels of the ECO's own rules, which also write the
+# partition's views.
 $(eval $(call view_constraint_rules,spgemm_tile_eco))
 $(eval $(call final_view_rules,spgemm_tile_eco))
 $(eval $(call flat_spef_rules,spgemm_pe_eco,$(ECO_LAYOUT)/8_drt.odb))
-$(eval $(call flat_spef_rules,spgemm_tile_eco,$(BUILD)/spgemm_tile_eco/8_drt.odb))
+$(eval $(call flat_spef_rules,spgemm_tile_eco,$(call routed_db,spgemm_tile_eco)))
 
 # ---- Files ----
 # $(call handoff_files,DESIGN)
