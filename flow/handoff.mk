@@ -24,7 +24,7 @@ spgemm_tile_eco_FINAL := final-tile-eco
 spgemm_pe_LIMITS       := signoff/spgemm_pe.toml
 spgemm_pe_eco_LIMITS   := signoff/spgemm_pe_eco.toml
 spgemm_tile_LIMITS     := signoff/spgemm_tile.toml
-spgemm_tile_eco_LIMITS := signoff/spgemm_tile.toml
+spgemm_tile_eco_LIMITS := signoff/spgemm_tile_eco.toml
 
 spgemm_pe_eco_MODE_SDC := $(spgemm_pe_MODE_SDC)
 
