@@ -94,3 +94,47 @@ spares used. No spare of the required master being left also stops the
 stage, as new cells are not placed by it.
 
 ``signoff/spgemm_pe_eco.toml`` judges the result against the frozen DEF.
+
+4 Tile with the ECO partition
+=============================
+
+The ECO changes no pin, outline, placement or clock tree of the PE, so the
+frozen top's routed layout stands in all four instances, and only the
+partition's timing views and GDS change. The targets below run in this
+order.
+
+================================  ======================================================
+Target                            Result
+================================  ======================================================
+``make eco-views``                the ECO's LEF, pin order and SS, TT and FF views in
+                                  ``build/spgemm_pe_eco/final/``, one corner a session
+``make fix-tile-eco``             the frozen top's routed database timed with the ECO's
+                                  SS and FF views and mended by the top's own repair
+                                  stage, in ``build/spgemm_tile_eco/9_fix.odb``
+``make final-tile-eco``           ``final.def``, ``final.v`` and ``final.gds`` of the
+                                  tile, with the ECO's GDS in the partition's cell
+``make flat-timing-tile-eco``     the tile timed flat at SS and FF in both modes, the
+                                  ECO's routed database under each instance, in
+                                  ``build/flat_tile_eco/``
+================================  ======================================================
+
+The views read the ECO's routed database as it stands, and the tile's
+stage reads the frozen top's routed database (``build/spgemm_tile/9_fix.odb``)
+and the ECO's GDS in the same way. Each is redone when the content of what
+it reads changes, and none of them starts a stage of the ECO or of the
+frozen top. This is needed because the ECO's stages follow the dates of
+the patched tree, which a new checkout renews, and the frozen top must
+not be built again from here. A missing input stops the target with the
+command that makes it.
+
+The repair stage is the top's own (``9_fix``): every standing cell is
+locked, hold is mended on the extracted routes with new cells beside their
+endpoints, and the nets at new cells are routed again. Note that it also
+pads a few endpoints that meet hold within the repair's own narrow band,
+so it adds cells even to a layout that it has already repaired.
+``reports/9_fix.changes.txt`` counts the cells added and resized and the
+nets routed again.
+
+``signoff/spgemm_tile_eco.toml`` judges the result against the frozen
+top's final DEF, with the ECO partition as the PE's macro and the top's
+locked limits.
