@@ -30,7 +30,7 @@ $(eval tile_kit_macro_lefs = $(value macro_lefs))
 macro_libs = $(call tile_kit_macro_libs,$(1)) $($(1)_BLOCK_LIBS)
 macro_lefs = $(call tile_kit_macro_lefs,$(1)) $($(1)_BLOCK_LEFS)
 
-$(BUILD)/spgemm_tile/1_synth.hash:     $(spgemm_tile_BLOCK_LIBS)
+$(BUILD)/spgemm_tile/1_synth.hash:     $(spgemm_tile_BLOCK_LEFS) $(spgemm_tile_BLOCK_LIBS)
 $(BUILD)/spgemm_tile/2_floorplan.hash: $(spgemm_tile_BLOCK_LEFS) $(spgemm_tile_BLOCK_LIBS)
 
 # ---- Floorplan check ----
