@@ -16,6 +16,24 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 set fix_hold_margin 5
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# The pins over their slew limit in the current corner, from the timer's
+# own report. A report that counts violations whose lines can't be read
+# stops the stage.
+proc tile::slew_violators {} {
+  set count [sta::max_slew_violation_count]
+  with_output_to_variable text { report_check_types -max_slew -violators -digits 2 }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != $count} {
+    flow::fault "slew repair: $count slew violations counted, [llength $pins] read from the report"
+  }
+  return $pins
+}
+
 # ---- Start ----
 set block [ord::get_db_block]
 set start {}
@@ -40,6 +58,39 @@ tile::read_for_corner $::env(FLOW_SDC) SS
 repair_timing -setup -sequence {buffer unbuffer}
 tile::read_for_corner $::env(FLOW_SDC) FF
 repair_timing -hold -hold_margin $fix_hold_margin
+
+# ---- Slew on the routes ----
+# A few long nets of the south band, whose drivers the setup repairs of the
+# tree stage chose on estimated wires, break the slew limit at SS once
+# routed (seven pins in run 39, up to 561.9 ps against 320 on 324 um). A
+# design repair of the whole routed top buffered 1,763 nets and lost
+# 137.5 ps of setup, so only the pins that miss get a buffer, halfway
+# along the straight line from their driver, which halves the wire that
+# each stage drives.
+set slew_repair_buffer BUFx4f_ASAP7_75t_R
+tile::read_for_corner $::env(FLOW_SDC) SS
+set slew_cell [get_lib_cells */$slew_repair_buffer]
+set slew_buffers 0
+foreach pin [tile::slew_violators] {
+  set load [$block findITerm $pin]
+  if {$load eq "NULL" || ![$load isInputSignal]} {
+    puts "fix: slew at $pin is left as it stands: it is no input pin of a cell"
+    continue
+  }
+  set driver [[$load getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    flow::fault "slew repair: no driving cell on the net of $pin"
+    continue
+  }
+  set unit [expr {double([$block getDefUnits])}]
+  set from [[$driver getInst] getBBox]
+  set to   [[$load getInst] getBBox]
+  set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4 / $unit}]
+  set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4 / $unit}]
+  insert_buffer -buffer_cell $slew_cell -load_pins [get_pins $pin] -location [list $x $y] \
+    -buffer_name slew_repair -net_name slew_repair
+  incr slew_buffers
+}
 tile::join_regions
 detailed_placement
 foreach inst $locked {
@@ -93,6 +144,7 @@ if {$opens} {
 set file [open $::flow::build/reports/9_fix.changes.txt w]
 puts $file [format "%-22s %s" cells_added   $added]
 puts $file [format "%-22s %s" cells_resized $resized]
+puts $file [format "%-22s %s" slew_buffers  $slew_buffers]
 puts $file [format "%-22s %s" nets_rerouted [dict size $rerouted]]
 close $file
 puts "fix: $added cells added, $resized resized, [dict size $rerouted] nets routed again"
