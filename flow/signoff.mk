@@ -7,8 +7,8 @@
 # step runs; the summary counts those that failed. A sign-off verdict of
 # OPEN (every failure on the pending list) lets its step pass, as the
 # command's exit status says; only SIGNOFF PASS is signed off.
-SIGNOFF_STEPS := signoff-pe signoff-pe-eco signoff-tile signoff-checks
-OWN_CHECKS    := check-targets flat-timing scan-sim-pe scan-sim-tile reset-sim-tile
+SIGNOFF_STEPS := signoff-pe signoff-pe-eco signoff-tile signoff-tile-eco signoff-checks
+OWN_CHECKS    := check-targets flat-timing flat-timing-tile-eco scan-sim-pe scan-sim-tile reset-sim-tile
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -31,10 +31,17 @@ signoff-pe: final-pe
 signoff-pe-eco: eco-synth eco-final
 	$(call signoff_full,spgemm_pe_eco)
 
-signoff-tile: final-tile
+# The top reads all three of the partition's views, which only the PE's own
+# final target writes.
+signoff-tile: final-pe final-tile
 	$(call signoff_full,spgemm_tile)
 
-signoff-checks: final-tile
+# The tile with the ECO partition in its four instances, on the frozen
+# top's routed layout (eco/README.rst, section 5).
+signoff-tile-eco: eco-views final-tile-eco
+	$(call signoff_full,spgemm_tile_eco)
+
+signoff-checks: final-tile final-tile-eco
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=$(spgemm_tile_ROUTED) \
