@@ -126,8 +126,8 @@ load_ff   = 6.0
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.588]           # core chains, half the period as at the PE boundary
-output_ns = [0.0, 0.588]
+input_ns  = [0.0, 0.100]           # core chains, idle in functional operation: a port buffer outside
+output_ns = [0.0, 0.100]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 6.0
 
