@@ -509,9 +509,11 @@ The RTL is frozen at commit 201c4a1 (the specification, section 10). The
 partition has been routed and taken through sign-off on it. The top has
 been routed on the 22 x 16 die and meets setup and hold at SS and FF by
 the flow's own extraction, and in both modes in the flat timing of the
-tile. Its whole sign-off on the layout of run 39 is running, and its
-verdict is not recorded in these notes. The state of each item is listed
-below, with the run that gave it.
+tile, with the frozen PE and with the ECO partition. Run 40 rebuilt both
+levels from the committed files and is run 39's layout with seven slew
+buffers added on the routes. Release 1.0 is tagged ``v1.0``, and its
+sign-off runs at each level are recorded in run 41. The state of each
+item is listed below, with the run that gave it.
 
 =============================  =================================================  ======
 Item                           State                                              Run
@@ -521,33 +523,35 @@ PE layout and sign-off         routed, SIGNOFF OPEN with 27 checks passed, setup
                                outline goal open (34,491 against 29,400 um2)
 PE netlists                    synthesized, placed and final netlists proved      33
                                equal to the RTL
-Top layout                     routed with no router marker after 32 rounds,      39
-                               the repair stage on the routes added 1,300 cells
-                               and routed 1,722 nets again, setup +42.6 ps at
-                               SS and hold +9.2 ps at FF, 117,335 cells
-Flat timing                    passes at SS and FF in both modes, setup +42.6 ps  39
-                               at SS and hold +9.2 ps at FF
-Own checks                     scan shift of the PE's 4 and the tile's 17         39
+Top layout                     routed with no router marker, the repair stage     40
+                               on the routes added 1,307 cells (seven of them
+                               slew buffers) and routed 1,736 nets again, setup
+                               +42.6 ps at SS and hold +9.2 ps at FF, 117,342
+                               cells
+Flat timing                    passes at SS and FF in both modes, setup +38.7 ps  40
+                               at SS and hold +9.2 ps at FF, for the frozen tile
+                               and for the ECO tile
+Own checks                     scan shift of the PE's 4 and the tile's 17         40
                                chains and the reset simulation pass, and the
                                placed cells (3.81 times the estimate), the
                                top's ``core_clk`` skew (74.5 ps against 60 ps)
                                and the top's VDD strap ends (8.58 um against
                                7.5 um) fail
-Top sign-off, 20 x 15 die      stopped once the odd row count was found, with     38
-                               lock, design, bench, coverage, gatesim,
-                               structure, equiv, crossings, placement and power
-                               passed, lvs and size failing only on stale
-                               pending rows and rtl open on its tool row
-Top sign-off, 22 x 16 die      running, verdict not recorded here                 39
 Throughput                     4.90 products per cycle against 5.6, open          29
-Zero-drop ECO                  metal only, 0 of 2,208 allowed cells changed, 18   36
+Zero-drop ECO, partition       metal only, 0 of 2,208 allowed cells changed, 18   36, 40
                                spare cells rewired, setup +127.6 ps and hold
                                +9.1 ps, whole sign-off SIGNOFF OPEN with 28
                                checks passed and only the outline goal open
+Zero-drop ECO, tile            the frozen top's routed layout with the ECO's      40
+                               views: 6 cells added by the top's repair stage,
+                               none resized, setup +38.7 ps at SS and hold
+                               +9.2 ps at FF
+Sign-off of release 1.0        the release runs of the PE, the ECO, the tile      41
+                               and the ECO tile
 =============================  =================================================  ======
 
 The items that stay open are listed below, as sign-off's pending list
-holds them for the two levels.
+holds them.
 
 ======================  ==================================================================
 Item                    State
@@ -558,59 +562,56 @@ Outline goals           the PE at 34,491 against 29,400 um2 and the tile at 230,
                         (the specification, section 7.1)
 Throughput              4.90 products per cycle against 5.6 after three attempts (runs
                         28 to 30)
-RTL check, tool row     208 registers of ``u_ahb_regs`` and ``u_cfg_sync`` paired with
+RTL check, tool row     292 registers of ``u_ahb_regs`` and ``u_cfg_sync`` paired with
                         the wrong bits by the check, which reads the RTL's base vectors
                         (``[39:12]``, in an unpacked array) from bit 0 where the netlist
-                        names them from bit 12 (runs 24, 34 and 38). The flow's
+                        names them from bit 12 (runs 39 and 40), and 28 inputs of one
+                        reorder buffer macro undecided behind them. The flow's
                         equivalence check proves the top's synthesized netlist equal to
                         its RTL, and sign-off's equiv check proves the final netlist
                         equal to that one.
-Electrical              7 pins over the slew limit of 320 ps at SS in the flow's report
-                        of run 39, worst ``remap47202/A1`` at 561.9 ps, all inputs of
-                        cells that the timing repairs added. A design repair on the
-                        routes buffered 1,763 nets and lost 137.5 ps of setup, so it
-                        is not part of the flow.
 Clocks                  sign-off's skew at the port registers read 59.8 ps against its
                         limit of 58.8 ps on the previous freeze (run 24), and the top's
-                        ``core_clk`` registers spread over 121.1 ps (run 38) and 74.5 ps
-                        (run 39) on the extracted routes in the own check, behind clock
-                        gates that the tree builder balances coarsely
+                        ``core_clk`` registers spread over 74.5 ps (runs 39 and 40) on
+                        the extracted routes in the own check, behind clock gates that
+                        the tree builder balances coarsely
 ======================  ==================================================================
 
 The ECO keeps the PE's outline, pins, pin order, placement and clock tree
 (run 36), and the placement, supply, clocks and budgets of these notes hold
-for it unchanged. The ECO in the top's four instances and the ECO tile's
-flat timing have not been run.
+for it unchanged.
 
 10 Hand-off views
 =================
 
 ``make handoff`` builds the views below under ``build/handoff``, for the
-frozen design and for the zero-drop ECO. None of them is committed. The
-last two columns name the database that each view comes from. The top's
-views have not been built from the routed top of run 39.
+frozen design and for the zero-drop ECO, and reads each back. None of them
+is committed. All four designs were built and read back in run 40; the
+last two columns name the database that each view comes from. The SPEF of
+each corner has the same content, since the kit has one set of
+extraction rules.
 
 ==============  ===============================  ============================  ============================
 View            Contents                         Frozen design                 Zero-drop ECO
 ==============  ===============================  ============================  ============================
 GDS             layout, the partition merged in  PE: routed PE of run 33.      PE: the ECO of run 36.
-                its four places, the SRAM        Top: not built                Top: not built
+                its four places, the SRAM        Top: routed top of run 40     Top: the ECO tile of run 40
                 macros as empty cells
-LEF             outline, signal pins, supply     PE: run 33. Top: not built    PE: not rebuilt (run 36),
-                pins (the PE's M5 straps, the                                  outline and pins held
-                top's M9 landings)                                             equal to the frozen PE's
-Liberty         timing view at SS, TT and FF,    PE: run 33. Top: not built    PE: not rebuilt (run 36)
+LEF             outline, signal pins, supply     PE: run 33. Top: run 40       PE: run 36, outline and pins
+                pins (the PE's M5 straps, the                                  equal to the frozen PE's.
+                top's M9 landings)                                             Top: run 40
+Liberty         timing view at SS, TT and FF,    PE: run 33. Top: run 40       PE: run 36. Top: run 40
                 with the built tree and
-                extracted wires
+                extracted wires, one corner a
+                session
 Netlist         routed netlist                   PE: run 33, proved equal to   PE: run 36, proved equal to
-                                                 the RTL. Top: not built       the patched RTL
-SPEF            extracted parasitics, for each   PE: run 33. Top: not built    PE: the ECO of run 36
+                                                 the RTL. Top: run 40          the patched RTL. Top: run 40
+SPEF            extracted parasitics, for each   PE: run 33. Top: run 40       PE: run 36. Top: run 40
                 corner
 SDC             ``func`` and ``shift`` modes of  committed constraints         unchanged
                 each level
 Port budgets    section 5, and the PE's budgets  committed constraints and     unchanged
                                                  sign-off configuration
-Pin order       every pin with its edge, layer   PE: run 33. Top: not built,   unchanged
-                and centre                       section 1.2 gives the routed
-                                                 top of run 39
+Pin order       every pin with its edge, layer   PE: run 33. Top: run 40       unchanged
+                and centre
 ==============  ===============================  ============================  ============================

@@ -63,4 +63,7 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 38   spgemm_tile  flat       +0.031  0       +0.009  --        --      --          38_tile_frozen_signoff.rst
 39   spgemm_tile  route      +0.043  0       +0.009  2,299     0       18,119      39_tile_even_die.rst
 39   spgemm_tile  flat       +0.043  0       +0.009  --        --      --          39_tile_even_die.rst
+40   spgemm_pe    route      +0.115  0       +0.009  --        0       13,549      40_tile_slew_and_eco_tile.rst
+40   spgemm_tile  route      +0.043  0       +0.009  2,299     0       --          40_tile_slew_and_eco_tile.rst
+40   spgemm_tile  flat       +0.039  0       +0.009  --        --      --          40_tile_slew_and_eco_tile.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
