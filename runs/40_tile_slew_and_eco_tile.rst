@@ -111,11 +111,14 @@ PE, the ECO, the tile and the ECO tile. The first try failed at each
 design's manifest, which refuses a tree with uncommitted files, and at
 the ECO tile's functional budgets, whose sign-off file still gave the
 core scan ports 588 ps where the frozen top's gives 100 (specification,
-section 9.2); that file now agrees (commit given in section 6).
+section 9.2); that file now agrees (commit 33f1499).
 
 6 Sign-off
 ==========
 
-The whole sign-off of the top ran with ``signoff run
-signoff/spgemm_tile.toml --out build/signoff/spgemm_tile -j 4 --record``
-on this layout; its result is in section 7.
+A whole sign-off of the top was started on this layout with ``-j 4`` and
+stopped after 40 minutes, once its design rule check was seen to need
+about two and a half hours at that count; lock, size, structure, design,
+bench, coverage, equiv, placement, gatesim and crossings had passed. The
+whole runs of this layout are the release runs of run 41. A partial run
+(``--only clocks,electrical,slack,rtl``) gave the results below.
