@@ -39,8 +39,39 @@ items), and the ECO's with run 36 (17 of 17): setup +127.5 ps, hold
 +9.1 ps, 56.9 mW, 0.23% drop, 0 DRC markers judged, 100% of lines and
 99.6% of branches, mutants 96.7% (100% in control).
 
-The results of the tile and the ECO tile follow in section 3 when their
-runs end.
+The tile's release run had ended these checks when this record was
+written, 3 h 45 min into the run; its routing check was still running, and
+levels, goals, faults and record had not been reported:
+
+==============================  ==========================================================
+Result                          Checks
+==============================  ==========================================================
+PASS                            lock, size, design, structure, bench, coverage, equiv,
+                                crossings, gatesim, grid, mutants, placement, lvs,
+                                power, drc (no judged marker in 468 of 2,337 windows), ir,
+                                macros, electrical, parasitics, slack (36 of 36), corners,
+                                exceptions, constrained, sdc
+FAIL, pending ``tool:`` row     rtl: 292 registers of the configuration vectors paired
+                                with the wrong bits, and 28 write data inputs of channel
+                                3's upper reorder buffer macro undecided behind them
+FAIL, stale pending row         clocks: 16 of 17 items passed, and the seventeenth is the
+                                pending row itself, under which nothing fails any more;
+                                the row is removed after the release (the own check's
+                                spread of 74.5 ps against its 60 ps target stands)
+==============================  ==========================================================
+
+The top's static drop passes for the first time (the limit 2.5%), as do
+electrical (the slew buffers of run 40) and DRC on the kit's deck.
+
+The ECO tile's release run was ended twice by the machine's memory limit:
+first beside the PE's and the tile's runs, then at 20.8 GB once the
+continuous integration run and the hand-off joined the tile's run. Its
+checks had passed up to then: lock, size, structure, bench, design, equiv,
+coverage, frozen (5 of 5: outline, pins, pin order, placement and clock
+tree held against the frozen top) and gatesim. A whole run takes about
+3 h 45 min here, which this session could not give it again; a partial run
+(``--only drc,lvs,slack,electrical,parasitics,corners,goals,levels,
+routing,ir,power,macros``) was started alone beside the tile's.
 
 3 Continuous integration and hand-off
 =====================================
