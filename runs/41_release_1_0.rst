@@ -39,29 +39,40 @@ items), and the ECO's with run 36 (17 of 17): setup +127.5 ps, hold
 +9.1 ps, 56.9 mW, 0.23% drop, 0 DRC markers judged, 100% of lines and
 99.6% of branches, mutants 96.7% (100% in control).
 
-The tile's release run had ended these checks when this record was
-written, 3 h 45 min into the run; its routing check was still running, and
-levels, goals, faults and record had not been reported:
+The tile's release run ended after 3 h 50 min: SIGNOFF FAIL with 25
+checks passed and rtl, clocks, levels, goals and record failed. Its
+figures: setup +55.6 ps, hold +9.3 ps, 87.7 mW, 18,231 um2 of cells,
+107,310 timed endpoints.
 
 ==============================  ==========================================================
 Result                          Checks
 ==============================  ==========================================================
 PASS                            lock, size, design, structure, bench, coverage, equiv,
-                                crossings, gatesim, grid, mutants, placement, lvs,
-                                power, drc (no judged marker in 468 of 2,337 windows), ir,
+                                crossings, gatesim, grid, mutants, placement, lvs, power,
+                                drc (no judged marker in 468 of 2,337 windows), ir,
                                 macros, electrical, parasitics, slack (36 of 36), corners,
-                                exceptions, constrained, sdc
+                                exceptions, constrained, sdc, routing (6 of 6)
 FAIL, pending ``tool:`` row     rtl: 292 registers of the configuration vectors paired
                                 with the wrong bits, and 28 write data inputs of channel
                                 3's upper reorder buffer macro undecided behind them
+FAIL, pending goals             goals: die_area_um2 230,687 against 183,501 and
+                                bench_products_per_cycle 4.9 against 5.6
 FAIL, stale pending row         clocks: 16 of 17 items passed, and the seventeenth is the
                                 pending row itself, under which nothing fails any more;
                                 the row is removed after the release (the own check's
                                 spread of 74.5 ps against its 60 ps target stands)
+FAIL, follows the PE's goal     levels: "spgemm_pe: no run of its own has judged this
+                                GDS"; the PE's run on the same GDS (the same SHA-256 in
+                                its report) ends FAIL on its outline goal, and a block's
+                                run must pass. A pending row now names it.
+ERROR, not recorded             record: ``runs/signoff.csv`` has no row for spgemm_tile,
+                                since no whole run of the top has been made with
+                                ``--record``. It stays open.
 ==============================  ==========================================================
 
 The top's static drop passes for the first time (the limit 2.5%), as do
-electrical (the slew buffers of run 40) and DRC on the kit's deck.
+electrical (the slew buffers of run 40), DRC on the kit's deck and the
+routing check.
 
 The ECO tile's release run was ended twice by the machine's memory limit:
 first beside the PE's and the tile's runs, then at 20.8 GB once the
