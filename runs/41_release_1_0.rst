@@ -80,9 +80,10 @@ continuous integration run and the hand-off joined the tile's run. Its
 checks had passed up to then: lock, size, structure, bench, design, equiv,
 coverage, frozen (5 of 5: outline, pins, pin order, placement and clock
 tree held against the frozen top) and gatesim. A whole run takes about
-3 h 45 min here, which this session could not give it again; a partial run
-(``--only drc,lvs,slack,electrical,parasitics,corners,goals,levels,
-routing,ir,power,macros``) was started alone beside the tile's.
+3 h 50 min here (the tile's), and it was not run a third time for this
+record. A partial run with ``--only drc,lvs,slack,electrical,goals,
+levels,ir,power`` and ``-j 14`` was started alone once the tile's run had
+ended; section 4 gives its result where it has one.
 
 3 Continuous integration and hand-off
 =====================================
