@@ -50,8 +50,12 @@ A design repair of the whole routed top had buffered 1,763 nets and lost
 now reads the pins that miss from the timer's report at SS and puts one
 BUFx4f halfway along the straight line from each driver to its pin, so
 that each stage drives half the wire; a report whose count and lines
-disagree stops the stage. It is the only change to the flow (commit
-0bf65a4), so only ``9_fix`` and the final files were made again:
+disagree stops the stage; on the routed database of this run, with the
+timer's violation count replaced by 3 against a report of none, the
+stage's reading gave ``FLOW FAULT: slew repair: 3 slew violations
+counted, 0 read from the report``, and the stage fails on any such fault
+when it ends. It is the only change to the flow (commit 0bf65a4), so only
+``9_fix`` and the final files were made again:
 
 ===========  ========  ========  ========  ========  =======  ===========
 Stage        SS setup  SS hold   FF setup  FF hold   Added    Slew misses
