@@ -32,18 +32,18 @@ works on trial routes: its report after ``6_cts`` lists nine pins, up to
 520.5 ps on ``remap47202/A1``. Each is the far end of a long net in the
 south band, driven from the other side of the crossbar:
 
-==========================  ==================  =========  =======  ========
-Pin                         Driver              Wire (um)  Slew     Slew
+==========================  ==================  =========  ========  ========
+Pin                         Driver              Wire (um)  Slew, ps  Slew
                                                            (run 39)  (run 40)
-==========================  ==================  =========  =======  ========
-``remap47202/A1``           INVx13              324.4      561.9    met
-``remap48853/B``            BUFx12f             338.9      432.1    met
-``load_slew23151/A``        BUFx2               137.1      395.3    met
-``rebuffer6381/A``          BUFx3               175.4      362.7    met
-``load_slew23128/A``        BUFx2               124.6      343.7    met
-``rebuffer16745/A``         BUFx3               139.1      337.8    met
-``rebuffer11369/A``         BUFx2               131.5      321.9    met
-==========================  ==================  =========  =======  ========
+==========================  ==================  =========  ========  ========
+``remap47202/A1``           INVx13              324.4      561.9     met
+``remap48853/B``            BUFx12f             338.9      432.1     met
+``load_slew23151/A``        BUFx2               137.1      395.3     met
+``rebuffer6381/A``          BUFx3               175.4      362.7     met
+``load_slew23128/A``        BUFx2               124.6      343.7     met
+``rebuffer16745/A``         BUFx3               139.1      337.8     met
+``rebuffer11369/A``         BUFx2               131.5      321.9     met
+==========================  ==================  =========  ========  ========
 
 A design repair of the whole routed top had buffered 1,763 nets and lost
 137.5 ps of setup (run 39). The repair stage on the routes (``9_fix``)
