@@ -93,3 +93,29 @@ all 8 steps in 831 s (the longest lane, the tile's function checks).
 ``make handoff`` at the release commit built and read back the views of
 all four designs (0 of 4 failed); each manifest names commit 75e32b2 and
 a clean tree.
+
+4 The ECO tile's partial run
+============================
+
+``signoff run signoff/spgemm_tile_eco.toml --only drc,lvs,slack,
+electrical,goals,levels,ir,power --out build/signoff/tile_eco_part2
+-j 14``, alone on the machine from 19:04, on the release commit's ECO
+tile. It is no sign-off (SIGNOFF PARTIAL at best). These checks had
+passed 70 minutes into it:
+
+===========  =========================================================
+Check        Result
+===========  =========================================================
+drc          PASS, 3 of 3 items (the kit's deck on 468 windows)
+electrical   PASS, 13 of 13 items
+slack        PASS, 36 of 36 items
+power        PASS, 4 of 4 items
+lvs          PASS, 7 of 7 items
+===========  =========================================================
+
+With the checks of the release run that ended before the memory limit
+(lock, size, structure, bench, design, equiv, coverage, frozen and
+gatesim), the ECO tile has passed every check that has been run on it;
+ir, goals and levels were still running, and crossings, grid, placement,
+mutants, macros, parasitics, corners, routing, rtl and the timing audits
+(clocks, sdc, constrained, exceptions) have not been run on it.
