@@ -100,8 +100,7 @@ a clean tree.
 ``signoff run signoff/spgemm_tile_eco.toml --only drc,lvs,slack,
 electrical,goals,levels,ir,power --out build/signoff/tile_eco_part2
 -j 14``, alone on the machine from 19:04, on the release commit's ECO
-tile. It is no sign-off (SIGNOFF PARTIAL at best). These checks had
-passed 70 minutes into it:
+tile. It is no sign-off. These checks had passed 70 minutes into it:
 
 ===========  =========================================================
 Check        Result
@@ -113,9 +112,31 @@ power        PASS, 4 of 4 items
 lvs          PASS, 7 of 7 items
 ===========  =========================================================
 
+The run then ended SIGNOFF FAIL with ir failed and goals unjudged (the
+``--only`` list left out the checks that measure the goals' figures):
+
+::
+
+  FAIL  ir  0 of 2 items passed
+        fail drop/VDD: 6.7681 % (at most 2.5), 47.4 mV at u_pe3 (498.42, 258.391)
+        fail drop/VSS: 5.5476 % (at most 2.5), 38.8 mV at u_pe3 (498.228, 258.38)
+  figures: power_mw=315.36 period_ns=1.176 setup_slack_ns=0.05559 hold_slack_ns=0.009273
+
+The ECO tile's configuration takes each PE's power from the ECO's own run
+(56.9 mW an instance), and its total is 315.4 mW. The tile's release run
+counted no power inside the PEs (its note: "the power of
+fakeregfile_128x64, spgemm_pe is only what Liberty and power.macro_mw
+state"), 87.7 mW in all, and its drop passed on that. The same layout and
+grid with the PEs' power thus drops 6.77% on VDD and 5.55% on VSS at the
+upper right of PE3, against the top's 2.5%: a real failure of the top's
+grid where it feeds the partitions, which the tile's pass hid. The tile's
+configuration now takes the PE's power from the PE's own run as well,
+and both top levels list ``ir`` as pending with these figures; the cause
+in the grid is not yet found.
+
 With the checks of the release run that ended before the memory limit
 (lock, size, structure, bench, design, equiv, coverage, frozen and
-gatesim), the ECO tile has passed every check that has been run on it;
-ir, goals and levels were still running, and crossings, grid, placement,
-mutants, macros, parasitics, corners, routing, rtl and the timing audits
-(clocks, sdc, constrained, exceptions) have not been run on it.
+gatesim), the ECO tile has passed every check run on it except ir.
+Crossings, grid, placement, mutants, macros, parasitics, corners, routing,
+rtl and the timing audits (clocks, sdc, constrained, exceptions) have not
+been run on it.

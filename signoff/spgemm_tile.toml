@@ -19,11 +19,15 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
+# The partition's own whole run gives each instance its power, so that the
+# top's power and static drop count the PEs: without it the drop of run 41
+# counted no power inside them.
 [[macro]]
-name = "spgemm_pe"
-lef  = "build/spgemm_pe/spgemm_pe.lef"
-gds  = "build/spgemm_pe/final.gds"
-lib  = { slow = "build/spgemm_pe/final/spgemm_pe_SS.lib", typical = "build/spgemm_pe/final/spgemm_pe_TT.lib", fast = "build/spgemm_pe/final/spgemm_pe_FF.lib" }
+name   = "spgemm_pe"
+lef    = "build/spgemm_pe/spgemm_pe.lef"
+gds    = "build/spgemm_pe/final.gds"
+lib    = { slow = "build/spgemm_pe/final/spgemm_pe_SS.lib", typical = "build/spgemm_pe/final/spgemm_pe_TT.lib", fast = "build/spgemm_pe/final/spgemm_pe_FF.lib" }
+report = "build/signoff/spgemm_pe/report.json"
 
 # ---- Structure ----
 # Interface specification, section 1.2: beats are 16-byte aligned, read
