@@ -148,8 +148,17 @@ Top, committed grid       2.5%          1.95% VDD, 1.89% VSS   31    the flow's 
 Top, heavier grid         2.5%          1.79% VDD, 1.74% VSS   31    sign-off, previous freeze, with
                                                                      wider M5 straps and taller stacks
                                                                      that were not kept
-Top, frozen RTL           2.5%          not recorded           39    sign-off running
+Top, frozen RTL           2.5%          passes                 41    sign-off, release run, with no
+                                                                     power counted inside the PEs
+Top, ECO partition        2.5%          6.77% VDD, 5.55% VSS   41    sign-off, each PE at its own
+                                                                     run's 56.9 mW; at PE3, fails
 ========================  ============  =====================  ====  ==================================
+
+The top's drop with the partitions' own power fails: the ECO tile, whose
+configuration gives each PE the power of its own run, drops 6.77% on VDD
+and 5.55% on VSS at the upper right of PE3 (run 41), and the frozen top
+has the same grid. Until the grid that feeds the partitions is
+strengthened, the chip's grid must not count on the top's 2.5% share.
 
 The same check found the top's VDD straps ending up to 8.58 um beyond
 their last via stack, against a limit of 7.5 um, and its VDD figure is the
