@@ -579,11 +579,12 @@ RTL check, tool row     292 registers of ``u_ahb_regs`` and ``u_cfg_sync`` paire
                         equivalence check proves the top's synthesized netlist equal to
                         its RTL, and sign-off's equiv check proves the final netlist
                         equal to that one.
-Clocks                  sign-off's skew at the port registers read 59.8 ps against its
-                        limit of 58.8 ps on the previous freeze (run 24), and the top's
-                        ``core_clk`` registers spread over 74.5 ps (runs 39 and 40) on
-                        the extracted routes in the own check, behind clock gates that
-                        the tree builder balances coarsely
+Clocks                  sign-off's clocks check passes (run 41); the own check's spread
+                        of the top's ``core_clk`` registers is 74.5 ps against its 60 ps
+                        target (runs 39 and 40), behind clock gates that the tree
+                        builder balances coarsely
+Static drop             6.77% on VDD and 5.55% on VSS at PE3 against the top's 2.5%,
+                        with each PE counted at its own run's power (run 41)
 ======================  ==================================================================
 
 The ECO keeps the PE's outline, pins, pin order, placement and clock tree
