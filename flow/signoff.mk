@@ -8,7 +8,8 @@
 # OPEN (every failure on the pending list) lets its step pass, as the
 # command's exit status says; only SIGNOFF PASS is signed off.
 SIGNOFF_STEPS := signoff-pe signoff-pe-eco signoff-tile signoff-tile-eco signoff-checks
-OWN_CHECKS    := check-targets flat-timing flat-timing-tile-eco scan-sim-pe scan-sim-tile reset-sim-tile
+OWN_CHECKS    := check-targets flat-timing flat-timing-tile-eco scan-sim-pe scan-sim-tile reset-sim-tile \
+                 check-partition-ir check-partition-ir-eco
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 

@@ -12,7 +12,8 @@ CHECK_OUT     ?= $(BUILD)/checks
 
 TARGET_CHECKS := check-slvt-pe check-slvt-tile check-utilization-pe check-cells \
                  check-clock-pe check-clock-tile check-strap-ir
-.PHONY: check-targets check-targets-faults $(TARGET_CHECKS)
+.PHONY: check-targets check-targets-faults $(TARGET_CHECKS) check-partition-ir check-partition-ir-eco \
+        check-partition-ir-fault
 
 # Every check runs, and the summary counts the misses.
 check-targets:
@@ -58,6 +59,36 @@ check-clock-tile:
 check-strap-ir:
 	@$(call target_check,spgemm_tile,check_strap_ir,$(TILE_CHECK_DB),strap_ir)
 
+# ---- Drop with the partitions' current ----
+# Sign-off's drop analysis puts each partition's power at the middle of its
+# full-height supply pins, so the top's own check spreads it along them
+# (the flow's README, section 14). It reads the cell power that sign-off's
+# power check wrote for the same routed layout, so it runs after that.
+PARTITION_IR_DB      ?= $(BUILD)/spgemm_tile/$(spgemm_tile_ROUTED).odb
+PARTITION_IR_ECO_DB  ?= $(BUILD)/spgemm_tile_eco/9_fix.odb
+PARTITION_IR_POWER   ?= $(BUILD)/signoff/spgemm_tile/power/instances.tsv
+PARTITION_IR_ECO_POWER ?= $(BUILD)/signoff/spgemm_tile_eco/power/instances.tsv
+
+check-partition-ir:
+	@$(call target_check,spgemm_tile,check_partition_ir,$(PARTITION_IR_DB),partition_ir,\
+	  CHECK_POWER='$(PARTITION_IR_POWER)' CHECK_PARTITION_REPORT='$(BUILD)/signoff/spgemm_pe/report.json' \
+	  CHECK_CUT_LEF='$(CHECK_OUT)/spgemm_tile/partition_cut.lef')
+
+check-partition-ir-eco:
+	@$(call target_check,spgemm_tile,check_partition_ir,$(PARTITION_IR_ECO_DB),partition_ir_eco,\
+	  CHECK_POWER='$(PARTITION_IR_ECO_POWER)' CHECK_PARTITION_REPORT='$(BUILD)/signoff/spgemm_pe_eco/report.json' \
+	  CHECK_CUT_LEF='$(CHECK_OUT)/spgemm_tile/partition_cut_eco.lef')
+
+# The bad copy is the routed top without the VDD stacks over the middle
+# half of each partition, which the strap check's fault also uses.
+check-partition-ir-fault:
+	@rm -rf $(CHECK_FAULTS)/partition_ir
+	@mkdir -p $(CHECK_FAULTS)/partition_ir
+	@missed=0; \
+	$(call fault_copy,remove_strap_vias,$(PARTITION_IR_DB),partition_ir/tile_vias,FAULT_LEVEL_DIR='flow/spgemm_tile'); \
+	$(call target_fault,check-partition-ir,PARTITION_IR_DB=$(CHECK_FAULTS)/partition_ir/tile_vias.odb,spgemm_tile/partition_ir.log,^FAIL partition_ir VDD +[0-9.]+ %); \
+	[ $$missed -eq 0 ]
+
 # ---- Faults ----
 # Each check runs once more on a bad copy and must fail on it with its own
 # result line: a PE with about 60% SLVT cells and a top likewise, a PE with
@@ -78,17 +109,17 @@ check-targets-faults:
 	@mkdir -p $(CHECK_FAULTS)
 	@missed=0; \
 	$(call fault_copy,swap_to_slvt,$(FAULT_PE_DB),pe_slvt,FAULT_LEF='$(SLVT_LEF)'); \
-	$(call fault_check,check-slvt-pe,PE_CHECK_DB=$(CHECK_FAULTS)/pe_slvt.odb,spgemm_pe/slvt.log,^FAIL slvt_share +[0-9.]+ % SLVT); \
+	$(call target_fault,check-slvt-pe,PE_CHECK_DB=$(CHECK_FAULTS)/pe_slvt.odb,spgemm_pe/slvt.log,^FAIL slvt_share +[0-9.]+ % SLVT); \
 	$(call fault_copy,swap_to_slvt,$(FAULT_TILE_DB),tile_slvt,FAULT_LEF='$(SLVT_LEF)'); \
-	$(call fault_check,check-slvt-tile,TILE_CHECK_DB=$(CHECK_FAULTS)/tile_slvt.odb,spgemm_tile/slvt.log,^FAIL slvt_share +[0-9.]+ % SLVT); \
+	$(call target_fault,check-slvt-tile,TILE_CHECK_DB=$(CHECK_FAULTS)/tile_slvt.odb,spgemm_tile/slvt.log,^FAIL slvt_share +[0-9.]+ % SLVT); \
 	$(call fault_copy,remove_cells,$(FAULT_PE_DB),pe_half); \
-	$(call fault_check,check-utilization-pe,PE_CHECK_DB=$(CHECK_FAULTS)/pe_half.odb,spgemm_pe/utilization.log,^FAIL utilization +[0-9.]+ % of); \
+	$(call target_fault,check-utilization-pe,PE_CHECK_DB=$(CHECK_FAULTS)/pe_half.odb,spgemm_pe/utilization.log,^FAIL utilization +[0-9.]+ % of); \
 	$(call fault_copy,add_buffers,$(FAULT_PE_DB),pe_buffers); \
-	$(call fault_check,check-cells,PE_CHECK_DB=$(CHECK_FAULTS)/pe_buffers.odb TILE_CHECK_DB=$(FAULT_TILE_DB),spgemm_tile/cell_count.log,^FAIL placed_cells +[0-9]+ = [0-9]+ x); \
-	$(call fault_check,check-clock-pe,PE_CHECK_DB=$(CLOCK_FAULT_PE_DB),spgemm_pe/clock_tree.log,^FAIL clock_tree [^ ]+ +no clock tree); \
-	$(call fault_check,check-clock-tile,TILE_CHECK_DB=$(CLOCK_FAULT_TILE_DB),spgemm_tile/clock_tree.log,^FAIL clock_tree [^ ]+ +no clock tree); \
+	$(call target_fault,check-cells,PE_CHECK_DB=$(CHECK_FAULTS)/pe_buffers.odb TILE_CHECK_DB=$(FAULT_TILE_DB),spgemm_tile/cell_count.log,^FAIL placed_cells +[0-9]+ = [0-9]+ x); \
+	$(call target_fault,check-clock-pe,PE_CHECK_DB=$(CLOCK_FAULT_PE_DB),spgemm_pe/clock_tree.log,^FAIL clock_tree [^ ]+ +no clock tree); \
+	$(call target_fault,check-clock-tile,TILE_CHECK_DB=$(CLOCK_FAULT_TILE_DB),spgemm_tile/clock_tree.log,^FAIL clock_tree [^ ]+ +no clock tree); \
 	$(call fault_copy,remove_strap_vias,$(FAULT_TILE_DB),tile_vias,FAULT_LEVEL_DIR='flow/spgemm_tile'); \
-	$(call fault_check,check-strap-ir,TILE_CHECK_DB=$(CHECK_FAULTS)/tile_vias.odb,spgemm_tile/strap_ir.log,^FAIL strap_ir +[0-9.]+ %); \
+	$(call target_fault,check-strap-ir,TILE_CHECK_DB=$(CHECK_FAULTS)/tile_vias.odb,spgemm_tile/strap_ir.log,^FAIL strap_ir +[0-9.]+ %); \
 	echo "check faults: $$missed of $(words $(TARGET_CHECKS)) checks missed their fault"; \
 	[ $$missed -eq 0 ]
 
@@ -102,8 +133,8 @@ fault_copy = echo 'fault copy: $(3) from $(2)'; \
   else grep -E '^FAULT |^\[ERROR|^Error' $(CHECK_FAULTS)/$(3).log || echo 'fault copy: no $(3), see $(CHECK_FAULTS)/$(3).log'; \
        rm -f $(CHECK_FAULTS)/$(3).odb; fi
 
-# $(call fault_check,CHECK,DATABASES,LOG,FAILING LINE)
-fault_check = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) CHECK_OUT=$(CHECK_FAULTS) $(2); \
+# $(call target_fault,CHECK,DATABASES,LOG,FAILING LINE)
+target_fault = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) CHECK_OUT=$(CHECK_FAULTS) $(2); \
   then echo 'fault missed: $(1) passed on its bad copy'; missed=$$((missed + 1)); \
   elif line=$$(grep -m1 -E '$(4)' $(CHECK_FAULTS)/$(3)); \
   then echo "fault caught: $(1): $$line"; \
