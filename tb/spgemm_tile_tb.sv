@@ -1530,6 +1530,19 @@ module spgemm_tile_tb;
     for (int c = 0; c < 4; c++)
       memory_set_write_stall(c, 85);
     run_job(20000);
+
+    // Two empty rows a channel, both in one A table beat at a fixed latency, so that each lane gets one and it
+    // passes the merge tree and combine levels alone, with no other entry to keep the merge clock running
+    generated_rows   = 8;
+    generated_b_rows = 0;
+    clear_generated();
+    for (int unsigned r = 0; r < generated_rows; r++) begin
+      a_start.push_back(0);
+      a_length.push_back(0);
+    end
+    layout_generated();
+    memory_configure_all(64, 64, 1'b0, 1'b1, 0, 27);
+    run_job(5000);
   endtask
 
   task automatic test_special();
