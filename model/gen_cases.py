@@ -359,6 +359,82 @@ def special_case():
     return case
 
 
+def exponent_of(value):
+    return (value >> 23) & 0xFF
+
+
+def cancel_depth(x, y):
+    """Bits that cancel in x + y, the larger operand's exponent less the sum's, or 0 for a zero sum."""
+    total = model.fp32_add(x, y)
+    if not total & 0x7FFFFFFF:
+        return 0
+    return max(exponent_of(x), exponent_of(y)) - exponent_of(total)
+
+
+def power_of_two(exponent):
+    return (127 + exponent) << 7
+
+
+def cancel_case():
+    rng = random.Random(11)
+    case = Case("cancel", "Sums that cancel 2 to 23 leading bits at each combine level")
+
+    # First level: products of runs 0 and 1, whose 16-bit significands cancel 15 bits at most.
+    # The A values are drawn until B values give every depth from 2 to 15.
+    while True:
+        a_pair = (0x3F80 | rng.getrandbits(7), 0xBF80 | rng.getrandbits(7))
+        first_level = {}
+        for b_even in range(0x3F00, 0x3F80):
+            for b_odd in range(0x3F00, 0x4000):
+                depth = cancel_depth(model.bf16_product(a_pair[0], b_even), model.bf16_product(a_pair[1], b_odd))
+                if depth >= 2 and depth not in first_level:
+                    first_level[depth] = (b_even, b_odd)
+        if all(depth in first_level for depth in range(2, 16)):
+            break
+
+    # The second level adds 1 + 2^-d and -1 from runs 5 to 7, and the third adds
+    # (1 + 2^-(d+1)) + (2^-(d+2) + 2^-(d+2)) and -1 from runs 2 to 6.
+    later_level = {2: (range(2, 24), (5, 6, 7)), 3: (range(2, 23), (2, 3, 4, 5, 6))}
+
+    def later_values(level, depth):
+        if level == 2:
+            return [ONE, power_of_two(-depth), NEG_ONE]
+        return [ONE, power_of_two(-depth - 1), power_of_two(-depth - 2), power_of_two(-depth - 2), NEG_ONE]
+
+    for level, (depths, _) in later_level.items():
+        for depth in depths:
+            products = [model.bf16_product(ONE, value) for value in later_values(level, depth)]
+            if cancel_depth(model.tree_sum(products[:-1]), products[-1]) != depth:
+                raise AssertionError(f"level {level}: depth {depth} not reached")
+
+    def row(channels):
+        elements = [[] for _ in range(8)]
+        column = 0
+        for depth in range(2, 16):
+            sign = 0x8000 * rng.getrandbits(1)
+            for run, value in enumerate(first_level[depth]):
+                elements[run].append((column, value ^ sign))
+            column += 1
+        for level, (depths, runs) in later_level.items():
+            for depth in depths:
+                sign = 0x8000 * rng.getrandbits(1)
+                for run, value in zip(runs, later_values(level, depth)):
+                    elements[run].append((column, value ^ sign))
+                column += 1
+        a_values = list(a_pair) + [ONE] * 6
+        add_runs(case, list(zip(channels, a_values, elements)),
+                 "8 runs, sums cancelling 2 to 15 bits at the first level, 2 to 23 at the second "
+                 "and 2 to 22 at the third")
+
+    # six rows in every PE, so that both lanes of each take some
+    for _ in range(6 * model.CHANNELS):
+        row([rng.randrange(model.CHANNELS) for _ in range(8)])
+    case.remarks.append("Every sum of a column is exact, and the last one cancels every bit of its "
+                        "operands above 2^-d of the larger. No sum is zero, so the result is the same "
+                        "with the zero drop of the ECO.")
+    return case
+
+
 def fill_case():
     rng = random.Random(6)
     case = Case("fill", "Rows 0 to 15 with 8 B rows of 100 elements each")
@@ -966,8 +1042,8 @@ def write_case(case):
 # ---- Main ----
 
 def main():
-    cases = [workload_case(), order_case(), long_case(), empty_case(), special_case(), fill_case(),
-             small_case("small", 7, 0x01000), small_case("small2", 8, 0x40000),
+    cases = [workload_case(), order_case(), long_case(), empty_case(), special_case(), cancel_case(),
+             fill_case(), small_case("small", 7, 0x01000), small_case("small2", 8, 0x40000),
              stall_case(), ids_case(), lane_full_case(), wrap_case(), late_case(),
              pressure_case(), eco_twin(empty_case()), eco_twin(special_case()), eco_twin(stall_case()),
              eco_cancel_case(), eco_two_pass_case(), eco_workload_case()]

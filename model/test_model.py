@@ -24,8 +24,8 @@ BF16_TWO_24 = 0x4B80
 NAN         = 0x7FC00000
 INFINITY    = 0x7F800000
 CASES_DIR   = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-TILE_CASES  = ("workload", "order", "long", "empty", "special", "fill", "small", "small2", "stall", "ids",
-               "lane_full", "wrap", "late", "pressure")
+TILE_CASES  = ("workload", "order", "long", "empty", "special", "cancel", "fill", "small", "small2", "stall",
+               "ids", "lane_full", "wrap", "late", "pressure")
 ECO_CASES   = ("eco_empty", "eco_special", "eco_stall", "eco_cancel", "eco_two_pass", "eco_workload")
 
 
