@@ -1446,6 +1446,11 @@ module spgemm_tile_tb;
     run_job(20000);
     memory_configure_all(64, 128, 1'b1, 1'b1, 0, 3);
     run_job(20000);
+
+    // Sums that cancel 2 to 23 leading bits at each combine level
+    load_case("cancel");
+    memory_configure_all(64, 128, 1'b0, 1'b1, 0, 28);
+    run_job(20000);
   endtask
 
   task automatic test_long();
