@@ -551,6 +551,21 @@ module spgemm_tile_tb;
            g_memory[2].u_memory.ar_count + g_memory[3].u_memory.ar_count;
   endfunction
 
+  longint unsigned last_w_cycle [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk)
+    for (int c = 0; c < 4; c++)
+      if (wvalid[c] && wready[c])
+        last_w_cycle[c] <= core_cycle;
+
+  // every channel took a W beat in the last two cycles
+  function automatic bit w_streaming();
+    for (int c = 0; c < 4; c++)
+      if (last_w_cycle[c] + 2 < core_cycle)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic int unsigned total_w_beats();
     return g_memory[0].u_memory.w_beats + g_memory[1].u_memory.w_beats +
            g_memory[2].u_memory.w_beats + g_memory[3].u_memory.w_beats;
@@ -1689,6 +1704,41 @@ module spgemm_tile_tb;
         fail($sformatf("%0d reads issued after a one-cycle rst_n pulse %0d cycles after START",
                        total_ar_count() - reads_before, offsets[i]));
     end
+
+    // One-cycle rst_n pulses while every channel takes W beats. A W beat that c_write sends in the cycle before
+    // the PE's own reset must not reach a W slot, where it would shift the bursts of the next job.
+    load_case("fill");
+    program_job();
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      int unsigned writes_before;
+      int unsigned beats_before;
+      memory_configure_all(64, 128, 1'b0, 1'b1, 0, 70 + pulse);
+      poison_results();
+      start_job(1'b1);
+      deadline = core_cycle + 20000;
+      while (!w_streaming() && core_cycle < deadline)
+        @(posedge clk);
+      if (!w_streaming())
+        fail("W beats never taken on all four channels at once");
+      clk_wait(pulse);
+      core_reset_pulse(1);
+      reads_before  = total_ar_count();
+      writes_before = total_aw_count();
+      beats_before  = total_w_beats();
+      hclk_wait(20);
+      wait_core_reset_seen(1'b0, 40);
+      clk_wait(400);
+      ahb_read(STATUS, status);
+      if (status != 0)
+        fail($sformatf("STATUS 0x%08h after a one-cycle rst_n pulse among W beats, expected 0", status));
+      if (total_ar_count() != reads_before || total_aw_count() != writes_before || total_w_beats() != beats_before)
+        fail($sformatf("%0d reads, %0d writes and %0d W beats after a one-cycle rst_n pulse among W beats",
+                       total_ar_count() - reads_before, total_aw_count() - writes_before,
+                       total_w_beats() - beats_before));
+    end
+    load_case("small2");
+    memory_configure_all(64, 128, 1'b0, 1'b1, 10, 72);
+    run_job(20000);
 
     // Both resets together in mid-job
     poison_results();
