@@ -148,28 +148,38 @@ Top, committed grid       2.5%          1.95% VDD, 1.89% VSS   31    the flow's 
 Top, heavier grid         2.5%          1.79% VDD, 1.74% VSS   31    sign-off, previous freeze, with
                                                                      wider M5 straps and taller stacks
                                                                      that were not kept
-Top, frozen RTL           2.5%          passes                 41    sign-off, release run, with no
+Top, frozen RTL           2.5%          1.97% VDD, 1.88% VSS   41    sign-off, release run, with no
                                                                      power counted inside the PEs
 Top, ECO partition        2.5%          6.77% VDD, 5.55% VSS   41    sign-off, each PE at its own
-                                                                     run's 56.9 mW; at PE3, fails
+                                                                     run's 56.9 mW, sunk at the middle
+                                                                     of each of its supply straps
+Top, at the PEs' pins     2.5%          1.02% VDD, 0.88% VSS   42    own check, frozen and ECO tile,
+                                                                     each PE's current along its
+                                                                     straps, its own 0.23% included
+Top, die's worst pin      2.5%          2.84% VDD, 2.43% VSS   42    the own check's solver, at
+                                                                     channel 3's reorder buffer macros
 ========================  ============  =====================  ====  ==================================
 
-The top's drop with the partitions' own power fails: the ECO tile, whose
-configuration gives each PE the power of its own run, drops 6.77% on VDD
-and 5.55% on VSS at the upper right of PE3 (run 41), and the frozen top
-has the same grid. Until the grid that feeds the partitions is
-strengthened, the chip's grid must not count on the top's 2.5% share.
+Sign-off's drop analysis sinks a partition's power at the middle of each
+of its supply pins, and the PE's pins are M5 straps 0.12 um wide over its
+whole height. Each strap's current then runs about 6 um along M5 to one
+point, and every PE's middle reads 6.77% on VDD (run 41). The PE's rows
+draw their current along the whole strap, through a stack of the top's
+grid every 12.8 um, and with the current so drawn the top's grid drops
+1.02% on VDD and 0.88% on VSS at the PEs' pins, the PE's own drop included
+(run 42). The item stays open in sign-off. At the reorder buffer macros
+the own check's solver reads up to 2.84% where sign-off's reads 1.97%, so
+the chip's grid should not count on more than the top's 2.5% share there.
+The top's whole power with the PEs counted is 315.4 mW at TT on the
+workload (run 41).
 
-The same check found the top's VDD straps ending up to 8.58 um beyond
+The M5 span check found the top's VDD straps ending up to 8.58 um beyond
 their last via stack, against a limit of 7.5 um, and its VDD figure is the
 drop that it estimates at such an end (run 39). Sign-off gave 56.9 mW for
-the PE (run 33) and 89.5 mW for the top on the workload of the previous
-freeze (run 24). The records do not split the top's figure by level.
-Sign-off's power check passed on the frozen top of the 20 x 15 die (run 38),
-and its record gives no figure, so no power figure of the frozen top is
-recorded. The drop and power figures rest on the estimated power of the
-SRAM macros at full activity, 3 mW for each ``fakeram_256x64`` and 2 mW for
-each ``fakeregfile_128x64``.
+the PE (run 33) and 87.7 mW for the top's own cells and macros on the
+frozen design (run 41). The drop and power figures rest on the estimated
+power of the SRAM macros at full activity, 3 mW for each
+``fakeram_256x64`` and 2 mW for each ``fakeregfile_128x64``.
 
 3 Clocks
 ========
@@ -583,8 +593,11 @@ Clocks                  sign-off's clocks check passes (run 41); the own check's
                         of the top's ``core_clk`` registers is 74.5 ps against its 60 ps
                         target (runs 39 and 40), behind clock gates that the tree
                         builder balances coarsely
-Static drop             6.77% on VDD and 5.55% on VSS at PE3 against the top's 2.5%,
-                        with each PE counted at its own run's power (run 41)
+Static drop, tool row   6.77% on VDD and 5.55% on VSS at the middle of each PE against
+                        the top's 2.5% (run 41), since sign-off sinks each PE's power at
+                        the middle of its full-height supply straps; with the current
+                        along the straps the own check reads 1.02% and 0.88% at the
+                        PEs' pins (run 42)
 ======================  ==================================================================
 
 The ECO keeps the PE's outline, pins, pin order, placement and clock tree
