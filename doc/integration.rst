@@ -168,8 +168,9 @@ draw their current along the whole strap, through a stack of the top's
 grid every 12.8 um, and with the current so drawn the top's grid drops
 1.02% on VDD and 0.88% on VSS at the PEs' pins, the PE's own drop included
 (run 42). The item stays open in sign-off. At the reorder buffer macros
-the own check's solver reads up to 2.84% where sign-off's reads 1.97%, so
-the chip's grid should not count on more than the top's 2.5% share there.
+the own check's solver reads up to 2.84% (3.03% with sign-off's M8 and M9
+resistances) where sign-off's reads 1.97%, so the chip's grid should not
+count on more than the top's 2.5% share there.
 The top's whole power with the PEs counted is 315.4 mW at TT on the
 workload (run 41).
 

@@ -82,6 +82,12 @@ sign-off's. The check judges the partitions' pins only and prints the
 die's worst, which sign-off judges; the difference at the macros is
 listed as a weakness of the own check.
 
+The check takes each layer's resistance from the database, where the flow
+gives M8 and M9 the extraction rules' 0.336 and 0.356 ohm a square;
+sign-off's analysis uses 0.401 for both. With 0.401 set on both layers by
+hand, the same solve reads 1.08% on VDD and 0.93% on VSS at the
+partitions' pins, and 3.03% and 2.60% at the reorder buffer macros.
+
 ``make check-partition-ir-fault`` runs the check on the routed top with
 the 1,920 VDD stacks over the middle half of each partition removed. It
 fails there, as it must:
