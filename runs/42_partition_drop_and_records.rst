@@ -144,7 +144,12 @@ ECO tile's run, which records the figures of those checks. All six passed
 figures were written to ``runs/signoff.csv``; the routed wire length and
 the timed endpoints come from checks that it left out.
 
-A whole run of the tile with ``--record -j 12`` was started alone after
-the ECO tile's had ended. It had passed lock, size, structure, bench,
-design, equiv, coverage, gatesim, placement, mutants and grid, with rtl
-open on its ``tool:`` row as before, when this record was written.
+A whole run of the tile with ``--record -j 12`` was then made alone, from
+00:00, after the ECO tile's had ended. It took 2 h 42 min and ended
+SIGNOFF OPEN with 25 checks passed (the ECO tile's set but frozen, which
+the tile's configuration does not use), rtl and ir open on their
+``tool:`` rows, levels on the PE's outline goal and goals on throughput
+and outline. Its 16 figures renewed the tile's row in
+``runs/signoff.csv``: setup +55.6 ps, hold +9.3 ps, 315.3 mW, 18,231 um2
+of cells, 107,308 timed endpoints, 2.116 m of signal wire. Both top
+levels are thus OPEN, not signed off: every failure is a pending row.

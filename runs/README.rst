@@ -68,5 +68,6 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 40   spgemm_tile  flat       +0.039  0       +0.009  --        --      --          40_tile_slew_and_eco_tile.rst
 41   spgemm_pe    sign-off   +0.127  0       +0.009  --        0       13,549      41_release_1_0.rst
 41   spgemm_tile  sign-off   +0.056  0       +0.009  --        --      18,231      41_release_1_0.rst
+42   spgemm_tile  sign-off   +0.056  0       +0.009  --        --      18,231      42_partition_drop_and_records.rst
 42   tile_eco     sign-off   +0.056  0       +0.009  --        --      18,232      42_partition_drop_and_records.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================

@@ -42,6 +42,8 @@ spgemm_tile,period_ns,1.176
 spgemm_tile,power_mw,315.339
 spgemm_tile,setup_slack_ns,0.05559
 spgemm_tile,synth_cells,69510
+spgemm_tile,timed_endpoints,107308
+spgemm_tile,wire_length_um,2.1155e+06
 spgemm_tile_eco,bench_cycles,6689
 spgemm_tile_eco,bench_products_per_cycle,4.9
 spgemm_tile_eco,cell_area_um2,18231.8
