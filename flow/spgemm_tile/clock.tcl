@@ -24,13 +24,21 @@ set clock_root_buffer       BUFx24_ASAP7_75t_L
 set clock_tree_buffer       BUFx16f_ASAP7_75t_L
 
 # ---- Partition clock ----
-# Mean insertion delay of the routed partition, which the clock report adds
-# to the arrival at a partition's clock pin: at SS from clock-pe on 8_drt
-# (run 33). At FF it is the SS figure scaled by the ratio that run 32 read
-# from the fast view's clock tree paths (180.1 to 297.8 ps).
+# Mean insertion delay of the routed partition, which the clock report and
+# the balance of the partitions' pins add to the arrival at a partition's
+# clock pin: at SS the own clock check's mean on the routed partition of
+# run 40 (320.8 ps; 310.6 ps in run 33). At FF it is the SS figure scaled
+# by the ratio that run 32 read from the fast view's clock tree paths
+# (180.1 to 297.8 ps).
 set pe_clock                core_clk
 set pe_clock_pin            clk
-set pe_insertion            {SS 310.6 FF 187.8}
+set pe_insertion            {SS 320.8 FF 194.0}
+
+# Buffers of the tree that the balance may take out ahead of a partition's
+# clock pin (views.tcl): plain buffers only, never an inverter.
+set clock_bypass_cells      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                             BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                             BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # ---- Layers ----
 # Over the partitions the top owns M6 and M7 only. Clock nets may use M2 to

@@ -45,7 +45,7 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 
@@ -55,6 +55,12 @@ foreach inst [$block getInsts] {
 # removes buffers, which the locked rows leave room for.
 global_route -start_incremental -allow_congestion
 tile::read_for_corner $::env(FLOW_SDC) SS
+
+# ---- Partition clock pins ----
+# On the extracted routes, ahead of the repairs, which then time the
+# clock as it will stand (views.tcl). A net whose pins changed keeps its
+# old wires until it is routed again below.
+set balanced [tile::balance_partition_pins $::flow::build/reports/9_fix.partition_pins.txt]
 repair_timing -setup -sequence {buffer unbuffer}
 tile::read_for_corner $::env(FLOW_SDC) FF
 repair_timing -hold -hold_margin $fix_hold_margin
@@ -93,14 +99,26 @@ foreach pin [tile::slew_violators] {
 }
 tile::join_regions
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# By name, since the balance of the partitions' clock pins may have taken
+# out a locked buffer.
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Every net that reaches a new or resized cell is routed again.
 set added 0
 set resized 0
 set rerouted {}
+foreach net $balanced {
+  dict set rerouted [$net getName] 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start $name]} {
@@ -145,6 +163,7 @@ set file [open $::flow::build/reports/9_fix.changes.txt w]
 puts $file [format "%-22s %s" cells_added   $added]
 puts $file [format "%-22s %s" cells_resized $resized]
 puts $file [format "%-22s %s" slew_buffers  $slew_buffers]
+puts $file [format "%-22s %s" clock_pins_moved [llength $balanced]]
 puts $file [format "%-22s %s" nets_rerouted [dict size $rerouted]]
 close $file
 puts "fix: $added cells added, $resized resized, [dict size $rerouted] nets routed again"

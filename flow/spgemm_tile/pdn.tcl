@@ -76,6 +76,27 @@ set north_vss [expr {($pe_top + $north_vdd - $m8_width / 2) / 2}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -nets VSS -number_of_straps 1 \
   -starts_with GROUND -pitch $die_height -offset [expr {$north_vss - $core_y0}]
 
+# The partitions' supply straps start 1.07 um above their south edge, 3.2
+# um below a VSS strap of the pattern, so that the partition's VDD straps
+# ran 8.58 um past their last stack, beyond the half span of 7.5 um that
+# the own strap check allows an end (run 40). A narrow VDD strap runs
+# across the die over the partitions' first micron, as far from that VSS
+# strap as the spacing rule of a wide M8 strap asks (1.0 um) with a margin;
+# the offset gives its centre. The grid generator left out, without a
+# message, such a strap 0.6 um wide or wider, and one 1.0 um from the VSS
+# strap; 0.5 um at 1.15 um was drawn. The stacks to the partitions' VDD
+# straps land where the two cross, over 0.23 um of their length.
+set pe_bottom [expr {[[[$block findInst [lindex $pe_instances 0]] getBBox] yMin] / double($dbu)}]
+set south_vss [expr {$m8_offset + $m8_pitch / 2 + \
+  ceil(($pe_bottom - $m8_offset - $m8_pitch / 2) / $m8_pitch) * $m8_pitch}]
+set south_vdd [expr {$south_vss - $m8_width / 2 - $m8_wide_spacing - $m8_south_width / 2}]
+if {$south_vdd - $m8_south_width / 2 < $pe_bottom} {
+  flow::fault [format "the partitions' south VDD strap at %.3f um leaves their edge at %.3f um" \
+    $south_vdd $pe_bottom]
+}
+add_pdn_stripe -grid top -layer M8 -width $m8_south_width -nets VDD -number_of_straps 1 \
+  -starts_with POWER -pitch $die_height -offset [expr {$south_vdd - $core_y0}]
+
 # M9 fills each gap between the bump columns with straps of alternating
 # nets, clear of the landings under the bumps; the edge gaps take what fits
 # between the first column and the core edge, kept off that edge by the
@@ -135,6 +156,21 @@ add_pdn_connect -grid rob -layers {M4 M5}
 add_pdn_connect -grid rob -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7 -max_rows $rob_stack_rows
 
 pdngen
+
+# The south VDD strap must stand, since the generator drops a strap that
+# it cannot draw without a word.
+set south_shapes 0
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" &&
+        abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $south_vdd) < 0.01} {
+      incr south_shapes
+    }
+  }
+}
+if {!$south_shapes} {
+  flow::fault [format "no M8 VDD strap at %.3f um over the partitions' south edge" $south_vdd]
+}
 
 # ---- Bump landings ----
 # A checkerboard of 10 um bumps, VDD where column and row add up to an even

@@ -97,6 +97,8 @@ set m5_offset       1.5
 set m8_width        1.6
 set m8_pitch        12.8
 set m8_offset       9.6
+set m8_wide_spacing 1.15
+set m8_south_width  0.5
 set m9_width        1.6
 set m9_spacing      1.0
 set pad_size        10.0

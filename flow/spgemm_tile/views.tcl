@@ -134,6 +134,65 @@ proc tile::report_clocks {file_name} {
   return $gap
 }
 
+# ---- Partition clock pins ----
+# The tree builder reaches a partition's clock pin as if its registers lay
+# the view's shortest clock tree path behind it (271 ps at SS), where their
+# routed mean is the partition's own insertion (pe_insertion, 320.8 ps). On
+# the routed top of run 40 the partitions' registers therefore lay 29 to 39
+# ps after the mean of the top's, and the core clock spread over 74.5 ps at
+# its registers, the partitions' inside included, against the own check's
+# 60 ps. Where a buffer drives a partition's clock pin alone, the pin moves
+# to the buffer's input net and the buffer goes, if the partition's mean
+# then lies nearer the top's by the arrival at the buffer's input. Times
+# are the timer's at SS on the wires as they stand, midway between early
+# and late. Returns the nets whose pins changed, to be routed again.
+proc tile::balance_partition_pins {report} {
+  set block [ord::get_db_block]
+  set sinks [dict get [::clock_arrival::sinks $::pe_clock] SS]
+  set top_mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
+  set inside [dict get $::pe_insertion SS]
+  set changed {}
+  set file [open $report w]
+  puts $file [format "top_mean_ss_ps %.1f" $top_mean]
+  puts $file [format "%-8s %9s %9s %9s %s" partition pin_ps gap_ps bypass_ps action]
+  foreach name $::pe_instances {
+    set pin   [$block findITerm $name/$::pe_clock_pin]
+    set net   [$pin getNet]
+    set at    [arrival $name/$::pe_clock_pin SS]
+    set gap   [expr {$at + $inside - $top_mean}]
+    set drive [$net getFirstOutput]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set action "kept"
+    set before ""
+    if {$drive ne "NULL" && $loads == 1} {
+      set buffer [$drive getInst]
+      set input ""
+      foreach term [$buffer getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend input $term }
+      }
+      set cell [[$buffer getMaster] getName]
+      if {$cell in $::clock_bypass_cells && [llength $input] == 1} {
+        set input  [lindex $input 0]
+        set before [arrival [$buffer getName]/[[$input getMTerm] getName] SS]
+        if {abs($before + $inside - $top_mean) < abs($gap)} {
+          set upstream [$input getNet]
+          $pin disconnect
+          $input disconnect
+          odb::dbInst_destroy $buffer
+          $pin connect $upstream
+          odb::dbNet_destroy $net
+          lappend changed $upstream
+          set action "bypassed $cell"
+        }
+      }
+    }
+    puts $file [format "%-8s %9.1f %9.1f %9s %s" $name $at $gap \
+      [expr {$before eq "" ? "-" : [format %.1f [expr {$before + $inside - $top_mean}]]}] $action]
+  }
+  close $file
+  return $changed
+}
+
 # ---- Port reference ----
 # Sign-off times each corner in a session of its own, and counts a port
 # budget from the top register whose clock arrives nearest the mean at that
