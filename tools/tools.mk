@@ -126,10 +126,13 @@ signoff_checks = $(SIGNOFF_TOOL) run signoff/$(1).toml --only $(2) --out $(BUILD
 
 # Every check of a level, into build/signoff/LEVEL. SIGNOFF_RECORD=--record
 # writes the run's figures to runs/signoff.csv, against which later runs are
-# held.
-# $(call signoff_full,LEVEL)
+# held. A whole run takes JOBS jobs, or SIGNOFF_JOBS, which is THREADS
+# unless given: the layout stages keep THREADS, which their fingerprints
+# hold, so that more sign-off jobs rebuild no layout.
+# $(call signoff_full,LEVEL[,JOBS])
 SIGNOFF_RECORD ?=
-signoff_full = $(SIGNOFF_TOOL) run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(THREADS) $(SIGNOFF_RECORD)
+SIGNOFF_JOBS   ?= $(THREADS)
+signoff_full = $(SIGNOFF_TOOL) run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(or $(2),$(SIGNOFF_JOBS)) $(SIGNOFF_RECORD)
 
 # Constraints and taps of an unrouted DEF or a synthesized netlist.
 # $(call signoff_early,LEVEL,DESIGN,OUT)
