@@ -2,27 +2,57 @@
 # signoff.mk  Both levels from the sources to GDS, sign-off and own checks
 # ----------------------------------------------------------------------------
 
-# The partition first, then its ECO and the top, each a whole sign-off run
-# of its own, then the project's own checks on the routed layouts. Every
-# step runs; the summary counts those that failed. A sign-off verdict of
-# OPEN (every failure on the pending list) lets its step pass, as the
-# command's exit status says; only SIGNOFF PASS is signed off.
-SIGNOFF_STEPS := signoff-pe signoff-pe-eco signoff-tile signoff-tile-eco signoff-checks
+# Every layout first, then the partition and its ECO, each a whole sign-off
+# run, side by side, since they are small and the top's runs read their
+# reports; then the top and the ECO tile one at a time, since a top run
+# holds up to about 27 GB of the machine's 47 and a second one beside it was
+# stopped by the kernel (run 43); then the project's own checks on the
+# routed layouts. Every step runs; the summary counts those that failed. A
+# sign-off verdict of OPEN (every failure on the pending list) lets its
+# step pass, as the command's exit status says; only SIGNOFF PASS is
+# signed off. The layouts keep THREADS; the runs take SIGNOFF_PE_JOBS and
+# SIGNOFF_TOP_JOBS jobs.
+SIGNOFF_PE_JOBS  ?= 6
+SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_STEPS := signoff-layouts signoff-partitions signoff-tile-run signoff-tile-eco-run signoff-checks
 OWN_CHECKS    := check-targets flat-timing flat-timing-tile-eco scan-sim-pe scan-sim-tile reset-sim-tile \
                  check-partition-ir check-partition-ir-eco
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff $(SIGNOFF_STEPS) signoff-pe signoff-pe-eco signoff-tile signoff-tile-eco
 
 signoff:
 	@failed=0; start=$$SECONDS; \
 	for step in $(SIGNOFF_STEPS); do \
 	  begun=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$step; then verdict=passed; else verdict=FAILED; failed=$$((failed + 1)); fi; \
-	  printf 'signoff: %-16s %s in %d s\n' $$step $$verdict $$((SECONDS - begun)); \
+	  printf 'signoff: %-20s %s in %d s\n' $$step $$verdict $$((SECONDS - begun)); \
 	done; \
 	printf 'signoff: %d of %d steps failed, %d s in all\n' $$failed $(words $(SIGNOFF_STEPS)) $$((SECONDS - start)); \
 	[ $$failed -eq 0 ]
 
+# The top reads all three of the partition's views, which only the PE's own
+# final target writes; the ECO's design file names the patched copy, which
+# eco-synth writes first.
+signoff-layouts: final-pe eco-synth eco-final eco-views final-tile final-tile-eco
+
+# Each run's lines go to its log and are shown once both have ended.
+signoff-partitions: signoff-layouts
+	@mkdir -p $(BUILD)/logs
+	@$(call signoff_full,spgemm_pe,$(SIGNOFF_PE_JOBS)) > $(BUILD)/logs/signoff_spgemm_pe.log 2>&1 & pe=$$!; \
+	$(call signoff_full,spgemm_pe_eco,$(SIGNOFF_PE_JOBS)) > $(BUILD)/logs/signoff_spgemm_pe_eco.log 2>&1 & eco=$$!; \
+	wait $$pe; pe_status=$$?; wait $$eco; eco_status=$$?; \
+	cat $(BUILD)/logs/signoff_spgemm_pe.log $(BUILD)/logs/signoff_spgemm_pe_eco.log; \
+	[ $$pe_status -eq 0 ] && [ $$eco_status -eq 0 ]
+
+signoff-tile-run: signoff-layouts
+	$(call signoff_full,spgemm_tile,$(SIGNOFF_TOP_JOBS))
+
+# The tile with the ECO partition in its four instances, on the frozen
+# top's routed layout (eco/README.rst, section 5).
+signoff-tile-eco-run: signoff-layouts
+	$(call signoff_full,spgemm_tile_eco,$(SIGNOFF_TOP_JOBS))
+
+# ---- One level at a time ----
 signoff-pe: final-pe
 	$(call signoff_full,spgemm_pe)
 
@@ -42,7 +72,7 @@ signoff-tile: final-pe final-tile
 signoff-tile-eco: eco-views final-tile-eco
 	$(call signoff_full,spgemm_tile_eco)
 
-signoff-checks: final-tile final-tile-eco
+signoff-checks: signoff-layouts
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=$(spgemm_tile_ROUTED) \
