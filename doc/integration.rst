@@ -115,7 +115,10 @@ M9         north-south  1.6 um   landings under the bumps, and between the bump
                                  columns straps of alternating nets, at least
                                  1.0 um apart and 1 um clear of the fingers
 M8         east-west    1.6 um   a VDD and VSS pair every 12.8 um, the straps
-                                 3.2 um either side of each bump row's centre
+                                 3.2 um either side of each bump row's centre;
+                                 a VDD strap 0.5 um wide over the partitions'
+                                 south edge (116.2 um), 1.15 um below the VSS
+                                 strap above it (run 43)
 M5, top    north-south  0.12 um  VDD and VSS pairs 0.072 um apart at a pitch
                                  of 2.976 um, more pairs beside the partitions,
                                  and seven pairs of their own over each reorder
