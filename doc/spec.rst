@@ -594,8 +594,12 @@ buffers in the side strips, the middle channel and the north strip. Each
 reorder buffer macro has seven pairs of its own M5 straps, 1 um clear of
 its side edges, and its stacks hold four rows of cuts. The strips beside
 the partitions get M5 pairs at a third of the top's strap pitch, and the
-north strip a VSS strap on M8 of its own. Elsewhere a stack holds two rows
-of cuts, to leave the M6 tracks under the M8 straps open.
+north strip a VSS strap on M8 of its own. The partitions' south edge lies
+3.2 um below a VSS strap of the M8 pattern, which left their VDD straps
+8.6 um past their last stack, so a VDD strap on M8, 0.5 um wide, runs over
+their first micron, 1.15 um below that VSS strap (run 43). Elsewhere a
+stack holds two rows of cuts, to leave the M6 tracks under the M8 straps
+open.
 
 The static IR drop limit of 3% is split as 0.5% inside the partition and
 2.5% at the top, and the drop along the M5 span between via stacks counts in
@@ -701,7 +705,11 @@ delay on every data port, counted from the mean clock arrival at the
 registers. Of the 588 ps left inside the PE, a flop's clock-to-output
 (about 60 ps at SS), 15 um of wire and a port buffer (about 40 ps) leave
 over 400 ps of slack. The top balances its own flops to the partition's
-internal flops.
+internal flops: on the routed top each partition's clock pin is moved up
+the tree where that brings the partition's mean register arrival, the
+pin's arrival plus its routed mean insertion, nearer the mean of the top's
+registers (run 43: 52.3 ps between the earliest and the latest register of
+the core clock, the partitions' included).
 
 The partition clock insertion delay target is 300 ps at SS, with a margin of
 25 ps either way. Because the flops of both sides are balanced and the

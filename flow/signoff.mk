@@ -5,7 +5,7 @@
 # Every layout first, then the partition and its ECO, each a whole sign-off
 # run, side by side, since they are small and the top's runs read their
 # reports; then the top and the ECO tile one at a time, since a top run
-# holds up to about 27 GB of the machine's 47 and a second one beside it was
+# holds up to about 28 GB of the machine's 47 and a second one beside it was
 # stopped by the kernel (run 43); then the project's own checks on the
 # routed layouts. Every step runs; the summary counts those that failed. A
 # sign-off verdict of OPEN (every failure on the pending list) lets its

@@ -70,4 +70,7 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 41   spgemm_tile  sign-off   +0.056  0       +0.009  --        --      18,231      41_release_1_0.rst
 42   spgemm_tile  sign-off   +0.056  0       +0.009  --        --      18,231      42_partition_drop_and_records.rst
 42   tile_eco     sign-off   +0.056  0       +0.009  --        --      18,232      42_partition_drop_and_records.rst
+43   spgemm_tile  route      +0.018  0       +0.008  2,449     0       --          43_clock_pins_and_south_strap.rst
+43   spgemm_tile  flat       +0.018  0       +0.008  --        --      --          43_clock_pins_and_south_strap.rst
+43   spgemm_tile  sign-off   +0.031  0       +0.007  --        0       18,206      43_clock_pins_and_south_strap.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================

@@ -30,20 +30,20 @@ spgemm_pe_eco,timed_endpoints,96250
 spgemm_pe_eco,wire_length_um,526275
 spgemm_tile,bench_cycles,6689
 spgemm_tile,bench_products_per_cycle,4.9
-spgemm_tile,cell_area_um2,18231.3
+spgemm_tile,cell_area_um2,18205.6
 spgemm_tile,core_area_um2,228571
 spgemm_tile,die_area_um2,230687
 spgemm_tile,excepted_endpoints,3466
 spgemm_tile,exceptions,14
-spgemm_tile,hold_slack_ns,0.009273
+spgemm_tile,hold_slack_ns,0.007473
 spgemm_tile,max_delays_ns,1.176
 spgemm_tile,multicycles,3
 spgemm_tile,period_ns,1.176
-spgemm_tile,power_mw,315.339
-spgemm_tile,setup_slack_ns,0.05559
+spgemm_tile,power_mw,315.099
+spgemm_tile,setup_slack_ns,0.030559
 spgemm_tile,synth_cells,69510
 spgemm_tile,timed_endpoints,107308
-spgemm_tile,wire_length_um,2.1155e+06
+spgemm_tile,wire_length_um,2.08201e+06
 spgemm_tile_eco,bench_cycles,6689
 spgemm_tile_eco,bench_products_per_cycle,4.9
 spgemm_tile_eco,cell_area_um2,18231.8
