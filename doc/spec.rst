@@ -248,14 +248,20 @@ Each lane owns four queue macros, which form one ring of 1,024 entries.
 Entry e of the ring is in macro e mod 4 at address e div 4, so a run of any
 length spreads evenly over the four macros. Rows are reserved and freed in
 order, so the ring needs no other allocation. A queue entry is 64 bits:
-column index (bits 63 to 40), FP32 value (39 to 8), row-end flag (7) and
-row tag (6 to 0, the low bits of the local row index).
+column index (bits 63 to 40) and FP32 value (39 to 8). Bits 7 to 0 are
+written as zero and read by nothing: each merge leaf is loaded with its
+run's start and length and counts the entries it reads (section 4.5), and
+the end of a row reaches ``c_write`` as a marker of its own (section 4.2).
+A row-end flag and a row tag in these bits, which this section once
+placed there, were never built: the bench found the difference, and the
+frozen RTL keeps it (``tb/README.rst``, section 4).
 
 4.5 Merge
 ---------
 
 The merge tree has eight leaves and seven nodes. Run j of the pass is read
-through leaf j, which has a head register and a two-entry prefetch buffer. A
+through leaf j, which is loaded with the run's start in the ring and its
+length, and has a head register and a two-entry prefetch buffer. A
 node compares the column indices of its two registered input heads and pops
 the smaller one, or the left one when they are equal, in one cycle. The tree
 emits one entry per cycle in column order, with equal indices adjacent and in
