@@ -97,6 +97,25 @@ proc tile::arrival {pin corner} {
   tcl::mathfunc::max {*}$values
 }
 
+# Each rising-edge register of a clock with its clock arrival at a corner,
+# midway between early and late, in ps; macros and cells that drive a
+# clock (the clock gates) are left out. A dict by pin name, in the order
+# of all_registers.
+proc tile::register_arrivals {clock corner} {
+  set head "([get_full_name $clock] ^) r "
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} continue
+    dict set times [get_full_name $pin] [expr {($early + $late) / 2}]
+  }
+  return $times
+}
+
 # For each clock and corner: the top's registers (macros and clock gates
 # aside) with their mean, earliest and latest arrival, and for core_clk the
 # partitions' internal registers, their pin arrival plus their insertion.
@@ -106,9 +125,8 @@ proc tile::report_clocks {file_name} {
   puts $file [format "%-9s %-7s %-7s %8s %9s %9s %9s %8s" clock corner sinks count mean_ps min_ps max_ps skew_ps]
   set gap ""
   foreach clock {core_clk ahb_clk} {
-    set sinks [::clock_arrival::sinks $clock]
     foreach corner $::flow::corners {
-      set times [dict values [dict get $sinks $corner]]
+      set times [dict values [register_arrivals [get_clocks $clock] $corner]]
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
       set low  [tcl::mathfunc::min {*}$times]
       set high [tcl::mathfunc::max {*}$times]
@@ -148,7 +166,7 @@ proc tile::report_clocks {file_name} {
 # and late. Returns the nets whose pins changed, to be routed again.
 proc tile::balance_partition_pins {report} {
   set block [ord::get_db_block]
-  set sinks [dict get [::clock_arrival::sinks $::pe_clock] SS]
+  set sinks [register_arrivals [get_clocks $::pe_clock] SS]
   set top_mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
   set inside [dict get $::pe_insertion SS]
   set changed {}
@@ -205,16 +223,9 @@ proc tile::reference_at {corner} {
   set reference {}
   foreach clock [all_clocks] {
     set name [get_full_name $clock]
-    set head "($name ^) r "
     set times {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-      set cell [get_cells -of_objects $pin]
-      if {[get_property $cell is_macro]} continue
-      if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
-      with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
-      set at [string first $head $text]
-      if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} continue
-      lappend times [list [get_full_name $pin] [expr {($early + $late) / 2}]]
+    dict for {pin time} [register_arrivals $clock $corner] {
+      lappend times [list $pin $time]
     }
     if {![llength $times]} continue
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $times { lindex $entry 1 }]] / double([llength $times])}]
