@@ -223,3 +223,17 @@ its flat timing at SS and FF in both modes with the tile's figures
 --record -j 14``) was started alone at 06:01 UTC, after the tile's; it
 had not ended when this record was first committed, and its row in
 ``runs/signoff.csv`` is still run 42's until it does.
+
+8 The clock report's own procedure
+==================================
+
+The top's clock report, and with it the new balance of the partitions'
+pins, read register arrivals through a procedure that only the layout
+tool defines once the constraints' helper is loaded; the layout scripts
+keep to OpenROAD's commands. ``views.tcl`` now reads them with
+``report_arrival`` in a procedure of its own, which the port reference
+shares (commit 0a38597). The top was rebuilt from its clock tree on in a
+clean clone of that commit with ``THREADS=4`` and this run's placement:
+the DEF of every stage from ``6_cts`` to ``9_fix``, the final netlist, the
+partition's views and the clock and pin reports are byte for byte this
+run's, so the signed-off layout stands for the new scripts too.
