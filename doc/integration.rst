@@ -144,7 +144,7 @@ figures are listed below.
 Level                     Limit         Figure                 Run   Basis
 ========================  ============  =====================  ====  ==================================
 PE                        0.5%          0.23%                  33    sign-off, frozen RTL
-M5 spans and strap ends   in the top's  0.455% VDD,            39    own check, frozen RTL, at a queue
+M5 spans and strap ends   in the top's  0.300% VDD,            43    own check, frozen RTL, at a queue
                           2.5%          0.253% VSS                   macro, estimate
 Top, committed grid       2.5%          1.95% VDD, 1.89% VSS   31    the flow's own analysis, previous
                                                                      freeze, not signed off
@@ -153,14 +153,15 @@ Top, heavier grid         2.5%          1.79% VDD, 1.74% VSS   31    sign-off, p
                                                                      that were not kept
 Top, frozen RTL           2.5%          1.97% VDD, 1.88% VSS   41    sign-off, release run, with no
                                                                      power counted inside the PEs
-Top, ECO partition        2.5%          6.77% VDD, 5.55% VSS   41    sign-off, each PE at its own
-                                                                     run's 56.9 mW, sunk at the middle
+Top, PEs counted          2.5%          6.77% VDD, 5.55% VSS   41,   sign-off, each PE at its own
+                                                               43    run's 56.9 mW, sunk at the middle
                                                                      of each of its supply straps
-Top, at the PEs' pins     2.5%          1.02% VDD, 0.88% VSS   42    own check, frozen and ECO tile,
+Top, at the PEs' pins     2.5%          0.87% VDD, 0.88% VSS   43    own check, frozen and ECO tile,
                                                                      each PE's current along its
                                                                      straps, its own 0.23% included
-Top, die's worst pin      2.5%          2.84% VDD, 2.43% VSS   42    the own check's solver, at
-                                                                     channel 3's reorder buffer macros
+Top, die's worst pin      2.5%          2.84% VDD, 2.43% VSS   43    the own check's solver, at
+                                                                     channel 3's reorder buffer macros;
+                                                                     sign-off reads 1.98% there
 ========================  ============  =====================  ====  ==================================
 
 Sign-off's drop analysis sinks a partition's power at the middle of each
@@ -169,17 +170,20 @@ whole height. Each strap's current then runs about 6 um along M5 to one
 point, and every PE's middle reads 6.77% on VDD (run 41). The PE's rows
 draw their current along the whole strap, through a stack of the top's
 grid every 12.8 um, and with the current so drawn the top's grid drops
-1.02% on VDD and 0.88% on VSS at the PEs' pins, the PE's own drop included
-(run 42). The item stays open in sign-off. At the reorder buffer macros
-the own check's solver reads up to 2.84% (3.03% with sign-off's M8 and M9
-resistances) where sign-off's reads 1.97%, so the chip's grid should not
-count on more than the top's 2.5% share there.
+0.87% on VDD and 0.88% on VSS at the PEs' pins, the PE's own drop included
+(run 43; 1.02% on VDD before the south VDD strap, run 42). The item stays
+open in sign-off. At the reorder buffer macros the own check's solver
+reads up to 2.84% (3.03% with sign-off's M8 and M9 resistances) where
+sign-off's reads 1.97 to 1.98%, so the chip's grid should not count on
+more than the top's 2.5% share there.
 The top's whole power with the PEs counted is 315.4 mW at TT on the
 workload (run 41).
 
-The M5 span check found the top's VDD straps ending up to 8.58 um beyond
-their last via stack, against a limit of 7.5 um, and its VDD figure is the
-drop that it estimates at such an end (run 39). Sign-off gave 56.9 mW for
+The M5 span check found the partitions' VDD straps ending up to 8.58 um
+beyond their last via stack, against a limit of 7.5 um (run 39). An M8 VDD
+strap over the partitions' south edge now gives them a stack near that
+end; the longest end is 6.96 um, at the north edge, and the VDD figure is
+the drop that the check estimates at such an end (run 43). Sign-off gave 56.9 mW for
 the PE (run 33) and 87.7 mW for the top's own cells and macros on the
 frozen design (run 41). The drop and power figures rest on the estimated
 power of the SRAM macros at full activity, 3 mW for each
@@ -230,27 +234,33 @@ PE insertion delay, own check         300 ps, 25 ps either way  300.5 to 334.3 p
                                                                 33.8 ps of skew
 PE insertion delay at FF              --                        187.8 ps, the SS figure scaled by  32, 33
                                                                 the fast view's ratio
-Top ``core_clk``, clock stage         skew 50 ps, within 40 ps  579.3 to 617.3 ps, mean 595.7 ps,  39
-                                      of the partitions'        38.0 ps of skew, 14.1 ps ahead of
-                                      registers                 the partitions' 609.8 ps
-Top ``core_clk``, global routes       the same                  580.4 to 621.8 ps, mean 597.2 ps,  39
-                                                                41.4 ps of skew, 14.6 ps ahead of
-                                                                the partitions' 611.8 ps
-Top ``core_clk`` at FF, global        --                        mean 381.8 ps, the partitions      39
-routes                                                          393.2 ps
-Top ``core_clk``, routed, own check   skew 60 ps                518.0 to 592.5 ps, mean 537.1 ps,  39
-                                                                74.5 ps of skew, which fails
-Top ``core_clk`` reference, routed    --                        524.9 ps, 320.3 ps at FF           39
-Top ``ahb_clk``, global routes        --                        160.3 to 167.6 ps, mean 163.3 ps,  39
-                                                                mean 104.2 ps at FF
-Top ``ahb_clk``, routed, own check    skew 60 ps                140.1 to 148.1 ps, mean 145.6 ps   39
-Top ``ahb_clk`` reference, routed     --                        141.6 ps, 87.3 ps at FF            39
+Top ``core_clk``, clock stage         skew 50 ps, within 40 ps  575.1 to 619.5 ps, mean 594.8 ps,  43
+                                      of the partitions'        44.4 ps of skew, 18.0 ps ahead of
+                                      registers                 the partitions' 612.9 ps
+Top ``core_clk``, global routes       the same                  576.1 to 616.3 ps, mean 592.1 ps,  43
+                                                                40.2 ps of skew, 17.5 ps ahead of
+                                                                the partitions' 609.6 ps
+Top ``core_clk`` at FF, global        --                        mean 378.9 ps, the partitions      43
+routes                                                          389.5 ps
+Top ``core_clk``, routed, own check   skew 60 ps                515.8 to 568.1 ps over the top's   43
+                                                                and the partitions' registers,
+                                                                52.3 ps of skew, which passes
+                                                                (74.5 ps in run 39 and 40, before
+                                                                the partitions' clock pins were
+                                                                balanced on the routes)
+Top ``core_clk`` reference, routed    --                        529.5 ps, 326.2 ps at FF           43
+Top ``ahb_clk``, global routes        --                        125.9 to 135.1 ps, mean 129.2 ps,  43
+                                                                mean 81.3 ps at FF
+Top ``ahb_clk``, routed, own check    skew 60 ps                114.7 to 127.8 ps, mean 121.5 ps   43
+Top ``ahb_clk`` reference, routed     --                        117.8 ps, 72.0 ps at FF            43
 ====================================  ========================  =================================  ======
 
 The figures of the clock stage and the global routes are those of the
 flow's clock report, over the top's registers with macros and clock gates
 left out, and with a partition standing for its registers by the arrival
-at its clock pin plus the PE's 310.6 ps. The own check measures the extracted
+at its clock pin plus the PE's routed mean of 320.8 ps (310.6 ps before run
+43). The repair stage on the routes then moves each partition's clock pin
+up the tree where that brings the partitions' mean nearer the top's. The own check measures the extracted
 routes at SS without the derates, against a skew target of its own, 60 ps
 or about 5% of the core period, since no skew target is set for either
 level. The reference is the register nearest the mean arrival at the top's
@@ -534,8 +544,11 @@ been routed on the 22 x 16 die and meets setup and hold at SS and FF by
 the flow's own extraction, and in both modes in the flat timing of the
 tile, with the frozen PE and with the ECO partition. Run 40 rebuilt both
 levels from the committed files and is run 39's layout with seven slew
-buffers added on the routes. Release 1.0 is tagged ``v1.0``, and its
-sign-off runs at each level are recorded in run 41. The state of each
+buffers added on the routes. Release 1.0 is tagged ``v1.0``, on run 40's
+top, and its sign-off runs at each level are recorded in run 41. Run 43
+rebuilt the top from its floorplan with the partitions' clock pins
+balanced on the routes and an M8 VDD strap over the partitions' south
+edge, and signed it off whole; the hand-off views are built from it. The state of each
 item is listed below, with the run that gave it.
 
 =============================  =================================================  ======
@@ -546,29 +559,29 @@ PE layout and sign-off         routed, SIGNOFF OPEN with 27 checks passed, setup
                                outline goal open (34,491 against 29,400 um2)
 PE netlists                    synthesized, placed and final netlists proved      33
                                equal to the RTL
-Top layout                     routed with no router marker, the repair stage     40
-                               on the routes added 1,307 cells (seven of them
-                               slew buffers) and routed 1,736 nets again, setup
-                               +42.6 ps at SS and hold +9.2 ps at FF, 117,342
-                               cells
-Flat timing                    passes at SS and FF in both modes, setup +38.7 ps  40
-                               at SS and hold +9.2 ps at FF, for the frozen tile
+Top layout                     routed with no router marker, the repair stage     43
+                               on the routes added 151 cells (three of them
+                               slew buffers), moved the four partitions' clock
+                               pins and routed 244 nets again; sign-off: SIGNOFF
+                               OPEN with 25 checks passed, setup +30.6 ps at SS
+                               and hold +7.5 ps at FF, 116,869 cells
+Flat timing                    passes at SS and FF in both modes, setup +18.4 ps  43
+                               at SS and hold +8.5 ps at FF, for the frozen tile
                                and for the ECO tile
-Own checks                     scan shift of the PE's 4 and the tile's 17         40
-                               chains and the reset simulation pass, and the
-                               placed cells (3.81 times the estimate), the
-                               top's ``core_clk`` skew (74.5 ps against 60 ps)
-                               and the top's VDD strap ends (8.58 um against
-                               7.5 um) fail
+Own checks                     scan shift of the PE's 4 and the tile's 17         43
+                               chains, the reset simulation, the top's
+                               ``core_clk`` skew (52.3 ps against 60 ps) and the
+                               strap ends (6.96 um against 7.5 um) pass; the
+                               placed cells (3.80 times the estimate) fail
 Throughput                     4.90 products per cycle against 5.6, open          29
 Zero-drop ECO, partition       metal only, 0 of 2,208 allowed cells changed, 18   36, 40
                                spare cells rewired, setup +127.6 ps and hold
                                +9.1 ps, whole sign-off SIGNOFF OPEN with 28
                                checks passed and only the outline goal open
-Zero-drop ECO, tile            the frozen top's routed layout with the ECO's      40
-                               views: 6 cells added by the top's repair stage,
-                               none resized, setup +38.7 ps at SS and hold
-                               +9.2 ps at FF
+Zero-drop ECO, tile            the frozen top's routed layout with the ECO's      43
+                               views: 9 cells added by the top's repair stage,
+                               none resized, setup +18.4 ps at SS and hold
+                               +8.5 ps at FF in the flat timing
 Sign-off of release 1.0        the release runs of the PE, the ECO, the tile      41
                                and the ECO tile
 =============================  =================================================  ======
@@ -588,20 +601,16 @@ Throughput              4.90 products per cycle against 5.6 after three attempts
 RTL check, tool row     292 registers of ``u_ahb_regs`` and ``u_cfg_sync`` paired with
                         the wrong bits by the check, which reads the RTL's base vectors
                         (``[39:12]``, in an unpacked array) from bit 0 where the netlist
-                        names them from bit 12 (runs 39 and 40), and 28 inputs of one
+                        names them from bit 12 (runs 39, 40 and 43), and 28 inputs of one
                         reorder buffer macro undecided behind them. The flow's
                         equivalence check proves the top's synthesized netlist equal to
                         its RTL, and sign-off's equiv check proves the final netlist
                         equal to that one.
-Clocks                  sign-off's clocks check passes (run 41); the own check's spread
-                        of the top's ``core_clk`` registers is 74.5 ps against its 60 ps
-                        target (runs 39 and 40), behind clock gates that the tree
-                        builder balances coarsely
 Static drop, tool row   6.77% on VDD and 5.55% on VSS at the middle of each PE against
                         the top's 2.5% (run 41), since sign-off sinks each PE's power at
                         the middle of its full-height supply straps; with the current
-                        along the straps the own check reads 1.02% and 0.88% at the
-                        PEs' pins (run 42)
+                        along the straps the own check reads 0.87% and 0.88% at the
+                        PEs' pins (run 43)
 ======================  ==================================================================
 
 The ECO keeps the PE's outline, pins, pin order, placement and clock tree
@@ -613,8 +622,9 @@ for it unchanged.
 
 ``make handoff`` builds the views below under ``build/handoff``, for the
 frozen design and for the zero-drop ECO, and reads each back. None of them
-is committed. All four designs were built and read back in run 40; the
-last two columns name the database that each view comes from. The SPEF of
+is committed. All four designs were built and read back in run 40, and
+again on run 43's top; the last two columns name the database that each
+view comes from. The SPEF of
 each corner has the same content, since the kit has one set of
 extraction rules.
 
@@ -622,23 +632,23 @@ extraction rules.
 View            Contents                         Frozen design                 Zero-drop ECO
 ==============  ===============================  ============================  ============================
 GDS             layout, the partition merged in  PE: routed PE of run 33.      PE: the ECO of run 36.
-                its four places, the SRAM        Top: routed top of run 40     Top: the ECO tile of run 40
+                its four places, the SRAM        Top: routed top of run 43     Top: the ECO tile of run 43
                 macros as empty cells
-LEF             outline, signal pins, supply     PE: run 33. Top: run 40       PE: run 36, outline and pins
+LEF             outline, signal pins, supply     PE: run 33. Top: run 43       PE: run 36, outline and pins
                 pins (the PE's M5 straps, the                                  equal to the frozen PE's.
-                top's M9 landings)                                             Top: run 40
-Liberty         timing view at SS, TT and FF,    PE: run 33. Top: run 40       PE: run 36. Top: run 40
+                top's M9 landings)                                             Top: run 43
+Liberty         timing view at SS, TT and FF,    PE: run 33. Top: run 43       PE: run 36. Top: run 43
                 with the built tree and
                 extracted wires, one corner a
                 session
 Netlist         routed netlist                   PE: run 33, proved equal to   PE: run 36, proved equal to
-                                                 the RTL. Top: run 40          the patched RTL. Top: run 40
-SPEF            extracted parasitics, for each   PE: run 33. Top: run 40       PE: run 36. Top: run 40
+                                                 the RTL. Top: run 43          the patched RTL. Top: run 43
+SPEF            extracted parasitics, for each   PE: run 33. Top: run 43       PE: run 36. Top: run 43
                 corner
 SDC             ``func`` and ``shift`` modes of  committed constraints         unchanged
                 each level
 Port budgets    section 5, and the PE's budgets  committed constraints and     unchanged
                                                  sign-off configuration
-Pin order       every pin with its edge, layer   PE: run 33. Top: run 40       unchanged
+Pin order       every pin with its edge, layer   PE: run 33. Top: run 43       unchanged
                 and centre
 ==============  ===============================  ============================  ============================
