@@ -220,9 +220,26 @@ The ECO tile's layout (``make final-tile-eco``: the ECO partition's views
 in the new top, 9 cells added by its repair, 18 nets routed again) passes
 its flat timing at SS and FF in both modes with the tile's figures
 (section 3). Its whole run (``signoff run signoff/spgemm_tile_eco.toml
---record -j 14``) was started alone at 06:01 UTC, after the tile's; it
-had not ended when this record was first committed, and its row in
-``runs/signoff.csv`` is still run 42's until it does.
+--record -j 14``) was started alone at 06:01 UTC, after the tile's. It
+wrote its figures to ``runs/signoff.csv`` (below), which happens as a run
+ends; the machine was replaced before its report was read, so its verdict
+line was not seen. Its checks that had ended and been read by then: lock,
+size, structure, bench, design, coverage, equiv, frozen (5 of 5), lvs,
+drc, power, placement, grid, macros, parasitics, electrical, slack and
+corners passed; rtl stayed open on the same registers as the tile's (208
+registers and 28 macro inputs) and ir on the PEs' middles, both on their
+``tool:`` rows.
+
+==========================  ================  ================
+ECO tile figure             Run 42            Run 43
+==========================  ================  ================
+setup slack, SS             +55.6 ps          +30.6 ps
+hold slack, FF              +9.3 ps           +7.5 ps
+power                       315.4 mW          315.1 mW
+cell area                   18,232 um2        18,206 um2
+signal wire                 2.116 m           2.082 m
+cells changed by the ECO    6                 9
+==========================  ================  ================
 
 8 The clock report's own procedure
 ==================================

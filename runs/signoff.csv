@@ -46,18 +46,18 @@ spgemm_tile,timed_endpoints,107308
 spgemm_tile,wire_length_um,2.08201e+06
 spgemm_tile_eco,bench_cycles,6689
 spgemm_tile_eco,bench_products_per_cycle,4.9
-spgemm_tile_eco,cell_area_um2,18231.8
+spgemm_tile_eco,cell_area_um2,18206.3
 spgemm_tile_eco,core_area_um2,228571
 spgemm_tile_eco,die_area_um2,230687
-spgemm_tile_eco,eco_cells_changed,6
+spgemm_tile_eco,eco_cells_changed,9
 spgemm_tile_eco,excepted_endpoints,3466
 spgemm_tile_eco,exceptions,14
-spgemm_tile_eco,hold_slack_ns,0.009273
+spgemm_tile_eco,hold_slack_ns,0.007473
 spgemm_tile_eco,max_delays_ns,1.176
 spgemm_tile_eco,multicycles,3
 spgemm_tile_eco,period_ns,1.176
-spgemm_tile_eco,power_mw,315.364
-spgemm_tile_eco,setup_slack_ns,0.05559
+spgemm_tile_eco,power_mw,315.123
+spgemm_tile_eco,setup_slack_ns,0.030559
 spgemm_tile_eco,synth_cells,69510
 spgemm_tile_eco,timed_endpoints,107308
-spgemm_tile_eco,wire_length_um,2.11551e+06
+spgemm_tile_eco,wire_length_um,2.08202e+06
