@@ -51,7 +51,7 @@ signoff-partitions-and-top: signoff-layouts-pe
 	layouts=0; checks=0; \
 	$(MAKE) --no-print-directory final-tile final-tile-eco || layouts=1; \
 	$(MAKE) --no-print-directory signoff-checks || checks=1; \
-	wait $$pe; pe_status=$$?; wait $$eco; eco_status=$$?; \
+	pe_status=0; wait $$pe || pe_status=$$?; eco_status=0; wait $$eco || eco_status=$$?; \
 	cat $(BUILD)/logs/signoff_spgemm_pe.log $(BUILD)/logs/signoff_spgemm_pe_eco.log; \
 	echo "top layouts: $$layouts failed; own checks: $$checks failed; spgemm_pe exit $$pe_status; spgemm_pe_eco exit $$eco_status"; \
 	[ $$pe_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$layouts -eq 0 ] && [ $$checks -eq 0 ]
@@ -60,7 +60,7 @@ signoff-partitions: signoff-layouts-pe
 	@mkdir -p $(BUILD)/logs
 	@$(call signoff_full,spgemm_pe,$(SIGNOFF_PE_JOBS)) > $(BUILD)/logs/signoff_spgemm_pe.log 2>&1 & pe=$$!; \
 	$(call signoff_full,spgemm_pe_eco,$(SIGNOFF_PE_JOBS)) > $(BUILD)/logs/signoff_spgemm_pe_eco.log 2>&1 & eco=$$!; \
-	wait $$pe; pe_status=$$?; wait $$eco; eco_status=$$?; \
+	pe_status=0; wait $$pe || pe_status=$$?; eco_status=0; wait $$eco || eco_status=$$?; \
 	cat $(BUILD)/logs/signoff_spgemm_pe.log $(BUILD)/logs/signoff_spgemm_pe_eco.log; \
 	[ $$pe_status -eq 0 ] && [ $$eco_status -eq 0 ]
 
@@ -71,11 +71,11 @@ signoff-top-runs: signoff-layouts
 	  echo "top runs side by side: $$room GB of memory and swap"; \
 	  $(call signoff_full,spgemm_tile,$(SIGNOFF_TOP_SIDE_JOBS)) > $(BUILD)/logs/signoff_spgemm_tile.log 2>&1 & tile=$$!; \
 	  $(call signoff_full,spgemm_tile_eco,$(SIGNOFF_TOP_SIDE_JOBS)) > $(BUILD)/logs/signoff_spgemm_tile_eco.log 2>&1 & eco=$$!; \
-	  wait $$tile; tile_status=$$?; wait $$eco; eco_status=$$?; \
+	  tile_status=0; wait $$tile || tile_status=$$?; eco_status=0; wait $$eco || eco_status=$$?; \
 	else \
 	  echo "top runs one at a time: $$room GB of memory and swap"; \
-	  $(call signoff_full,spgemm_tile,$(SIGNOFF_TOP_JOBS)) > $(BUILD)/logs/signoff_spgemm_tile.log 2>&1; tile_status=$$?; \
-	  $(call signoff_full,spgemm_tile_eco,$(SIGNOFF_TOP_JOBS)) > $(BUILD)/logs/signoff_spgemm_tile_eco.log 2>&1; eco_status=$$?; \
+	  $(call signoff_full,spgemm_tile,$(SIGNOFF_TOP_JOBS)) > $(BUILD)/logs/signoff_spgemm_tile.log 2>&1 && tile_status=0 || tile_status=$$?; \
+	  $(call signoff_full,spgemm_tile_eco,$(SIGNOFF_TOP_JOBS)) > $(BUILD)/logs/signoff_spgemm_tile_eco.log 2>&1 && eco_status=0 || eco_status=$$?; \
 	fi; \
 	cat $(BUILD)/logs/signoff_spgemm_tile.log $(BUILD)/logs/signoff_spgemm_tile_eco.log; \
 	[ $$tile_status -eq 0 ] && [ $$eco_status -eq 0 ]
