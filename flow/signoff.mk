@@ -21,8 +21,11 @@ SIGNOFF_TOP_JOBS      ?= 12
 SIGNOFF_TOP_SIDE_JOBS ?= 7
 SIGNOFF_TOP_SIDE_GB   ?= 80
 SIGNOFF_STEPS := signoff-layouts-pe signoff-partitions-and-top signoff-top-runs
-OWN_CHECKS    := check-targets flat-timing flat-timing-tile-eco scan-sim-pe scan-sim-tile reset-sim-tile \
-                 check-partition-ir check-partition-ir-eco
+# The partition drop checks read the power of the top's sign-off runs, so
+# they follow those runs; the others need only the layouts.
+OWN_CHECKS_LAYOUT := check-targets flat-timing flat-timing-tile-eco scan-sim-pe scan-sim-tile reset-sim-tile
+OWN_CHECKS_POWER  := check-partition-ir check-partition-ir-eco
+OWN_CHECKS        := $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_POWER)
 
 .PHONY: signoff $(SIGNOFF_STEPS) signoff-layouts signoff-partitions signoff-tile-run signoff-tile-eco-run \
         signoff-checks signoff-pe signoff-pe-eco signoff-tile signoff-tile-eco
@@ -50,7 +53,7 @@ signoff-partitions-and-top: signoff-layouts-pe
 	$(call signoff_full,spgemm_pe_eco,$(SIGNOFF_PE_JOBS)) > $(BUILD)/logs/signoff_spgemm_pe_eco.log 2>&1 & eco=$$!; \
 	layouts=0; checks=0; \
 	$(MAKE) --no-print-directory final-tile final-tile-eco || layouts=1; \
-	$(MAKE) --no-print-directory signoff-checks || checks=1; \
+	$(MAKE) --no-print-directory signoff-checks OWN_CHECKS='$(OWN_CHECKS_LAYOUT)' || checks=1; \
 	pe_status=0; wait $$pe || pe_status=$$?; eco_status=0; wait $$eco || eco_status=$$?; \
 	cat $(BUILD)/logs/signoff_spgemm_pe.log $(BUILD)/logs/signoff_spgemm_pe_eco.log; \
 	echo "top layouts: $$layouts failed; own checks: $$checks failed; spgemm_pe exit $$pe_status; spgemm_pe_eco exit $$eco_status"; \
@@ -78,7 +81,9 @@ signoff-top-runs: signoff-layouts
 	  $(call signoff_full,spgemm_tile_eco,$(SIGNOFF_TOP_JOBS)) > $(BUILD)/logs/signoff_spgemm_tile_eco.log 2>&1 && eco_status=0 || eco_status=$$?; \
 	fi; \
 	cat $(BUILD)/logs/signoff_spgemm_tile.log $(BUILD)/logs/signoff_spgemm_tile_eco.log; \
-	[ $$tile_status -eq 0 ] && [ $$eco_status -eq 0 ]
+	checks=0; $(MAKE) --no-print-directory signoff-checks OWN_CHECKS='$(OWN_CHECKS_POWER)' || checks=1; \
+	echo "spgemm_tile exit $$tile_status; spgemm_tile_eco exit $$eco_status; drop checks: $$checks failed"; \
+	[ $$tile_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$checks -eq 0 ]
 
 signoff-tile-run: signoff-layouts
 	$(call signoff_full,spgemm_tile,$(SIGNOFF_TOP_JOBS))
