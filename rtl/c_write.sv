@@ -215,8 +215,11 @@ module c_write #(
   // The W beats follow in AW order, each sent once a W slot is free, and the
   // sequencer stays on one burst until its last beat, so the bursts of the
   // two lanes never interleave. A W credit counts in the cycle it arrives.
-  localparam int ORDER_DEPTH = LANES * QUEUE_DEPTH;
-  localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
+  // The AW order queue holds an entry for each burst in the lanes' queues,
+  // LANES * QUEUE_DEPTH at most. Its pointers wrap at a power of two, so its
+  // depth is that bound rounded up to one (8 entries at three lanes).
+  localparam int ORDER_BITS  = $clog2(LANES * QUEUE_DEPTH);
+  localparam int ORDER_DEPTH = 1 << ORDER_BITS;
 
   logic                 sequencer_busy;
   logic [LANE_BITS-1:0] sequencer_lane;
