@@ -64,7 +64,8 @@
       "+test=ahb_reset",
       "+test=regs",
       "+test=latency",
-      "+test=random"
+      "+test=random",
+      "+test=slots"
     ]
   },
   "spec": "doc/spec.rst",

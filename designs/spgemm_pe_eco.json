@@ -61,9 +61,9 @@
       "+test=special +cases=build/eco/tree/tests/cases",
       "+test=fill +cases=build/eco/tree/tests/cases",
       "+test=core_reset +cases=build/eco/tree/tests/cases",
-      "+test=ahb_reset +cases=build/eco/tree/tests/cases",
-      "+test=latency +cases=build/eco/tree/tests/cases",
+            "+test=latency +cases=build/eco/tree/tests/cases",
       "+test=random +cases=build/eco/tree/tests/cases",
+      "+test=slots +cases=build/eco/tree/tests/cases",
       "+test=eco +cases=build/eco/tree/tests/cases",
       "+test=eco_rate +cases=build/eco/tree/tests/cases"
     ]

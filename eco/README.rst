@@ -102,11 +102,13 @@ sources, bench, cases and model of the patched copy in ``build/eco/tree``,
 so the function checks and the rtl check read the ECO's RTL and its
 ``eco_`` cases. Each run passes ``+cases`` with the copy's case folder,
 since sign-off starts the bench from the project root. The runs are those
-of the patched ``designs/spgemm_pe.json`` without ``regs``, because
-sign-off allows 12 runs and the ECO adds two to the PE's 11. ``regs``
-tests the top's register file, which the ECO does not change, and
-``make eco`` still runs it on the patched RTL. A run that the patch adds
-to the PE's design file must be added to the ECO's by hand.
+of the patched ``designs/spgemm_pe.json`` without ``regs`` and
+``ahb_reset``, because sign-off allows 12 runs and the ECO adds two to the
+PE's 12. ``regs`` tests the top's register file and ``ahb_reset`` the AHB
+reset of that file and its crossing to the core; the ECO changes
+``rtl/lane.sv`` alone, and ``make eco`` still runs both on the patched RTL
+(it takes the top's list). A run that the patch adds to the PE's design
+file must be added to the ECO's by hand.
 
 ``make signoff-pe-eco`` brings the copy, the ECO's synthesis and its final
 DEF, netlist and GDS up to date, then runs the whole sign-off into

@@ -14,15 +14,15 @@ index c5fa153..b8fde89 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/designs/spgemm_pe.json b/designs/spgemm_pe.json
-index ad67f2a..6530da4 100644
+index 4ccd7fa..8c66b64 100644
 --- a/designs/spgemm_pe.json
 +++ b/designs/spgemm_pe.json
-@@ -64,7 +64,9 @@
-       "+test=ahb_reset",
+@@ -65,7 +65,9 @@
        "+test=regs",
        "+test=latency",
--      "+test=random"
-+      "+test=random",
+       "+test=random",
+-      "+test=slots"
++      "+test=slots",
 +      "+test=eco",
 +      "+test=eco_rate"
      ]

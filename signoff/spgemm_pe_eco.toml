@@ -6,10 +6,13 @@ design  = "designs/spgemm_pe_eco.json"
 
 # The design file names the patched copy that make eco-tree writes under
 # build/eco/tree, so the function group and the rtl check read the ECO's
-# RTL, bench and cases. It leaves out run regs of the PE's list, as the
-# ECO's two runs would take the bench past the 12 runs that sign-off
-# allows, and regs tests the top's register file, which the ECO does not
-# change. The netlist is judged against the patched RTL's own synthesis.
+# RTL, bench and cases. It leaves out runs regs and ahb_reset of the PE's
+# list, as the ECO's two runs would take the bench past the 12 runs that
+# sign-off allows: regs tests the top's register file and ahb_reset the
+# AHB reset of that file and of its crossing to the core, and the ECO
+# changes neither (it changes rtl/lane.sv alone). Run slots, which fills
+# every lane's run slots, stays. The netlist is judged against the patched
+# RTL's own synthesis.
 [files]
 synth = "build/eco/spgemm_pe/1_synth.v"
 def   = "build/spgemm_pe_eco/final.def"
