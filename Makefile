@@ -214,6 +214,7 @@ include ci.mk
 
 # ---- ECO ----
 include eco/eco.mk
+include tb/throughput.mk
 
 # ---- Hand-off ----
 include flow/handoff.mk

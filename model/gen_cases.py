@@ -141,8 +141,8 @@ def sensitive_column(rng, a_values, runs):
 
 # ---- Cases ----
 
-def workload_case():
-    rng = random.Random(1)
+def workload_case(seed=1):
+    rng = random.Random(seed)
     case = Case("workload", "Sustained run: 512 x 512, 8 nonzeros in every A and B row")
     for k in range(512):
         case.b_rows[k] = random_row(rng, 8, 512)
@@ -1017,9 +1017,9 @@ def describe(case, config, job, memories):
     return lines
 
 
-def write_case(case):
+def write_case(case, root=CASES_DIR):
     memories, config, job = build(case)
-    directory = os.path.join(CASES_DIR, case.name)
+    directory = os.path.join(root, case.name)
     os.makedirs(directory, exist_ok=True)
 
     for channel, memory in enumerate(memories):
@@ -1042,6 +1042,15 @@ def write_case(case):
 # ---- Main ----
 
 def main():
+    # A workload case of another seed, written outside the committed cases
+    if len(sys.argv) == 4 and sys.argv[1] == "--workload":
+        job = write_case(workload_case(int(sys.argv[2])), sys.argv[3])[1]
+        if job.products != 512 * 8 * 8:
+            raise AssertionError("the workload does not give 32,768 products")
+        return
+    if len(sys.argv) != 1:
+        raise SystemExit("usage: gen_cases.py [--workload SEED DIRECTORY]")
+
     cases = [workload_case(), order_case(), long_case(), empty_case(), special_case(), cancel_case(),
              fill_case(), small_case("small", 7, 0x01000), small_case("small2", 8, 0x40000),
              stall_case(), ids_case(), lane_full_case(), wrap_case(), late_case(),
