@@ -361,8 +361,8 @@ ports to the tighter of the two budgets.
 Every AXI input enters a register at its port with no logic in front of
 it, and the AR, AW and W outputs pass only a select driven by registers
 between their registers and the pins (the specification, section 4.7).
-``rready`` and ``bready`` are high from the second cycle after reset and
-stay high. Every burst is INCR with 16-byte beats, reads of at most 16
+``rready`` and ``bready`` stay high after reset, from the cycle that the
+interface specification gives in section 1.2. Every burst is INCR with 16-byte beats, reads of at most 16
 beats and writes of at most 4, never across a 4 KB boundary (the interface
 specification, section 1.2). The AHB-Lite subordinate completes a transfer
 with no wait state, except an ERROR response, which takes two cycles, and
@@ -420,10 +420,10 @@ Reset              Clock     Effect
 ``rst_n`` alone    ``clk``   All core state is cleared and a running job is
                              abandoned. AXI valids and readies are low from the
                              first clock edge of the reset to the first cycle
-                             after it. The AHB registers keep their values,
+                             after it. The AHB registers keep their values.
                              ``STATUS.CORE_RESET`` reads 1 and a ``CTRL.START``
-                             write gets ERROR while the AHB side sees the core in
-                             reset.
+                             write gets ERROR for the time that the
+                             specification bounds in section 5.2.
 ``hresetn`` alone  ``hclk``  The AHB registers return to their reset values. A
                              running job finishes, and ``STATUS.DONE`` is set
                              after the reset ends.
@@ -573,7 +573,8 @@ Own checks                     scan shift of the PE's 4 and the tile's 17       
                                ``core_clk`` skew (52.3 ps against 60 ps) and the
                                strap ends (6.96 um against 7.5 um) pass; the
                                placed cells (3.80 times the estimate) fail
-Throughput                     4.90 products per cycle against 5.6, open          29
+Throughput                     4.82 products per cycle on average, 4.60 to 5.06   46
+                               over 24 generated cases, against 5.6, open
 Zero-drop ECO, partition       metal only, 0 of 2,208 allowed cells changed, 18   36, 40
                                spare cells rewired, setup +127.6 ps and hold
                                +9.1 ps, whole sign-off SIGNOFF OPEN with 28
@@ -596,7 +597,8 @@ Outline goals           the PE at 34,491 against 29,400 um2 and the tile at 230,
                         against 183,501 um2, since the PE at 54% of its placed area and
                         the top's logic need a south band of about 90 um or more
                         (the specification, section 7.1)
-Throughput              4.90 products per cycle against 5.6 after three attempts (runs
+Throughput              4.82 products per cycle on average, 4.60 to 5.06 over 24
+                        generated cases (run 46), against 5.6 after three attempts (runs
                         28 to 30)
 RTL check, tool row     292 registers of ``u_ahb_regs`` and ``u_cfg_sync`` paired with
                         the wrong bits by the check, which reads the RTL's base vectors

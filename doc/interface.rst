@@ -49,7 +49,7 @@ Signal             Dir    Width   Use
 ``bid``            in     6       not used; responses are counted
 ``bresp``          in     2       SLVERR or DECERR sets ``STATUS.BUS_ERROR``
 ``bvalid``         in     1
-``bready``         out    1       high after reset
+``bready``         out    1       held high, see below
 ``arid``           out    6       section 4.7 of the specification
 ``araddr``         out    40      byte address, 16-byte aligned
 ``arlen``          out    8       beats minus one, at most 15
@@ -60,11 +60,13 @@ Signal             Dir    Width   Use
 ``rresp``          in     2       SLVERR or DECERR sets ``STATUS.BUS_ERROR``
 ``rlast``          in     1
 ``rvalid``         in     1
-``rready``         out    1       high after reset
+``rready``         out    1       held high, see below
 =================  =====  ======  ============================================
 
 Every valid and ready output is low from the first rising edge of ``clk``
 with ``rst_n`` low until the end of the first cycle after ``rst_n`` rises.
+``rready`` and ``bready`` are high from the third cycle after ``rst_n``
+rises and stay high.
 The outputs are driven from registers and the reset is synchronous, so in
 the cycle in which ``rst_n`` first falls they still hold their earlier
 values. The AR, AW and W outputs pass one select between their registers
@@ -118,8 +120,10 @@ Every transfer completes with zero wait states, with two exceptions. An
 ERROR response takes the usual two cycles. A write to ``CTRL`` while
 ``STATUS.BUSY`` is set or while the core is seen in reset takes one wait
 state, because its outcome depends on the write data (a ``START`` write gets
-ERROR, an ``IRQ_EN`` write alone gets OKAY). A read in the transfer after a
-write to the same register returns the written value. IDLE and BUSY
+ERROR, an ``IRQ_EN`` write alone gets OKAY). An ERROR for the size or the
+address has no wait state, also on ``CTRL`` while busy. A ``CTRL`` write
+takes effect at the end of its first data phase cycle. A read in the
+transfer after a write to the same register returns the written value. IDLE and BUSY
 transfers get an OKAY response with no effect.
 
 2 PE partition ports
@@ -228,7 +232,8 @@ Offset   Name               Access  Reset       Description
 =======  =================  ======  ==========  ===================================
 
 ``JOB_CYCLES`` counts core cycles from the capture of the configuration to
-the last write response. ``BUSY`` is set when a start is accepted and clears
+the last write response. The capture comes 6 to 8 core cycles after the
+``START`` write's data phase. ``BUSY`` is set when a start is accepted and clears
 when the done report arrives or when the AHB side sees the core in reset.
 ``DONE``, ``OVERFLOW`` and ``BUS_ERROR`` are set by the done report (the last
 two if the job had an overflowing row or an error response) and cleared by
@@ -267,6 +272,14 @@ Core reset while a start request is pending    the start is cancelled, ``BUSY``
                                                clears, software starts again
 AHB reset while a job runs                     the job finishes; ``DONE`` is
                                                set after the reset ends
+``START`` after an AHB reset while a job runs  accepted; the running job's
+                                               report sets ``DONE`` and the
+                                               ``JOB_`` registers and leaves
+                                               ``BUSY`` set; the new job starts
+                                               after it, and ``BUSY`` clears
+                                               with its report
+Core reset after a job's last write response,  ``DONE`` may or may not be set;
+before ``DONE`` is set                         ``BUSY`` clears
 =============================================  =================================
 
 Inside the tile, requests meet on the resources below. None of these orders
@@ -284,11 +297,12 @@ B data of a channel                            one queue per destination PE,
                                                issue stages in turn
 B table entries of a channel                   one queue for the four PEs, in
                                                request order
-B data IDs                                     lowest free ID of 3 to 63, taken
-                                               with the AR of the row's first
-                                               piece; an ID is reused only
-                                               after the last beat of its row
-                                               has arrived
+B data IDs                                     any ID of 3 to 63 that no row in
+                                               flight holds; which one is
+                                               free; taken with the AR of the
+                                               row's first piece, and reused
+                                               only after the last beat of its
+                                               row has arrived
 Reorder buffer slots                           reserved per burst at AR issue,
                                                in the destination PE's
                                                partition; released in arrival
@@ -306,4 +320,6 @@ C data space of a channel                      in the order in which the lanes
                                                start their last pass; free
                                                between lanes
 W channel of a port                            whole bursts, in AW order
+C row table entries of a channel               in the order in which rows end,
+                                               not row order
 =============================================  =================================

@@ -109,7 +109,8 @@ each row's place.
 
 Every burst is INCR with 16-byte beats. A burst never crosses a 4 KB
 boundary and never exceeds 16 beats, so a longer transfer is split into
-pieces. A row of length 0 issues no read and no data write.
+pieces. A row of length 0 issues no read and no data write. A job reads
+each beat that it uses once for each use, and no other beat.
 
 3 Arithmetic
 ============
@@ -350,10 +351,10 @@ in front of it, so that an input path is one wire and a flip-flop (or the
 enable of a clock gate). The R and B input registers take ``rvalid``,
 ``bvalid`` and their payloads in every cycle. A captured beat or response
 is used only if ``rready`` or ``bready`` was high in that cycle, which a
-register copy of the ready tells. Both readies are high from the second
-cycle after reset and stay high, because every read has its space reserved
-before its AR and write responses are only counted, so no skid buffer is
-needed on R or B. ``arready``, ``awready`` and ``wready`` are taken into a
+register copy of the ready tells. Both readies stay high after reset (the
+interface specification, section 1.2 gives the cycle), because every read
+has its space reserved before its AR and write responses are only counted,
+so no skid buffer is needed on R or B. ``arready``, ``awready`` and ``wready`` are taken into a
 register each.
 
 The AR, AW and W outputs therefore learn of a handshake a cycle late, and
@@ -433,14 +434,16 @@ Reset            Effect
 ``rst_n`` alone  All core state is cleared and a running job is abandoned.
                  AXI valids and readies are low from the first clock edge
                  of the reset to the first cycle after it. The AHB registers keep their values.
-                 ``STATUS.BUSY`` clears and ``STATUS.CORE_RESET`` reads 1
-                 while the AHB side sees the core in reset. A ``CTRL.START``
-                 write in that time gets an ERROR response.
+                 ``STATUS.BUSY`` clears.
 ``hresetn``      The AHB registers return to their reset values. A running
 alone            job finishes, and its done report is delivered after the
                  reset ends, with ``STATUS.DONE`` set then.
 both             Everything is cleared.
 ===============  ==========================================================
+
+``CORE_RESET`` reads 1, and ``START`` gets ERROR, until at most 11
+``ahb_clk`` cycles after ``rst_n`` rises, also after both resets, where
+the cycles count from the later of the two rises.
 
 The link registers have no reset and keep passing data through either reset.
 
@@ -689,9 +692,12 @@ The run slot occupancy model of run 25, driven by the measured rows, gives
 port takes only 0.8 beats per cycle. It has no read or return ports, whose
 queueing enters only as that allowance.
 
-The workload run measured 4.15 products per cycle on the change as first
-built (run 28) and 4.90 with an issue stage for each PE in ``b_fetch``
-(run 29), which is the design. The budget above misses in two places that
+On the workload case the run measured 4.15 products per cycle on the
+change as first built (run 28) and 4.90 with an issue stage for each PE in
+``b_fetch`` (run 29), which is the design. Over 24 generated cases of the
+same workload, each served with its own memory seed (``make throughput``),
+the design gives 4.82 products per cycle on average, 4.60 to 5.06 (run 46),
+so the 5.6 target is missed. The budget above misses in two places that
 the runs show. A partition of a reorder buffer is held a whole burst from
 its AR, about 140 cycles, while it stores 4 to 7 beats on average, so its
 32 beats turn reads away long before the 74% of the table. And a partition
@@ -808,8 +814,8 @@ section 2) and adds about 4,400 flip-flops to each PE, which is therefore
 synthesized, placed and signed off again, and its outline derived again
 from the new netlist (section 7.1). It reached 4.15 (run 28). Two further
 attempts followed, each chosen from the measurement of the one before: an
-issue stage for each destination PE in ``b_fetch`` (4.90, run 29), which
-stays, and a shared reorder buffer (4.70, run 30), which does not. The RTL
+issue stage for each destination PE in ``b_fetch`` (4.90 on the workload
+case, run 29), which stays, and a shared reorder buffer (4.70, run 30), which does not. The RTL
 is frozen again at commit 201c4a1 with the second attempt.
 
 At the freeze the bench passes 15 of 15 runs at the top and reaches 99.7% of

@@ -73,4 +73,6 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 43   spgemm_tile  route      +0.018  0       +0.008  2,449     0       --          43_clock_pins_and_south_strap.rst
 43   spgemm_tile  flat       +0.018  0       +0.008  --        --      --          43_clock_pins_and_south_strap.rst
 43   spgemm_tile  sign-off   +0.031  0       +0.007  --        0       18,206      43_clock_pins_and_south_strap.rst
+44   spgemm_tile  flat       +0.018  0       +0.008  --        --      --          44_make_signoff_first.rst
+46   spgemm_tile  bench      --      --      --      --        --      --          46_throughput_spread.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
