@@ -4,13 +4,24 @@
 
 `timescale 1ns / 1ps
 
-module pe_tb;
+module pe_tb #(
+  parameter int LANES = 2
+);
 
-  localparam int LANES      = 2;
   localparam int ROWS       = 48;
   localparam int B_ROWS     = 256;
   localparam int RESPONSES  = 192;
   localparam int TIMEOUT    = 400000;
+  localparam int ERROR_STOP = 20;
+
+  // ---- Burst jobs ----
+  // One row of one nonzero whose B row has 49 elements: 25 C data beats,
+  // the last a lower half, then the table entry. The jobs are repeated
+  // until the row has been merged in every lane.
+  localparam int BURST_B_ROW   = 5;
+  localparam int BURST_LENGTH  = 49;
+  localparam int BURST_JOBS    = 16 * LANES;
+  localparam int BURST_TIMEOUT = 20000;
 
   // ---- Clock and reset ----
   logic clk = 1'b0;
@@ -56,7 +67,9 @@ module pe_tb;
   logic              w_credit;
   logic [3:0]        scan_out;
 
-  spgemm_pe dut (
+  spgemm_pe #(
+    .LANES (LANES)
+  ) dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
@@ -158,6 +171,11 @@ module pe_tb;
   longint      expect_products;
   int          expect_overflows;
   int          reserve_total;
+  int          job_rows;
+  bit          burst_mode;
+  logic [127:0] expect_beat  [int];
+  logic [1:0]  expect_half  [int];
+  logic [63:0] expect_entry [int];
 
   function automatic int memory_key(int channel, int offset);
     return channel * 32'h0100_0000 + offset;
@@ -167,10 +185,14 @@ module pe_tb;
     int channel_fill [4];
     int a_fill;
     for (int c = 0; c < 4; c++) channel_fill[c] = 250 + 3 * c;
+    job_rows = ROWS;
     b_memory.delete();
     b_table.delete();
     a_memory.delete();
     expect_element.delete();
+    expect_beat.delete();
+    expect_half.delete();
+    expect_entry.delete();
 
     for (int k = 0; k < B_ROWS; k++) begin
       int          channel;
@@ -276,6 +298,65 @@ module pe_tb;
     end
   endtask
 
+  // The only row of a job starts at C data offset 0, so every W beat of a
+  // burst job is known before it arrives.
+  task automatic build_burst_job();
+    int          channel;
+    int          column;
+    logic [15:0] a_value;
+    logic [39:0] element [$];
+    job_rows = 1;
+    b_memory.delete();
+    b_table.delete();
+    a_memory.delete();
+    expect_element.delete();
+    expect_beat.delete();
+    expect_half.delete();
+    expect_entry.delete();
+
+    channel = BURST_B_ROW % 4;
+    column  = random_range(0, 7);
+    element.delete();
+    for (int e = 0; e < BURST_LENGTH; e++) begin
+      element.push_back({24'(column), random_value()});
+      column += random_range(1, 4);
+    end
+    b_length[BURST_B_ROW] = BURST_LENGTH;
+    b_offset[BURST_B_ROW] = 250;
+    b_table[memory_key(channel, BURST_B_ROW / 4)] = {32'(BURST_LENGTH), 32'd250};
+    for (int beat = 0; beat < (BURST_LENGTH + 2) / 3; beat++) begin
+      logic [127:0] data;
+      data = '0;
+      for (int e = 0; e < 3; e++)
+        if (3 * beat + e < BURST_LENGTH) data[40 * e +: 40] = element[3 * beat + e];
+      b_memory[memory_key(channel, 250 + beat)] = data;
+    end
+
+    a_value     = random_value();
+    a_length[0] = 1;
+    a_offset[0] = 240;
+    a_memory[240] = {88'd0, 24'(BURST_B_ROW), a_value};
+
+    expect_first[0]  = 0;
+    expect_length[0] = BURST_LENGTH;
+    expect_products  = longint'(BURST_LENGTH);
+    expect_overflows = 0;
+    reserve_total    = (BURST_LENGTH + 1) / 2;
+    for (int e = 0; e < BURST_LENGTH; e++)
+      expect_element.push_back({8'd0, element[e][39:16],
+                                real_to_fp32(bf16_to_real(a_value) * bf16_to_real(element[e][15:0]))});
+    for (int beat = 0; beat < reserve_total; beat++) begin
+      if (2 * beat + 1 < BURST_LENGTH) begin
+        expect_beat[beat] = {expect_element[2 * beat + 1], expect_element[2 * beat]};
+        expect_half[beat] = 2'b11;
+      end else begin
+        expect_beat[beat] = {64'd0, expect_element[2 * beat]};
+        expect_half[beat] = 2'b01;
+      end
+    end
+    expect_entry[0] = {32'(BURST_LENGTH), 32'd0};
+  endtask
+
   // ---- Top model state ----
   int          cycle;
   int          errors;
@@ -313,10 +394,24 @@ module pe_tb;
   int           aw_count;
   int           w_count;
   int           short_bursts;
+  int           data_beats;
+  logic [3:0]   job_lanes;
 
+  // The first ERROR line names the check that fired first.
   task automatic fail(string message);
     errors++;
-    if (errors < 20) $display("ERROR cycle %0d: %s", cycle, message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_STOP) finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("PASS pe_tb");
+      $finish;
+    end else begin
+      $display("FAIL pe_tb: %0d errors", errors);
+      $fatal(1, "pe_tb failed");
+    end
   endtask
 
   // Slots usually free after a few cycles; now and then one is held long
@@ -334,6 +429,17 @@ module pe_tb;
   task automatic accept_request();
     int slot;
     int beats;
+    if ($isunknown({req_kind, req_channel, req_lane, req_run, req_index, req_length})) begin
+      fail("request with unknown fields");
+      return;
+    end
+    if (req_kind != 2'd0) begin
+      if (int'(req_lane) >= LANES) begin
+        fail($sformatf("request for lane %0d of %0d", req_lane, LANES));
+        return;
+      end
+      job_lanes[req_lane] = 1'b1;
+    end
     slot = response_free();
     if (slot < 0) begin
       fail("response table full");
@@ -357,6 +463,8 @@ module pe_tb;
         for (int b = 0; b < beats; b++) response_data[slot][b] = a_memory[int'(req_index) + b];
         // A data returns in request order, so a later piece waits behind the one before.
         if (a_requests_open > 0) response_time[slot] = response_time[slot] + 48;
+        // A fixed latency in burst jobs, so that the hold-back alone moves the lane
+        if (burst_mode) response_time[slot] = cycle + 16;
         a_requests_open++;
       end
       2'd1: begin
@@ -451,11 +559,18 @@ module pe_tb;
     if (aw_slots == 0) fail("AW without a slot");
     aw_slots--;
     aw_release.push_back(release_time());
+    if ($isunknown({aw_kind, aw_offset, aw_len})) begin
+      fail("AW with unknown fields");
+      return;
+    end
     if (aw_kind) begin
       if (aw_len != 2'd0) fail("table entry burst longer than one beat");
+      if (int'(aw_offset) >= job_rows) fail($sformatf("table entry AW for row %0d of %0d", aw_offset, job_rows));
     end else begin
       if (int'(aw_offset) / 256 != (int'(aw_offset) + int'(aw_len)) / 256)
         fail($sformatf("C burst at %0d of %0d beats crosses 4 KB", aw_offset, aw_len + 1));
+      if (int'(aw_offset) + int'(aw_len) >= reserve_total)
+        fail($sformatf("C burst at %0d of %0d beats outside the reserved %0d", aw_offset, aw_len + 1, reserve_total));
       if (aw_len != 2'd3) short_bursts++;
     end
     burst_kind.push_back(int'(aw_kind));
@@ -473,22 +588,44 @@ module pe_tb;
       fail("W beat without AW");
       return;
     end
-    if (w_data[127:120] != 8'd0) fail("W data bits 127 to 120 not zero");
+    if ($isunknown({w_half, w_last})) fail($sformatf("W beat with half %b last %b", w_half, w_last));
+    if ((w_half[0] && $isunknown(w_data[63:0])) || (w_half[1] && $isunknown(w_data[127:64])))
+      fail($sformatf("W beat with unknown data in half %b", w_half));
+    if (w_data[127:120] !== 8'd0) fail("W data bits 127 to 120 not zero");
     if (burst_kind[0] == 1) begin
+      logic [63:0] entry;
       index = burst_offset[0];
-      if (w_half != (index[0] ? 2'b10 : 2'b01)) fail($sformatf("table entry of row %0d with half %b", index, w_half));
+      entry = index[0] ? w_data[127:64] : w_data[63:0];
+      if (w_half !== (index[0] ? 2'b10 : 2'b01)) fail($sformatf("table entry of row %0d with half %b", index, w_half));
       if (c_table.exists(index)) fail($sformatf("table entry of row %0d written twice", index));
-      c_table[index] = index[0] ? w_data[127:64] : w_data[63:0];
+      if (expect_entry.exists(index) && entry !== expect_entry[index])
+        fail($sformatf("table entry of row %0d is %h, expected %h", index, entry, expect_entry[index]));
+      // The entry follows the last data beat of its row.
+      if (!$isunknown(entry))
+        for (int beat = 0; beat < (int'(entry[63:32]) + 1) / 2; beat++)
+          if (!c_memory.exists(int'(entry[31:0]) + beat)) begin
+            fail($sformatf("table entry of row %0d before its data beat %0d", index, beat));
+            break;
+          end
+      c_table[index] = entry;
       if (verbose) $display("cycle %0d: row %0d entry length %0d offset %0d", cycle, index, c_table[index][63:32], c_table[index][31:0]);
       tables_written++;
     end else begin
       index = burst_offset[0] + burst_sent;
-      if (w_half == 2'b00 || w_half == 2'b10) fail("C data beat with strobe half 10 or 00");
+      if (w_half !== 2'b11 && w_half !== 2'b01) fail($sformatf("C data beat %0d with half %b", index, w_half));
       if (c_memory.exists(index)) fail($sformatf("C data beat %0d written twice", index));
-      c_memory[index] = (w_half == 2'b01) ? {64'hdead_dead_dead_dead, w_data[63:0]} : w_data;
+      if (expect_beat.size() != 0) begin
+        if (!expect_beat.exists(index)) fail($sformatf("C data beat %0d outside the row", index));
+        else if (w_half !== expect_half[index] || w_data[63:0] !== expect_beat[index][63:0] ||
+                 (w_half[1] === 1'b1 && w_data[127:64] !== expect_beat[index][127:64]))
+          fail($sformatf("C data beat %0d is %h half %b, expected %h half %b",
+                         index, w_data, w_half, expect_beat[index], expect_half[index]));
+      end
+      c_memory[index] = (w_half === 2'b01) ? {64'hdead_dead_dead_dead, w_data[63:0]} : w_data;
+      data_beats++;
     end
     burst_sent++;
-    if (w_last != (burst_sent == burst_beats[0])) fail("w_last in the wrong place");
+    if (w_last !== (burst_sent == burst_beats[0])) fail($sformatf("w_last %b on beat %0d of %0d", w_last, burst_sent, burst_beats[0]));
     if (burst_sent == burst_beats[0]) begin
       void'(burst_kind.pop_front());
       void'(burst_offset.pop_front());
@@ -498,7 +635,9 @@ module pe_tb;
   endtask
 
   task automatic check_result();
-    for (int r = 0; r < ROWS; r++) begin
+    int used_beats;
+    used_beats = 0;
+    for (int r = 0; r < job_rows; r++) begin
       logic [63:0] entry;
       int          length;
       int          offset;
@@ -507,12 +646,17 @@ module pe_tb;
         continue;
       end
       entry  = c_table[r];
+      if ($isunknown(entry)) begin
+        fail($sformatf("row %0d table entry %h", r, entry));
+        continue;
+      end
       length = int'(entry[63:32]);
       offset = int'(entry[31:0]);
       if (length != expect_length[r]) begin
         fail($sformatf("row %0d length %0d, expected %0d", r, length, expect_length[r]));
         continue;
       end
+      used_beats += (length + 1) / 2;
       if (length == 0 && offset != 0) fail($sformatf("empty row %0d with offset %0d", r, offset));
       if (offset + (length + 1) / 2 > reserve_total) fail($sformatf("row %0d outside the reserved space", r));
       for (int e = 0; e < length; e++) begin
@@ -522,24 +666,27 @@ module pe_tb;
           break;
         end
         got = c_memory[offset + e / 2][64 * (e % 2) +: 64];
-        if (got != expect_element[expect_first[r] + e]) begin
+        if (got !== expect_element[expect_first[r] + e]) begin
           fail($sformatf("row %0d element %0d is %h, expected %h", r, e, got, expect_element[expect_first[r] + e]));
           break;
         end
       end
       if (length % 2 == 1 && c_memory.exists(offset + length / 2) &&
-          c_memory[offset + length / 2][127:64] != 64'hdead_dead_dead_dead)
+          c_memory[offset + length / 2][127:64] !== 64'hdead_dead_dead_dead)
         fail($sformatf("row %0d odd last beat writes its upper half", r));
     end
-    if (tables_written != ROWS) fail($sformatf("%0d table entries for %0d rows", tables_written, ROWS));
-    if (product_count != 32'(expect_products))
+    if (tables_written != job_rows) fail($sformatf("%0d table entries for %0d rows", tables_written, job_rows));
+    // Each used beat is written once, so a larger count is a beat outside every row.
+    if (data_beats != used_beats) fail($sformatf("%0d C data beats written for %0d used", data_beats, used_beats));
+    if (product_count !== 32'(expect_products))
       fail($sformatf("product count %0d, expected %0d", product_count, expect_products));
-    if (overflow_count != 24'(expect_overflows))
+    if (overflow_count !== 24'(expect_overflows))
       fail($sformatf("overflow count %0d, expected %0d", overflow_count, expect_overflows));
   endtask
 
   // ---- Top model ----
   bit job_running;
+  int row_release;
 
   always @(posedge clk) begin
     cycle++;
@@ -550,6 +697,10 @@ module pe_tb;
       aw_credit       <= 1'b0;
       w_credit        <= 1'b0;
     end else begin
+      if ($isunknown({done, row_credit, req_valid, ret_credit_a, ret_credit_lane, aw_valid, w_valid}))
+        fail($sformatf("unknown output: done %b row_credit %b req_valid %b ret_credit_a %b ret_credit_lane %b aw_valid %b w_valid %b",
+                       done, row_credit, req_valid, ret_credit_a, ret_credit_lane, aw_valid, w_valid));
+
       // Credits returned by the PE
       if (row_credit) begin
         row_slots++;
@@ -624,12 +775,13 @@ module pe_tb;
 
       // Row descriptors
       row_valid <= 1'b0;
-      if (job_running && rows_sent < ROWS && row_slots > 0 && random_range(0, 3) != 0) begin
+      if (job_running && rows_sent < job_rows && row_slots > 0 &&
+          (burst_mode ? cycle >= row_release : random_range(0, 3) != 0)) begin
         row_valid  <= 1'b1;
         row_index  <= 22'(rows_sent);
         row_length <= 32'(a_length[rows_sent]);
         row_offset <= 32'(a_offset[rows_sent]);
-        row_last   <= (rows_sent == ROWS - 1);
+        row_last   <= (rows_sent == job_rows - 1);
         row_slots--;
         rows_sent++;
       end
@@ -637,34 +789,68 @@ module pe_tb;
   end
 
   // ---- Sequence ----
-  task automatic run_job(int job);
-    int start;
-    build_matrices(job);
+  task automatic start_job();
     c_memory.delete();
     c_table.delete();
     tables_written = 0;
     rows_sent      = 0;
+    data_beats     = 0;
+    job_lanes      = '0;
     @(posedge clk);
     job_start <= 1'b1;
     @(posedge clk);
     job_start <= 1'b0;
     repeat (4) @(posedge clk);
-    if (done) fail("done still high after job_start");
+    if (done !== 1'b0) fail($sformatf("done %b after job_start", done));
+  endtask
+
+  task automatic finish_job(string name, int limit, output int cycles);
+    int start;
     job_running = 1'b1;
     start = cycle;
-    while (!done && cycle - start < TIMEOUT) @(posedge clk);
+    while (done !== 1'b1 && cycle - start < limit) @(posedge clk);
     job_running = 1'b0;
-    if (!done) fail($sformatf("job %0d timed out", job));
-    else if (tables_written != ROWS || burst_kind.size() != 0)
-      fail($sformatf("done with %0d of %0d table entries written", tables_written, ROWS));
+    cycles = cycle - start;
+    if (done !== 1'b1) fail($sformatf("%s timed out: done %b after %0d cycles", name, done, limit));
+    else if (tables_written != job_rows || burst_kind.size() != 0)
+      fail($sformatf("%s done with %0d of %0d table entries written", name, tables_written, job_rows));
     repeat (20) @(posedge clk);
+    if (burst_kind.size() != 0) fail($sformatf("%s has %0d bursts open after done", name, burst_kind.size()));
     check_result();
+  endtask
+
+  task automatic run_job(int job);
+    int cycles;
+    build_matrices(job);
+    burst_mode = 1'b0;
+    start_job();
+    finish_job($sformatf("job %0d", job), TIMEOUT, cycles);
     $display("job %0d: %0d rows, %0d products, %0d overflows, %0d cycles, %0d AW (%0d short), %0d W",
-             job, ROWS, product_count, overflow_count, cycle - start, aw_count, short_bursts, w_count);
+             job, job_rows, product_count, overflow_count, cycles, aw_count, short_bursts, w_count);
+  endtask
+
+  // The descriptor is held back by one cycle more in each job, so that the
+  // row meets the lanes in turn.
+  task automatic run_burst_job(int job, inout logic [3:0] lanes_merged);
+    int cycles;
+    int aw_first;
+    int w_first;
+    build_burst_job();
+    burst_mode  = 1'b1;
+    aw_first    = aw_count;
+    w_first     = w_count;
+    start_job();
+    row_release = cycle + job;
+    finish_job($sformatf("burst job %0d", job), BURST_TIMEOUT, cycles);
+    if ($countones(job_lanes) != 1) fail($sformatf("burst job %0d requests for lanes %b", job, job_lanes));
+    lanes_merged |= job_lanes;
+    $display("burst job %0d: lane %0d, %0d products, %0d cycles, %0d AW, %0d W",
+             job, $clog2(job_lanes), product_count, cycles, aw_count - aw_first, w_count - w_first);
   endtask
 
   initial begin
-    int seed;
+    int         seed;
+    logic [3:0] lanes_merged;
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) random_state = 32'(seed) * 32'h9e37_79b9 + 32'd1;
     errors          = 0;
@@ -680,19 +866,27 @@ module pe_tb;
     a_requests_open = 0;
     response_serial = 0;
     job_running     = 1'b0;
+    burst_mode      = 1'b0;
+    job_rows        = 0;
     for (int l = 0; l < LANES; l++) lane_credit[l] = 9;
     for (int i = 0; i < RESPONSES; i++) response_used[i] = 1'b0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
-    if (scan_out != 4'd0) fail("scan_out not zero");
+    if (scan_out !== 4'd0) fail("scan_out not zero");
+
+    // Burst jobs until the row has been merged in every lane, two at least
+    lanes_merged = '0;
+    for (int job = 0; job < BURST_JOBS; job++) begin
+      if (job >= 2 && lanes_merged == 4'((1 << LANES) - 1)) break;
+      run_burst_job(job, lanes_merged);
+    end
+    if (lanes_merged != 4'((1 << LANES) - 1))
+      fail($sformatf("burst jobs merged in lanes %b only", lanes_merged));
 
     run_job(0);
     run_job(1);
-
-    if (errors == 0) $display("PASS pe_tb");
-    else $display("FAIL pe_tb: %0d errors", errors);
-    $finish;
+    finish_run();
   end
 
 endmodule
