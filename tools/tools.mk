@@ -137,3 +137,6 @@ signoff_full = $(SIGNOFF_TOOL) run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
 # Constraints and taps of an unrouted DEF or a synthesized netlist.
 # $(call signoff_early,LEVEL,DESIGN,OUT)
 signoff_early = $(SIGNOFF_TOOL) run signoff/$(1).toml --early $(2) --out $(BUILD)/signoff/$(3) -j $(THREADS)
+
+# ---- Unit benches ----
+include tools/unit.mk
