@@ -9,7 +9,7 @@
 # to build/ci/STEP.log and is shown when the step fails. The last line is
 # the summary.
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_LANE_1 := pe-function
+CI_LANE_1 := pe-unit pe-function
 CI_LANE_2 := tile-function
 CI_LANE_3 := pe-flow pe-equivalence pe-early tile-early tile-equivalence
 CI_LANE_3 += $(if $(wildcard flow/checks/check_floorplan.tcl),floorplan-check)
@@ -51,6 +51,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 # ---- Function ----
+# The PE's unit bench at two and three lanes, and its fault run.
+ci-pe-unit: unit-pe unit-pe-lanes3 unit-pe-faults
+
 ci-pe-function:
 	$(call signoff_checks,spgemm_pe,$(CI_FUNCTION_CHECKS),ci_pe_function)
 

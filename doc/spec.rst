@@ -818,6 +818,12 @@ issue stage for each destination PE in ``b_fetch`` (4.90 on the workload
 case, run 29), which stays, and a shared reorder buffer (4.70, run 30), which does not. The RTL
 is frozen again at commit 201c4a1 with the second attempt.
 
+One change followed that freeze: commit 9ca5cb5 rounds the depth of the AW
+order queue of ``c_write`` up to a power of two, the range of its pointers,
+which a PE built with three lanes needs (the unit testbench of the PE at
+``LANES`` = 3). The two-lane netlists of the PE, the ECO partition and the
+top are the same as before it (run 45).
+
 At the freeze the bench passes 15 of 15 runs at the top and reaches 99.7% of
 the lines and 99.4% of the branches of the RTL; the PE's own sign-off reaches
 100% of its lines and 99.6% of its branches (run 14).
