@@ -113,6 +113,41 @@ picosecond: SS func setup +18.4 ps and hold +28.3 ps, FF func hold
 +8.5 ps, shift +462.5 ps at SS and +829.3 ps at FF. The scan shift through
 4 and 17 chains and the reset simulation passed.
 
-The two top runs (the tile and the ECO tile) started side by side at
-about 02:41 UTC in the third step; their results are added here when they
-end.
+The two top runs (the tile and the ECO tile) ran side by side in the third
+step, at seven jobs each, with 95 GB of memory and swap; up to 9 GB of
+swap was in use. The checks that had ended when this record was written,
+after about 3 hours 15 minutes, are listed below.
+
+===========================  ================================================
+Top run                      Checks ended
+===========================  ================================================
+``spgemm_tile``              pass: lock, size, design, structure, bench (12
+                             runs), coverage, equiv, gatesim, mutants, grid,
+                             power, placement, lvs, macros, drc, electrical,
+                             parasitics, slack, corners, crossings; open on
+                             pending rows: rtl (208 registers, 28 macro
+                             inputs, ``tool:``), ir (6.77% VDD, 5.55% VSS
+                             at the middle of a PE, ``tool:``)
+``spgemm_tile_eco``          pass: lock, size, design, structure, bench,
+                             coverage, equiv, crossings, frozen, gatesim,
+                             grid, mutants, placement, parasitics,
+                             electrical, slack, corners, lvs, drc, macros;
+                             open on its pending row: rtl (208 registers,
+                             ``tool:``)
+===========================  ================================================
+
+Not ended when the session closed, and so not seen: routing, clocks,
+exceptions, constrained and sdc at both, ir of the ECO tile, and levels,
+goals and record, so neither verdict line was seen; the partition drop
+checks after the top runs did not run. The top netlists and layouts are
+those of runs 43 and 44 (section 2), whose whole runs ended SIGNOFF OPEN on
+the pending rows.
+
+4 Not checked
+=============
+
+The unit testbench's lane coverage at three lanes depends on timing that it
+does not control; it repeats a job until every lane has merged the row, up
+to 48 jobs, and fails if a lane is never reached. The long jobs of the unit
+testbench check C data only at the end of a job. Burst shapes are not
+checked, since the specification does not fix them.
