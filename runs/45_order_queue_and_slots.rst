@@ -136,7 +136,7 @@ Top run                      Checks ended
                              ``tool:``)
 ===========================  ================================================
 
-Not ended when the session closed, and so not seen: routing, clocks,
+Not ended after nearly 4 hours, when the session closed, and so not seen: routing, clocks,
 exceptions, constrained and sdc at both, ir of the ECO tile, and levels,
 goals and record, so neither verdict line was seen; the partition drop
 checks after the top runs did not run. The top netlists and layouts are
