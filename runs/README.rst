@@ -78,4 +78,5 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 45   pe_eco       sign-off   +0.128  0       +0.009  --        0       13,549      45_order_queue_and_slots.rst
 45   spgemm_tile  flat       +0.018  0       +0.008  --        --      --          45_order_queue_and_slots.rst
 46   spgemm_tile  bench      --      --      --      --        --      --          46_throughput_spread.rst
+47   spgemm_tile  sign-off   +0.031  0       +0.007  --        0       18,206      47_top_signoff_runs.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
