@@ -232,12 +232,15 @@ Offset   Name               Access  Reset       Description
 =======  =================  ======  ==========  ===================================
 
 ``JOB_CYCLES`` counts core cycles from the capture of the configuration to
-the last write response. The capture comes 6 to 8 core cycles after the
-``START`` write's data phase. ``BUSY`` is set when a start is accepted and clears
-when the done report arrives or when the AHB side sees the core in reset.
-``DONE``, ``OVERFLOW`` and ``BUS_ERROR`` are set by the done report (the last
-two if the job had an overflowing row or an error response) and cleared by
-writing 1.
+six core cycles after the last write response. At the rated clocks
+(``core_clk`` 850 MHz on ``clk``, ``ahb_clk`` 500 MHz on ``hclk``) the
+capture comes 6 to 8 core cycles after the ``START`` write's data phase; the
+start request crosses in both clocks, so at other clocks the delay moves
+with the ``ahb_clk`` period. ``BUSY`` is set when a start is accepted and
+clears when the done report arrives or when the AHB side sees the core in
+reset. ``DONE``, ``OVERFLOW`` and ``BUS_ERROR`` are set by the done report
+(the last two if the job had an overflowing row or an error response) and
+cleared by writing 1.
 
 With the ECO of the specification (section 11), the C row table holds the
 number of elements kept after sums of exactly zero are dropped, and
