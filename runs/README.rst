@@ -79,4 +79,8 @@ Run  Level        Stage      WNS     TNS     Hold    Overflow  DRC     Area (um2
 45   spgemm_tile  flat       +0.018  0       +0.008  --        --      --          45_order_queue_and_slots.rst
 46   spgemm_tile  bench      --      --      --      --        --      --          46_throughput_spread.rst
 47   spgemm_tile  sign-off   +0.031  0       +0.007  --        0       18,206      47_top_signoff_runs.rst
+48   spgemm_pe    sign-off   +0.127  0       +0.009  --        0       13,549      48_make_signoff_new_machine.rst
+48   pe_eco       sign-off   +0.128  0       +0.009  --        0       13,549      48_make_signoff_new_machine.rst
+48   spgemm_tile  flat       +0.018  0       +0.008  --        --      --          48_make_signoff_new_machine.rst
+48   tile_eco     sign-off   +0.031  0       +0.007  --        0       18,206      48_make_signoff_new_machine.rst
 ===  ===========  =========  ======  ======  ======  ========  ======  ==========  ================================
