@@ -8,7 +8,8 @@ on a new machine, on commit 3b0db3b (no RTL, constraint, layout script or
 design file changed since run 45's commit 4a016ea), makes the partition's
 two sign-off runs beside the top layouts and the own checks, and then the
 ECO tile's whole run alone, and the tile's beside it once the ECO tile's
-run had reached its single-process clock audits.
+run had reached its single-process clock audits. Every step of ``make
+signoff`` ended in it, though not in one call of ``make``.
 
 1 How it ran
 ============
@@ -30,8 +31,8 @@ folder. Sign-off 1.6d; 15 cores, 47 GB of memory, a 48 GB swap file.
 2 The layouts
 =============
 
-Every figure of the layouts repeats runs 43 and 45 (first two steps of
-``make signoff``, log of the step):
+The layouts give the figures of runs 40, 43 and 45 again (log of the
+first two steps):
 
 * PE: 60,362 cells synthesized; routed with setup +115.3 ps at SS and hold
   +9.3 ps, 69,711 placed cells, 57.4% of the core; own clock check 33.8 ps
@@ -82,7 +83,8 @@ the same survivor, record 17 of 17.
 ==============
 
 The ECO tile's whole run took 10,316 s (2 h 52 min; alone for its first
-66 minutes, then beside the tile's) and ended SIGNOFF OPEN, every failure
+66 minutes, then beside the tile's; memory in use was seen at up to 42 GB,
+with up to 13 GB of swap) and ended SIGNOFF OPEN, every failure
 on a pending row:
 
 ::
@@ -121,9 +123,25 @@ and run 47's did not end.
 5 The tile
 ==========
 
-The tile's whole run, started beside the ECO tile's at 17:42, had not
-ended when this record was written; its checks that had ended by then
-passed, or were open on their ``tool:`` rows (rtl, ir).
+The tile's whole run took about 10,930 s (3 h 2 min, from 17:42, beside
+the ECO tile's until 19:29) and ended SIGNOFF OPEN, every failure on a
+pending row, as in run 47:
+
+::
+
+    SIGNOFF OPEN spgemm_tile (not signed off): 26 passed; open: rtl, ir, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+Passed: lock, size, structure, bench (16 items), design, coverage, equiv,
+gatesim, placement, mutants, crossings, grid, power, drc, lvs,
+parasitics, electrical, slack (36 of 36), corners, macros, exceptions,
+clocks (16 of 16), constrained, sdc, routing (6 of 6) and record (18 of
+18 figures within the recorded row of run 43). Open: rtl and ir
+(``tool:`` rows, section 6), levels (the PE's own run is OPEN on its
+outline goal), goals (4.9 against 5.6 products per cycle, 230,687
+against 183,501 um2). Setup +30.6 ps at SS, hold +7.5 ps at FF, 315.1
+mW, 18,206 um2 and 2.082 m of signal wire: run 43's figures. In both top
+runs the routing check subdivided windows 17 and 21 six times each, as
+in run 47.
 
 6 The tool: rows, tried again
 =============================
@@ -143,7 +161,14 @@ at both top levels. Both stay ``tool:`` rows; ``make equiv-tile`` and
 =================
 
 ``make signoff-checks OWN_CHECKS='check-partition-ir-eco'``, on the power
-of the ECO tile's run, passed::
+of the ECO tile's run, and then ``check-partition-ir``, on the tile's,
+passed, each with the same figures::
 
     PASS partition_ir VDD         0.87 % (4.43 mV at the partitions' pins and 1.63 mV inside), limit 2.5 %
     PASS partition_ir VSS         0.88 % (4.52 mV at the partitions' pins and 1.63 mV inside), limit 2.5 %
+
+8 Also run
+==========
+
+``.ci/run`` on a clean clone of commit e570bee with an empty HOME, beside
+the tile's run: 9 passed, 0 failed, 845 s.
